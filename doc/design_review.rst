@@ -1,0 +1,187 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it. Each finding below has the case that fails,
+its severity, the fix that the specification now carries and the testbench run
+or flow run that covers it. Run names are the testbench's ``+test=`` names
+(see the verification plan).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - One table entry per RB cannot follow cyclic-shift hopping. With
+       hopping offsets 0 and 6 in symbols 12 and 13, each hypothesis adds one
+       signal symbol to one noise symbol, and a UE that moves onto an unused
+       shift is whitened away.
+     - high
+     - One entry per RB-symbol with its own UE map, and a join bit that ties
+       the two entries of a two-symbol RB. The sequencer reads one or two
+       entries per RB.
+     - ``hopping``
+   * - R2
+     - A registered ``res_ready`` loads the next word on the edge at which the
+       neighbor has just lowered ready, so one word is lost and another
+       repeated at every back-pressure event.
+     - high
+     - ``res_ready`` drives the output register's load enable and the FIFO
+       pop in its own cycle, with the next word staged behind a 2:1 select.
+     - ``backpressure``
+   * - R3
+     - The sample edge registers sat behind a clock gate enabled one cycle
+       early, but ``smp_valid`` arrives 355 ps into the cycle of the first beat
+       after a gap, so that beat was never captured.
+     - high
+     - ``smp_valid`` drives the enable of those gates within its cycle, a
+       stated exception to the early-enable rule.
+     - ``idle``
+   * - R4
+     - Rotators between stages 2 and 3 of a radix-2^2 pipeline change
+       coefficient on six lanes every beat and round differently. An impulse
+       of 1003 on port 2 gives beam 1 as 178 - 178j one way and 177 - 177j the
+       other.
+     - high
+     - The reference paper's factorization: a butterfly across the two
+       beats, the constant W16^m on lane m of the second, then an 8-point
+       radix-2^2 DFT shared by both. The model computes in the same order.
+     - sdft unit test, ``workload``
+   * - R5
+     - A fixed factorization interval of 56 cycles paces a slot of 85
+       one-symbol RBs at 10 to 12 multipliers and misses the scaled latency
+       bound.
+     - high
+     - Two RBs interleaved in the recurrence, an interval of at most 40
+       cycles derived cycle by cycle, and both slot cases listed at 4, 8 and
+       12 multipliers.
+     - chol unit test, ``one_symbol``, ``workload``
+   * - R6
+     - With every shift used the covariance has no samples, and one to three
+       unused vectors give a rank below four.
+     - medium
+     - Below four unused vectors the covariance is the half's noise floor on
+       the diagonal.
+     - ``all_shifts``
+   * - R7
+     - Toggle-based arming fired a spurious arm after a reset of one domain,
+       with the previous slot's table or with default fields.
+     - high
+     - A level request and ownership handshake per half, in which a reset
+       only lowers its own side's level.
+     - ``core_reset``, ``cfg_reset``
+   * - R8
+     - The ownership mirror lagged two ``cfg_clk`` cycles, so a table write
+       just after a register reset passed the check while the core read that
+       table, and a second arm right after the first was accepted.
+     - medium
+     - ``cfg_ack`` stays low until the mirrors refill, and a half counts as
+       owned from its arm request until the core's ownership has fallen.
+     - ``cfg_reset``, ``errors``
+   * - R9
+     - An empty half never produced a word and so was never released, and a
+       lost last flag let the next slot wrap the row counter.
+     - medium
+     - A done marker follows the last job of every half, also an empty one,
+       and the grid writer closes a half on a repeated tag or an 86th
+       RB-symbol.
+     - ``errors``
+   * - R10
+     - The latency goal read the workload run alone and left the worst slot
+       of other runs unbound.
+     - medium
+     - The goals use the worst figure of any run, and only runs with
+       ``res_ready`` held high print the latency.
+     - sign-off bench figures
+   * - R11
+     - The cell ceiling allows three times the planned logic.
+     - medium, kept
+     - The ceiling stays as locked. The planned size is held by setting
+       ``NUM_MULT`` at the first synthesis and by the cell count in every run
+       record.
+     - run records
+
+Second review
+-------------
+
+A second reading of the plan found four more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Nothing tied a slot's samples to its own table. A half armed just
+       after its slot started lost that slot, and every later slot was then
+       decoded with the table of the slot before it, with no way for software
+       to recover. Which armed half fills first was also open.
+     - high
+     - The tag carries the slot number modulo 4 in bits [15:14], and each
+       half is armed with one. A half fills only with its own slot number, is
+       closed when the number changes, and an armed half whose slot has passed
+       is released as missed with an end-of-slot word. With two matching
+       halves, half 0 fills first.
+     - ``errors``
+   * - S2
+     - The decision divided by the noise floor in whitening and multiplied the
+       threshold by it again, so the same signal-to-noise ratio gave a
+       detection at one input level and DTX at another.
+     - high
+     - The statistic is the whitened energy corrected only for the number of
+       summed vectors and the block exponent, which is 1 for the noise-floor
+       covariance. It does not change when samples and noise floor are scaled
+       together.
+     - ``all_shifts`` (scaled slot)
+   * - S3
+     - A core reset after beat 6 of an RB-symbol left the front end on beat
+       7, which was taken as beat 0, so ports 8 to 15 were paired with the
+       next resource element's ports 0 to 7 until the next reset.
+     - high
+     - A tag change before 24 beats discards the partial RB-symbol, flags it
+       and restarts the count at that beat.
+     - ``core_reset``
+   * - S4
+     - The result of a table entry whose samples never arrived was undefined,
+       and a match encoder that returns row 0 on a miss reported a decision
+       from another RB's samples.
+     - medium
+     - An RB with any listed symbol missing reads no rows and returns one DTX
+       word per UE with the missing flag, in table order.
+     - ``errors``
+
+Changes after the reviews
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - Id
+     - Case
+     - Severity
+     - Change
+     - Covered by
+   * - C1
+     - Forward substitution z = L^-1 y on the shared array makes each used
+       vector a chain of seven dependent steps through two-stage multipliers,
+       so the array idles on RBs with few used vectors and its schedule
+       depends on the data.
+     - medium
+     - The factorization unit also forms the inverse factor W = L^-1 with its
+       own multipliers, inside its 40-cycle interval. The array then computes
+       z = W y, 32 independent products per used vector, which keeps the
+       plan's array budget.
+     - chol unit test, back-end unit test, ``workload``

@@ -1,0 +1,229 @@
+Specification of pucch_det
+==========================
+
+``pucch_det`` detects PUCCH format 0 HARQ-ACK for one 100 MHz carrier of a
+64T64R massive-MIMO radio unit. The front end combines the array to 16
+antenna ports. The block forms 16 spatial beams with a DFT across the ports,
+keeps four of them, buffers one slot, and for each PUCCH resource block
+whitens the used cyclic shifts against the interference measured on the
+unused ones before a GLRT decision per UE. The chip carries two instances, one
+per carrier, so the DU receives decisions instead of raw streams.
+
+The block is one flat level on ASAP7. Its core clock runs at 1.125 GHz
+(889 ps) at the slow corner (SS, 0.63 V, 100 C). Everything that you see at
+the ports and registers is in the interface description, which a testbench can
+be built from alone. This document covers how the block is built and why its
+sizes are what they are.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - Unit
+     - Module
+     - Function
+   * - Sample port
+     - ``smp_port``
+     - Edge registers, beat pairing, framing and routing of each RB-symbol
+       to a half
+   * - Spatial DFT
+     - ``sdft``
+     - 16-point DFT across the ports, folded over two cycles on 8 lanes
+   * - Beam reduction
+     - ``beam_sel``
+     - Keeps 4 of the 16 beams, chosen per half, as one 128-bit word
+   * - Grid writer
+     - ``grid_wr``
+     - Core side of arming, half state, rows and tag directory of each half
+   * - Grid buffer
+     - ``grid_buf``
+     - Eight 256x128 SRAMs, four per half, 1,024 rows each
+   * - Allocation tables
+     - ``alloc_tab``
+     - Two 128x64 two-clock SRAMs, one per half
+   * - RB sequencer
+     - ``rb_seq``
+     - Walks the table of a closed half, finds the rows of each RB, issues
+       jobs and grid reads, and ends each half with a marker
+   * - Cyclic-shift transform
+     - ``cs_xform``
+     - Base-sequence derotation and 12-point DFT per beam and symbol
+   * - Multiplier array
+     - ``mac_array``
+     - ``NUM_MULT`` shared real multipliers
+   * - Covariance
+     - ``cov_acc``
+     - Interference covariance from the unused shifts, loading and block
+       exponent
+   * - Factorization
+     - ``chol``
+     - Cholesky factor and its inverse, two RBs interleaved
+   * - Whitening
+     - ``whiten``
+     - Whitened energy of every used shift
+   * - Decision
+     - ``glrt``
+     - Strongest hypothesis per UE, DTX test, decision and end-of-slot words
+   * - Result port
+     - ``res_port``
+     - 16-word FIFO and output register
+   * - Register port
+     - ``cfg_regs``
+     - Software registers, table window, arming, status
+
+All of the datapath runs on ``core_clk``. Only ``cfg_regs`` and the write side
+of the allocation tables run on ``cfg_clk``.
+
+A resource element arrives as two beats of eight ports. The sample port pairs
+them and the DFT turns them into 16 beams over two cycles. Four beams, chosen
+by the half's ``BEAMS`` register, are written as one row of the filling half.
+Twelve rows make an RB-symbol, and the grid writer records its tag in the
+half's directory. When the half closes, the sequencer walks its table in entry
+order. For each RB it reads one or two entries, matches their tags against
+the directory, and streams the 12 or 24 rows into the cyclic-shift transform.
+That gives one 4-beam vector per cyclic shift and symbol. Vectors on unused
+shifts build the covariance, the factorization turns it into the inverse
+factor, and the array whitens the vectors on used shifts. The decision unit
+sums the whitened energy of each hypothesis over the RB's symbols, picks the
+strongest per UE and writes one word per UE into the result FIFO.
+
+Slot halves
+-----------
+
+Half ``h`` holds one slot: rows in SRAMs ``4h`` to ``4h + 3``, a directory of
+up to 85 tags and table ``h``. Row ``r`` of a half is word ``r[9:2]`` of SRAM
+``r[1:0]`` of that half, so consecutive reads rotate over the half's four
+SRAMs. The filling half and the processing half are different SRAMs, so writes
+and reads never meet on one macro.
+
+Ownership of a half decides who may touch its table. Software writes the
+table and the half's registers, then arms it. Arming is a level request per
+half. ``cfg_regs`` raises ``arm_req[h]``, the core takes the half on the
+synchronized request and raises ``own[h]``, ``cfg_regs`` lowers the request
+once it sees ``own[h]``, and the core lowers ``own[h]`` after the half's
+end-of-slot word has been taken at the result port and the request is low. A
+reset of either side lowers only that side's level, which the other side reads
+as no request or as a release, so no half is ever armed without a software
+arm.
+
+Each half is armed with a slot number, which the tag also carries (modulo 4).
+A half fills only with RB-symbols of its own slot number, so a late arm loses
+only its own slot, and the next slot is decoded with its own table. The rules
+are listed in the interface description.
+
+Clocks, resets and crossings
+----------------------------
+
+``core_clk`` (889 ps) and ``cfg_clk`` (5 ns) are unrelated. Every crossing
+goes through a wrapper.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Signal
+     - Wrapper
+     - Why it is safe
+   * - ``arm_req[1:0]`` into the core
+     - ``cdc_sync``
+     - Single-bit levels
+   * - Armed fields (beams, noise, count, slot)
+     - none, captured on the synchronized request
+     - Held stable in ``cfg_clk`` while the request is high, because writes to
+       an owned half are refused. The core captures them at most four
+       ``core_clk`` cycles (3.6 ns) after the request rises, which is inside
+       one ``cfg_clk`` period, so a register reset cannot change them during
+       the capture.
+   * - ``own[1:0]`` into ``cfg_clk``
+     - ``cdc_sync``
+     - Single-bit levels
+   * - Error events
+     - ``cdc_pulse``
+     - Request and acknowledge per event, so a reset of either side gives no
+       false event
+   * - Drop and slot counters
+     - ``cdc_sync``
+     - Gray code, one step at a time
+   * - Core reset state
+     - ``cdc_sync``
+     - Single-bit level that holds the counter copies
+   * - Table write and read
+     - the two-clock table SRAM
+     - Ownership keeps the two sides apart in time
+
+Each crossing is bounded in the constraints by ``set_max_delay
+-ignore_clock_latency`` of one ``core_clk`` period with ``set_false_path
+-hold``.
+
+Each reset pin passes through ``rst_sync`` in its own domain, and all flops use
+the synchronized reset synchronously. The interface description lists what a
+reset of each domain does alone.
+
+Throughput and latency
+----------------------
+
+The array is the shared resource. A used vector costs 32 products for its
+whitening and 8 for its energy, an unused one 32 for its covariance terms, so
+a two-symbol RB of 24 vectors with ``U`` used costs 768 + 8U products, at most
+960. At eight multipliers that is 120 cycles, inside the 128-cycle target. A
+one-symbol RB costs at most 480 products, 60 cycles at eight multipliers and
+40 at twelve, so the factorization must start a new RB at least every 40
+cycles to keep pace over the whole accepted range of ``NUM_MULT``.
+
+The factorization's serial chain is longer than 40 cycles. Two RBs are
+interleaved in its recurrence, and its interval is derived cycle by cycle in
+its section below. The covariance of one RB, the factorization of the next
+and the whitening of the one before overlap, because the array works RBs from
+a queue.
+
+A half is processed once its last RB-symbol is written. The first RB takes
+about 340 cycles from its first grid read to its last decision word, and
+each later RB adds at most the array time above. The back end's section gives
+both slot cases (42 two-symbol RBs and one one-symbol RB, and 85 one-symbol
+RBs) at 4, 8 and 12 multipliers against the bound of 6,000 cycles, which
+scales with the array.
+
+Power
+-----
+
+Clock gating has two levels. Every unit has a unit gate near the clock root
+that stops its subtree when it has nothing in flight. Below it, fine-grained
+gates follow the load enables of wide register groups. Gate enables and
+isolation selects are computed one cycle early and registered next to the
+gates they drive, so that no enable crosses the block within the cycle in
+which it is used. The sample edge registers are the stated exception, because
+``smp_valid`` must enable them in its own cycle to capture the first beat
+after a gap. Multiplier operands are held by their registers when a lane is
+idle, which isolates the multipliers without AND gates in the data path.
+
+With clocks running and no PUCCH, only the clock root, the unit gates, the
+sample handshake and the ``cfg_clk`` logic toggle. Standard-cell power at idle
+must be at most 15% of full load, and at one RB per 1,280 cycles at most 25%.
+
+Test
+----
+
+The design is fully scanned with synchronous resets. Every flop is replaced
+by a scan flop after the floorplan, and the chains are stitched by placement
+after the first global placement: eight chains on ``core_clk`` and one on
+``cfg_clk``, none crossing a domain and none ending on a synchronizer's first
+stage. ``scan_en`` drives the test enable of every clock gate, forces the grid
+SRAMs' chip enables low and the table SRAMs' enables low. In the ``shift`` mode
+both clocks run at 10 ns with ``scan_en`` held at 1, and in ``func`` at 0.
+
+.. include:: units/front_end.rst
+
+.. include:: units/control.rst
+
+.. include:: units/datapath_control.rst
+
+.. include:: units/cs_xform.rst
+
+.. include:: units/chol.rst
+
+.. include:: units/back_end.rst
+
+.. include:: physical.rst
