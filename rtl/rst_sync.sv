@@ -3,7 +3,8 @@
 module rst_sync (
   input  logic clk,
   input  logic rst_in_n,
-  output logic rst_n
+  output logic rst_n,
+  output logic rst_next_n
 );
 
   logic stage1_n;
@@ -16,5 +17,6 @@ module rst_sync (
   end
 
   assign rst_n = stage2_n;
+  assign rst_next_n = stage1_n;
 
 endmodule
