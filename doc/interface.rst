@@ -408,8 +408,8 @@ A request held high through that time is served at the first edge after it.
    * - 0x012 + 8h
      - ``COUNT[h]``
      - RW
-     - [7:0] number of table entries, 0 to 128. A larger value is stored as
-       128. Reset value 0.
+     - [7:0] number of table entries, 0 to 128. A written value above 128
+       (all 32 bits taken as unsigned) is stored as 128. Reset value 0.
    * - 0x013 + 8h
      - ``SLOT[h]``
      - RW
@@ -545,6 +545,10 @@ Resets
 
 Each reset acts on its own domain and is synchronized there, so its effect
 begins two cycles after the pin falls and ends two cycles after it rises.
+Hold ``core_rst_n`` low for at least 20 ns and ``cfg_rst_n`` for at least
+four ``cfg_clk`` cycles, so that the other domain sees the reset. A register
+access taken before the register reset acts is acknowledged, and the reset
+then returns its register to the reset value.
 
 A core reset alone clears the sample port, the pipeline, the grid writer and
 its tag directories, the sequencer and the result FIFO, and releases both
