@@ -39,18 +39,21 @@ module pucch_det
 
   // reset synchronizers
   logic core_rst_sync_n;
+  logic core_rst_next_n;
   logic cfg_rst_sync_n;
 
   rst_sync u_core_rst (
     .clk       (core_clk),
-    .rst_in_n  (core_rst_n),
-    .rst_n     (core_rst_sync_n)
+    .rst_in_n    (core_rst_n),
+    .rst_n       (core_rst_sync_n),
+    .rst_next_n  (core_rst_next_n)
   );
 
   rst_sync u_cfg_rst (
     .clk       (cfg_clk),
-    .rst_in_n  (cfg_rst_n),
-    .rst_n     (cfg_rst_sync_n)
+    .rst_in_n    (cfg_rst_n),
+    .rst_n       (cfg_rst_sync_n),
+    .rst_next_n  ()
   );
 
   // arm handshake and armed fields
@@ -127,6 +130,7 @@ module pucch_det
   cfg_regs u_cfg_regs (
     .clk             (cfg_clk),
     .rst_n           (cfg_rst_sync_n),
+    .scan_en         (scan_en),
     .cfg_req         (cfg_req),
     .cfg_we          (cfg_we),
     .cfg_addr        (cfg_addr),
@@ -163,6 +167,7 @@ module pucch_det
   smp_port u_smp_port (
     .clk         (core_clk),
     .rst_n       (core_rst_sync_n),
+    .rst_next_n  (core_rst_next_n),
     .scan_en     (scan_en),
     .smp_valid   (smp_valid),
     .smp_ready   (smp_ready),
@@ -321,6 +326,7 @@ module pucch_det
     .close_missed  (close_missed),
     .half_count    (half_count),
     .half_noise    (half_noise),
+    .half_slot     (half_slot),
     .dir_tag       (dir_tag),
     .dir_fill      (dir_fill),
     .tr_en         (tr_en),
@@ -338,27 +344,330 @@ module pucch_det
     .ev_missing    (ev_core[EV_MISSING])
   );
 
+  // cyclic-shift transform
+  logic        store_ready;
+  logic        vec_valid;
+  logic        vec_first;
+  logic        vec_last;
+  job_t        vec_job;
+  logic        vec_symbol;
+  logic [3:0]  vec_shift;
+  logic [95:0] vec_data;
+
+  cs_xform u_cs_xform (
+    .clk          (core_clk),
+    .rst_n        (core_rst_sync_n),
+    .scan_en      (scan_en),
+    .job_valid    (job_valid),
+    .job_ready    (job_ready),
+    .job          (job),
+    .row_valid    (row_valid),
+    .row_index    (row_index),
+    .row_data     (gr_data),
+    .store_ready  (store_ready),
+    .vec_valid    (vec_valid),
+    .vec_first    (vec_first),
+    .vec_last     (vec_last),
+    .vec_job      (vec_job),
+    .vec_symbol   (vec_symbol),
+    .vec_shift    (vec_shift),
+    .vec_data     (vec_data)
+  );
+
   // detection back end
+  localparam int WHITE_ENTRIES = 4;
+  localparam int ENTRY_W = $clog2(WHITE_ENTRIES);
+
   logic        rw_valid;
   logic [63:0] rw_data;
   logic        rw_marker;
   logic        rw_credit;
 
-  pucch_backend u_backend (
-    .clk        (core_clk),
-    .rst_n      (core_rst_sync_n),
-    .scan_en    (scan_en),
-    .job_valid  (job_valid),
-    .job_ready  (job_ready),
-    .job        (job),
-    .row_valid  (row_valid),
-    .row_index  (row_index),
-    .row_data   (gr_data),
-    .rw_valid   (rw_valid),
-    .rw_data    (rw_data),
-    .rw_marker  (rw_marker),
-    .rw_credit    (rw_credit)
+  logic                  cv_valid;
+  logic                  cv_ready;
+  logic [3:0][19:0]      cv_diag;
+  logic [5:0][19:0]      cv_off_re;
+  logic [5:0][19:0]      cv_off_im;
+  logic [1:0]            cv_tag;
+
+  logic                  ch_valid;
+  logic                  ch_ready;
+  logic [3:0][19:0]      ch_wdiag;
+  logic [5:0][19:0]      ch_woff_re;
+  logic [5:0][19:0]      ch_woff_im;
+  logic [4:0]            ch_wexp;
+  logic [1:0]            ch_tag;
+
+  logic        job_taken;
+  logic        back_end_active;
+
+  assign job_taken = job_valid & job_ready;
+
+  // slots
+  job_t [3:0]      slot_job;
+  logic [3:0]      slot_valid;
+  logic [3:0]      slot_filled;
+  logic [3:0]      slot_process;
+  logic [3:0][4:0] slot_unused;
+  logic [3:0][5:0] slot_exponent;
+  logic [2:0]      slot_count;
+  logic [3:0][4:0] slot_wexp;
+  logic            slot_free;
+
+  // array tasks and store reads
+  logic               cov_valid;
+  logic [1:0]         cov_slot;
+  logic [4:0]         cov_index;
+  logic               cov_fresh;
+  logic               cov_last;
+  logic               cov_take;
+  logic               white_valid;
+  logic [1:0]         white_slot;
+  logic [4:0]         white_index;
+  logic [ENTRY_W-1:0] white_entry;
+  logic               white_rb_last;
+  logic               white_parity;
+  logic               factor_parity_next;
+  logic               white_take;
+  logic               white_rb_done;
+  logic [1:0]         read_slot;
+  logic [4:0]         read_index;
+  logic [95:0]        read_data;
+  logic [3:0][19:0]   w_diag;
+  logic [5:0][19:0]   w_off_re;
+  logic [5:0][19:0]   w_off_im;
+
+  // energy quads
+  logic [WHITE_ENTRIES-1:0][7:0][15:0] z_data;
+  logic [ENTRY_W:0]                    quad_head;
+  logic [ENTRY_W+1:0]                  quad_count;
+  logic [WHITE_ENTRIES-1:0]            quad_hyp_last;
+  logic                                quad_credit;
+  logic [1:0]                          quad_take;
+  logic                                quad_complete;
+  logic [ENTRY_W-1:0]                  quad_complete_entry;
+
+  // products
+  logic                          partial_task;
+  logic                          partial_cov;
+  logic [2:0]                    partial_cycle;
+  logic [NUM_MULT/4-1:0]         partial_quad;
+  logic                          product_task;
+  logic                          product_cov;
+  logic [2:0]                    product_cycle;
+  logic                          product_fresh;
+  logic                          product_last;
+  logic [ENTRY_W-1:0]            product_entry;
+  logic [NUM_MULT/4-1:0]         product_quad;
+  logic [NUM_MULT/4-1:0]         product_quad_complete;
+  logic [NUM_MULT-1:0][31:0]     product;
+
+  // hypothesis energies
+  logic        record_valid;
+  logic        record_ready;
+  logic [34:0] record_energy;
+  logic [1:0]  record_hypothesis;
+  logic [2:0]  record_ue;
+  logic        record_ue_last;
+  logic        record_rb_last;
+
+  cov_acc u_cov_acc (
+    .clk            (core_clk),
+    .rst_n          (core_rst_sync_n),
+    .scan_en        (scan_en),
+    .job_taken      (job_taken),
+    .store_ready    (store_ready),
+    .vec_valid      (vec_valid),
+    .vec_first      (vec_first),
+    .vec_last       (vec_last),
+    .vec_job        (vec_job),
+    .vec_symbol     (vec_symbol),
+    .vec_shift      (vec_shift),
+    .vec_data       (vec_data),
+    .active_next    (back_end_active),
+    .slot_job       (slot_job),
+    .slot_valid     (slot_valid),
+    .slot_filled    (slot_filled),
+    .slot_process   (slot_process),
+    .slot_unused    (slot_unused),
+    .slot_exponent  (slot_exponent),
+    .slot_count     (slot_count),
+    .slot_free      (slot_free),
+    .read_slot      (read_slot),
+    .read_index     (read_index),
+    .read_data      (read_data),
+    .cov_valid      (cov_valid),
+    .cov_slot       (cov_slot),
+    .cov_index      (cov_index),
+    .cov_fresh      (cov_fresh),
+    .cov_last       (cov_last),
+    .cov_take       (cov_take),
+    .partial_task   (partial_task),
+    .partial_cov    (partial_cov),
+    .partial_cycle  (partial_cycle),
+    .product_task   (product_task),
+    .product_cov    (product_cov),
+    .product_cycle  (product_cycle),
+    .product_fresh  (product_fresh),
+    .product_last   (product_last),
+    .product        (product),
+    .cv_valid       (cv_valid),
+    .cv_ready       (cv_ready),
+    .cv_diag        (cv_diag),
+    .cv_off_re      (cv_off_re),
+    .cv_off_im      (cv_off_im),
+    .cv_tag         (cv_tag)
   );
+
+  mac_array #(.Z_DEPTH(WHITE_ENTRIES)) u_mac_array (
+    .clk                    (core_clk),
+    .rst_n                  (core_rst_sync_n),
+    .scan_en                (scan_en),
+    .active_next            (back_end_active),
+    .cov_valid              (cov_valid),
+    .cov_slot               (cov_slot),
+    .cov_index              (cov_index),
+    .cov_fresh              (cov_fresh),
+    .cov_last               (cov_last),
+    .cov_take               (cov_take),
+    .white_valid            (white_valid),
+    .white_slot             (white_slot),
+    .white_index            (white_index),
+    .white_entry            (white_entry),
+    .white_rb_last          (white_rb_last),
+    .white_parity           (white_parity),
+    .factor_parity_next     (factor_parity_next),
+    .white_take             (white_take),
+    .white_rb_done          (white_rb_done),
+    .read_slot              (read_slot),
+    .read_index             (read_index),
+    .read_data              (read_data),
+    .w_diag                 (w_diag),
+    .w_off_re               (w_off_re),
+    .w_off_im               (w_off_im),
+    .z_data                 (z_data),
+    .quad_head              (quad_head),
+    .quad_count             (quad_count),
+    .quad_hyp_last          (quad_hyp_last),
+    .quad_credit            (quad_credit),
+    .quad_take              (quad_take),
+    .quad_complete          (quad_complete),
+    .quad_complete_entry    (quad_complete_entry),
+    .partial_task           (partial_task),
+    .partial_cov            (partial_cov),
+    .partial_cycle          (partial_cycle),
+    .partial_quad           (partial_quad),
+    .product_task           (product_task),
+    .product_cov            (product_cov),
+    .product_cycle          (product_cycle),
+    .product_fresh          (product_fresh),
+    .product_last           (product_last),
+    .product_entry          (product_entry),
+    .product_quad           (product_quad),
+    .product_quad_complete  (product_quad_complete),
+    .product                (product)
+  );
+
+  chol u_chol (
+    .clk          (core_clk),
+    .rst_n        (core_rst_sync_n),
+    .scan_en      (scan_en),
+    .in_valid     (cv_valid),
+    .in_ready     (cv_ready),
+    .in_diag      (cv_diag),
+    .in_off_re    (cv_off_re),
+    .in_off_im    (cv_off_im),
+    .in_tag       (cv_tag),
+    .out_valid    (ch_valid),
+    .out_ready    (ch_ready),
+    .out_wdiag    (ch_wdiag),
+    .out_woff_re  (ch_woff_re),
+    .out_woff_im  (ch_woff_im),
+    .out_wexp     (ch_wexp),
+    .out_tag      (ch_tag)
+  );
+
+  whiten #(.Z_DEPTH(WHITE_ENTRIES)) u_whiten (
+    .clk                    (core_clk),
+    .rst_n                  (core_rst_sync_n),
+    .scan_en                (scan_en),
+    .active_next            (back_end_active),
+    .slot_job               (slot_job),
+    .slot_count             (slot_count),
+    .slot_filled            (slot_filled),
+    .slot_process           (slot_process),
+    .slot_wexp              (slot_wexp),
+    .ch_valid               (ch_valid),
+    .ch_ready               (ch_ready),
+    .ch_wdiag               (ch_wdiag),
+    .ch_woff_re             (ch_woff_re),
+    .ch_woff_im             (ch_woff_im),
+    .ch_wexp                (ch_wexp),
+    .ch_tag                 (ch_tag),
+    .white_valid            (white_valid),
+    .white_slot             (white_slot),
+    .white_index            (white_index),
+    .white_entry            (white_entry),
+    .white_rb_last          (white_rb_last),
+    .white_parity           (white_parity),
+    .factor_parity_next     (factor_parity_next),
+    .white_take             (white_take),
+    .white_rb_done          (white_rb_done),
+    .w_diag                 (w_diag),
+    .w_off_re               (w_off_re),
+    .w_off_im               (w_off_im),
+    .z_data                 (z_data),
+    .quad_head              (quad_head),
+    .quad_count             (quad_count),
+    .quad_hyp_last          (quad_hyp_last),
+    .quad_credit            (quad_credit),
+    .quad_take              (quad_take),
+    .quad_complete          (quad_complete),
+    .quad_complete_entry    (quad_complete_entry),
+    .partial_task           (partial_task),
+    .partial_cov            (partial_cov),
+    .partial_quad           (partial_quad),
+    .product_task           (product_task),
+    .product_cov            (product_cov),
+    .product_cycle          (product_cycle),
+    .product_entry          (product_entry),
+    .product_quad           (product_quad),
+    .product_quad_complete  (product_quad_complete),
+    .product                (product),
+    .record_valid           (record_valid),
+    .record_ready           (record_ready),
+    .record_energy          (record_energy),
+    .record_hypothesis      (record_hypothesis),
+    .record_ue              (record_ue),
+    .record_ue_last         (record_ue_last),
+    .record_rb_last         (record_rb_last)
+  );
+
+  glrt u_glrt (
+    .clk                (core_clk),
+    .rst_n              (core_rst_sync_n),
+    .scan_en            (scan_en),
+    .active_next        (back_end_active),
+    .slot_job           (slot_job),
+    .slot_valid         (slot_valid),
+    .slot_process       (slot_process),
+    .slot_unused        (slot_unused),
+    .slot_exponent      (slot_exponent),
+    .slot_wexp          (slot_wexp),
+    .slot_free          (slot_free),
+    .record_valid       (record_valid),
+    .record_ready       (record_ready),
+    .record_energy      (record_energy),
+    .record_hypothesis  (record_hypothesis),
+    .record_ue          (record_ue),
+    .record_ue_last     (record_ue_last),
+    .record_rb_last     (record_rb_last),
+    .rw_valid           (rw_valid),
+    .rw_data            (rw_data),
+    .rw_marker          (rw_marker),
+    .rw_credit          (rw_credit)
+  );
+
 
   // result port
   res_port u_res_port (

@@ -1,0 +1,420 @@
+Back end
+--------
+
+The back end turns the 4-beam vectors of the cyclic-shift transform into
+decision words. ``cov_acc`` stores every RB that arrives and builds the
+interference covariance from its unused shifts, ``chol`` factors it, and
+``whiten`` whitens the vectors of every hypothesis and sums their energy.
+``glrt`` picks the strongest hypothesis of each UE, applies the DTX test and
+sends the words to the result port. All of the products of covariance,
+whitening and energy run on the ``NUM_MULT`` lanes of ``mac_array``.
+
+Up to four RBs are in the back end at once. Each takes one slot from its first
+vector to its last word, and every unit works the slots in arrival order, so
+the covariance of one RB, the factorization of the next and the whitening of
+the one before overlap. Jobs that end a half (``marker`` or ``missed``),
+missing jobs and RBs without a valid UE in their first entry also take a slot,
+so that their words keep table order, but they skip the covariance, the
+factorization and the whitening.
+
+.. list-table:: Interfaces of the back end
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - Signal
+     - Bits
+     - Meaning
+   * - ``job_taken``
+     - 1
+     - Job handshake at the transform, ``job_valid & job_ready``
+   * - ``store_ready``
+     - 1
+     - A flop. High when a whole RB and its job fit in addition to every
+       job already taken
+   * - ``vec_valid``, ``vec_first``, ``vec_last``
+     - 1 each
+     - One vector per beat, no back-pressure. A job without rows gives one
+       beat with ``vec_first`` and ``vec_last`` set
+   * - ``vec_symbol``, ``vec_shift``, ``vec_data``, ``vec_job``
+     - 1, 4, 96, 126
+     - Store position ``12 vec_symbol + vec_shift``, beam ``b`` in
+       ``vec_data[24b+23:24b]`` with I below Q, and the job, read at
+       ``vec_first``
+   * - ``cv_*``
+     - 20 each, 2
+     - Scaled covariance R' to the factorization, tag = slot
+   * - ``ch_*``
+     - 20 each, 5, 2
+     - Inverse factor W of the next RB in slot order, with ``wexp`` and tag
+   * - ``rw_valid``, ``rw_data``, ``rw_marker``
+     - 1, 64, 1
+     - One word per cycle at most, from flops, ``rw_marker`` on end-of-slot
+       words
+   * - ``rw_credit``
+     - 1
+     - One pulse for every word that leaves the result FIFO
+
+Vector store and slots
+~~~~~~~~~~~~~~~~~~~~~~
+
+The store sits in ``cov_acc``, where the vectors arrive and where the
+covariance reads them first. It holds four slots of 24 vectors of 96 bits
+(9,216 flops), one clock gate per vector. Symbol 0 fills positions 0 to 11
+and symbol 1 positions 12 to 23. The array reads it through one port, one
+vector per task, for covariance and whitening alike.
+
+A job counts against the four slots from its handshake at the transform until
+``glrt`` has issued its last word, so ``store_ready`` never promises one slot
+twice, whatever the transform's latency. The slot is captured at the job's
+first vector, with the job, its used-shift mask and its count ``N_u`` of
+unused vectors. Each unit keeps its own slot position counted modulo 8
+against the count of captured slots, so that a unit that has gone round the
+four slots waits for the next capture instead of finding an old one.
+
+Covariance
+~~~~~~~~~~
+
+A shift of a symbol is used when a valid UE of that symbol's entry has a
+hypothesis on it. The other shifts are unused, and their vectors from all of
+the RB's symbols are accumulated as A = sum y y^H in 16 terms of 32 bits:
+term ``i`` (0 to 3) is the diagonal I_i^2 + Q_i^2, term 4 + 2k the real part
+I_i I_j + Q_i Q_j of pair k, and term 5 + 2k its imaginary part
+Q_i I_j - I_i Q_j. Pair k runs over (1,0), (2,0), (2,1), (3,0), (3,1), (3,2).
+Products 2m and 2m + 1 of a vector task feed term m, so each term takes its
+inputs from fixed lanes.
+
+Because every hypothesis set is closed under a shift by 6, the number of
+unused vectors is always even. When ``N_u`` is below four the covariance is
+the noise floor alone and the unused vectors are not multiplied at all.
+
+Once the last products of an RB have been added, the 16 terms move into a
+snapshot, and the accumulators are free for the next RB. A converter then
+produces R' in ten cycles, four values per cycle in the last four.
+
+.. list-table:: Loading and block exponent
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Quantity
+     - Value
+   * - ``nf``
+     - ``job.noise``, with 0 taken as 1
+   * - R, ``N_u`` of 4 or more
+     - A + ``N_u`` nf I, with ``nvec`` = ``N_u``
+   * - R, ``N_u`` below 4
+     - nf I, with ``nvec`` = 1
+   * - ``b``
+     - ``msb(max R_ii) - 18``, plus one if the largest diagonal would round
+       to 2^19, so ``b`` lies in -18 to 10
+   * - R'
+     - R 2^-b, rounded half to even, largest diagonal in [2^18, 2^19).
+       Off-diagonal terms stay below the largest diagonal in magnitude and
+       need no saturation
+
+Multiplier array
+~~~~~~~~~~~~~~~~
+
+Each lane multiplies a 21-bit signed operand by a 16-bit signed one. The
+first stage forms the products of the low byte (as unsigned) and the high
+byte of the 16-bit operand, the second adds them, and the 32-bit result is
+exact for every product that the back end makes. Operand registers load only
+when the lane has a product, so an idle lane's multiplier does not toggle.
+
+Work comes as vector tasks of 32 products and as energy quads of four
+squares. A task always starts on lane 0 and takes ``C`` = ceil(32 / N)
+cycles, product ``p`` on lane ``p mod N`` in cycle ``p div N``, so every
+lane multiplexes only ``C`` operand choices. Energy quads go to whole groups
+of four lanes that no task uses: all of them in an energy cycle, and the free
+groups in a task's last cycle.
+
+The array decides each cycle one cycle ahead, in this order:
+
+#. continue the current task,
+#. an energy cycle, if quads fill every lane group,
+#. start the prefetched task, once its vector is in the buffer and, for
+   whitening, the factor register holds its RB's factor,
+#. an energy cycle with the quads there are,
+#. nothing.
+
+Quads are taken in order, and one cycle closes at most one hypothesis, which
+needs a free record entry in ``whiten``. The next task is prefetched into one
+of two vector buffers while the current one runs, covariance tasks before
+whitening tasks, so that the factorization gets its input as early as
+possible.
+
+.. list-table:: Task shape by array size
+   :header-rows: 1
+   :widths: 16 16 22 22 24
+
+   * - ``NUM_MULT``
+     - ``C``
+     - Products in last cycle
+     - Free lane groups in last cycle
+     - Energy quads per energy cycle
+   * - 4
+     - 8
+     - 4
+     - 0
+     - 1
+   * - 8
+     - 4
+     - 8
+     - 0
+     - 2
+   * - 12
+     - 3
+     - 8
+     - 1
+     - 3
+
+Whitening and energy
+~~~~~~~~~~~~~~~~~~~~
+
+``whiten`` starts an RB once all of its vectors are stored. It walks the
+valid UEs of the first entry in field order, then their hypotheses, then the
+RB's symbols, and gives one whitening task for each. Hypothesis ``k`` of a UE
+sits on shift ``(s + 3k) mod 12`` for two bits or ``(s + 6k) mod 12`` for one
+bit, with ``s`` the base shift of that symbol's entry (a field of 12 to 15
+counts as 0 to 3). The UEs of a consistent table are disjoint, so every used
+vector is whitened exactly once.
+
+A task computes z = W y with W = W_int 2^-wexp lower triangular: row ``i``
+takes ``2i + 1`` products for its real part (the diagonal term, then
+Re W_ij I_j and -Im W_ij Q_j for each j below i) and as many for its
+imaginary part. The 35-bit sums are rounded half to even by 2^17 and
+saturated to +/-32767. With the largest W_int term near 2^19, as the
+factorization delivers it, z keeps about 2.5 bits below the sample LSB, which
+adds less noise than the 12-bit samples carry.
+
+The four z vectors in flight each hold two quads. The factor register loads
+the next RB's factor as soon as the last task of the RB before has issued,
+and a parity bit carried by every task keeps the array from issuing a task
+against the wrong factor. The energy of each hypothesis, summed over its
+quads, goes into a four-entry record queue towards ``glrt``.
+
+Decision
+~~~~~~~~
+
+For each valid UE, ``glrt`` keeps the hypothesis with the largest energy E,
+the lowest ``k`` on a tie. Its statistic is
+T = ``nvec`` 2^-b sum |z|^2 in true scale, which is sum y^H (R / nvec)^-1 y
+and does not change when the samples and the noise floor are scaled
+together. The metric field is T in unsigned fixed point with four fraction
+bits:
+
+  metric = min(2^32 - 1, round(``nvec`` E 2^(38 - 2 wexp - b)))
+
+with rounding half to even when bits drop. The UE is DTX when the metric is
+below ``threshold`` x 4 x (number of symbols), so the entry's threshold (four
+fraction bits) is a whitened energy per beam and per symbol. A DTX or missing
+word has both ACK bits at 0. A missing job gives one word per valid UE of its
+first entry with ``missing`` and ``dtx`` set, hypothesis 0 and metric 0. A
+job with ``marker`` or ``missed`` gives the end-of-slot word with the count of
+decision words since the previous one.
+
+Each word needs one of 16 credits, taken when the word enters the four-stage
+word pipeline and given back by ``rw_credit``. Without a credit, ``glrt``
+holds its records, the records hold the energy quads and the whitening tasks
+wait, so back-pressure at the result pins stops the array without losing
+work.
+
+.. list-table:: Number formats
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Quantity
+     - Bits
+     - Format
+   * - Sample I, Q
+     - 12
+     - signed
+   * - Covariance term
+     - 32
+     - signed, magnitude below 2^28 for 24 vectors
+   * - R' diagonal, off-diagonal
+     - 20, 20
+     - unsigned, signed
+   * - ``b``
+     - 6
+     - signed
+   * - Operands
+     - 21, 16
+     - signed (W_int, sample or z), (sample or z)
+   * - Product
+     - 32
+     - signed
+   * - z
+     - 16
+     - signed
+   * - Hypothesis energy E
+     - 35
+     - unsigned
+   * - Metric
+     - 32
+     - unsigned, four fraction bits, saturating
+
+Throughput
+~~~~~~~~~~
+
+A two-symbol RB with ``U`` used vectors takes 24 tasks, ``24 - U`` of them
+covariance and ``U`` whitening, and ``2U`` energy quads. At 4 and 8 lanes the
+tasks fill every lane, so the worst RB (``U`` = 24, 960 products) takes 960 /
+``NUM_MULT`` cycles. At 12 lanes each task leaves one lane group free in its
+last cycle, which takes one quad, so the worst RB takes 24 x 3 + 24 / 3 = 80
+cycles. At other sizes the energy uses only whole lane groups, which gives
+216, 192, 168, 120, 108 and 96 cycles at 5, 6, 7, 9, 10 and 11 lanes.
+
+.. list-table:: Sustained interval, two-symbol RBs with every shift used
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - ``NUM_MULT``
+     - Array bound
+     - Measured
+     - Target
+   * - 4
+     - 240
+     - 240
+     - 256
+   * - 8
+     - 120
+     - 120
+     - 128
+   * - 12
+     - 80
+     - 84
+     - 86
+
+Latency
+~~~~~~~
+
+An RB's slot time is its arrival, ten cycles of conversion, the
+factorization latency ``L``, its whitening and a short tail through the
+records and the word pipeline. With four slots the sustained interval cannot
+fall below a quarter of that time. This limits one-symbol RBs at 12 lanes,
+which need 40 cycles of array time but run at 42 cycles for ``L`` up to 70,
+45 at ``L`` = 90 and 50 at ``L`` = 110.
+
+The figures below run from the first vector that the back end receives to the
+last decision word of the slot, with ``L`` = 90 and a factorization interval
+of 40. The slot bound scales with the target interval (6,000 x 256 / 128,
+6,000 and 6,000 x 86 / 128). The time from the slot's last resource element
+to the first vector belongs to the units ahead and is not counted here, so
+it must stay within the margin column.
+
+.. list-table:: Slot latency in cycles
+   :header-rows: 1
+   :widths: 12 14 18 18 18 20
+
+   * - ``NUM_MULT``
+     - First RB
+     - 42 two-symbol and 1 one-symbol RB
+     - 85 one-symbol RBs
+     - Bound
+     - Margin
+   * - 4
+     - 361
+     - 10,317
+     - 10,317
+     - 12,000
+     - 1,683
+   * - 8
+     - 237
+     - 5,217
+     - 5,217
+     - 6,000
+     - 783
+   * - 12
+     - 204
+     - 3,689
+     - 3,920
+     - 4,031
+     - 111
+
+At 12 lanes the one-symbol slot is the tight case. A factorization latency
+above 90 cycles, or a transform that needs more than about 100 cycles to its
+first vector, misses the scaled bound there.
+
+Clock gating
+~~~~~~~~~~~~
+
+Each unit has a unit gate whose enable flop loads "a slot is claimed or
+reserved in the next cycle", which ``cov_acc`` derives from the job handshake
+on the free clock. ``glrt`` also keeps its gate open while its word pipeline
+holds words, and its credit count runs on the free clock. Every gate enable
+below is a flop loaded one cycle ahead, and the operand selects of the lanes
+are flops of the array's decision.
+
+.. list-table:: Fine-grained gates
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Register groups with their own gate
+   * - ``cov_acc``
+     - each stored vector (96), each slot descriptor (4), each covariance
+       term (16), the snapshot, the output register to the factorization
+   * - ``mac_array``
+     - each lane's operands, each lane's two multiplier stages, the two
+       vector buffers
+   * - ``whiten``
+     - the factor register, the cycle sums, each row sum (8), each z entry
+       (4), the energy quads
+   * - ``glrt``
+     - none, the unit is small
+
+The input register of ``cov_acc`` loads every cycle of the unit clock,
+because the transform gives no notice ahead of a vector. Data registers have
+no reset. Control flops reset synchronously, and the unit gates are open
+during reset.
+
+Model and unit test
+~~~~~~~~~~~~~~~~~~~
+
+``model/detect.py`` is bit-exact with the RTL. ``detect_rb(job, vecs)``
+returns the decision words of one job, ``end_word(half, slot, words,
+missed)`` the end-of-slot word, and ``reference_statistics(job, vecs)`` the
+statistic of every hypothesis in floating point. It calls ``factor()`` of
+``model/chol.py`` for W.
+
+``python3 tests/unit/back_end/run.py`` generates the cases from the model,
+builds the testbench at 4, 8 and 12 lanes and runs them. The testbench wires
+the four units as the top does, with a stand-in for ``chol`` that checks
+every R' against the model and returns the model's W after ``L`` cycles
+(``+chol_latency``, ``+chol_interval``), or with ``rtl/chol.sv`` under
+``--real-chol``. ``--factor FILE`` takes ``factor()`` from another file.
+
+.. list-table:: Unit test checks
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case set
+     - Content
+   * - ``mix``
+     - 300 jobs: one and two symbols, hopping maps, every shift used, two
+       unused vectors, missing jobs, RBs without UEs, ends of halves with and
+       without ``missed``. Run with and without random vector gaps and result
+       back-pressure
+   * - ``sustained``, ``one_symbol``, ``slot``
+     - 42 two-symbol RBs, 85 one-symbol RBs and the 42 + 1 slot, every shift
+       used, for the figures above
+   * - ``scale``, ``scaled``
+     - 80 RBs, then the same RBs with samples x2 and noise floor x4. Every
+       decision field must match and the metrics agree within 2%
+   * - bad expectation
+     - One metric bit of the ``mix`` expectation flipped, which must fail
+   * - float statistic
+     - The metric against ``reference_statistics``: median error below
+       0.5% and 99% of the words within 5%
+
+Every word is compared bit for bit, and the result side fails on a word
+pushed without a credit. The decision fields under scaling matched in all 266
+words, with metrics within 1.9%. Against the float statistic the median error
+is 0.02% and the 99th percentile 2.4%. The largest error, 14%, comes from an
+RB with four unused vectors and a noise floor of 0, where R is nearly
+singular. Array sizes 5, 6, 7, 9, 10 and 11 pass the same runs.
+
+These results were taken with a floating-point stand-in for ``factor()``,
+because ``model/chol.py`` did not exist yet. The runs with the real
+factorization model, with ``rtl/chol.sv``, in four-state simulation and on a
+netlist have not been done.
