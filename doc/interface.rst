@@ -533,6 +533,9 @@ Register accesses are served one at a time, in the order they are issued.
    * - Arm of both halves with one slot number
      - Half 0 takes the slot. Half 1 waits for a later slot with that number
        and is released as missed when one or two later slots have passed.
+       An RB-symbol with that slot number that starts within ten cycles after
+       the last beat of the RB-symbol with the last flag is dropped. One that
+       starts later goes to half 1.
    * - Read of ``ERROR`` in the cycle an event arrives
      - The read returns the value before the event. The bit is set after it.
    * - Write of 1 to an ``ERROR`` bit in the cycle an event sets it
