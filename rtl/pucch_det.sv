@@ -673,6 +673,7 @@ module pucch_det
   res_port u_res_port (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
+    .rst_next_n    (core_rst_next_n),
     .scan_en       (scan_en),
     .rw_valid      (rw_valid),
     .rw_data       (rw_data),
