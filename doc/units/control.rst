@@ -1,5 +1,5 @@
 Registers, tables and grid buffer
-=================================
+---------------------------------
 
 All software-visible state of ``pucch_det`` lives in ``cfg_regs`` on
 ``cfg_clk``. The unit answers every register access itself, holds the half
@@ -12,7 +12,7 @@ pucch_det*. This page describes how they are built and what you can rely on
 inside the block.
 
 Register port
--------------
+~~~~~~~~~~~~~
 
 An access is taken at the edge at which ``cfg_req`` is high, ``cfg_ack`` is low
 and the port is open. Reads are answered from a multiplexer that is decoded
@@ -64,7 +64,7 @@ half registers and the table pass through a holding register (``addr_q``,
        entry keeps its value.
 
 Arm handshake
--------------
+~~~~~~~~~~~~~
 
 Each half has its own level handshake between ``arm_req`` (register side) and
 ``own`` (core side), and a register ``owned`` that the register side uses for
@@ -127,7 +127,7 @@ request. In neither case is a half taken without a software arm, and every
 taken half is released once the core has finished it.
 
 Resets
-------
+~~~~~~
 
 Each reset pin passes through ``rst_sync``, so its effect starts at the second
 rising edge after the pin falls and ends at the second rising edge after the
@@ -151,7 +151,7 @@ shorter core reset a counter copy can take one wrong value, and the register
 side can show a half free for a cycle while the core takes it again.
 
 Crossings
----------
+~~~~~~~~~
 
 The synchronizers are instantiated in ``pucch_det``, and ``cfg_regs`` receives
 the synchronized values. Each crossing needs a maximum delay of one
@@ -204,7 +204,7 @@ argument for ``arm_fields`` below depends on that bound.
        ``core_clk``, and table ``h`` is only written while half ``h`` is free.
 
 Clock gating
-------------
+~~~~~~~~~~~~
 
 Every gate enable is a flop on the clock above the gate, loaded one cycle
 before the edge that it opens. The write gates of the grid SRAM pairs are the
@@ -255,7 +255,7 @@ The flops that first see a request run on the free clock. These are
 the half registers take their reset values.
 
 Allocation tables
------------------
+~~~~~~~~~~~~~~~~~
 
 ``alloc_tab`` holds one ``fakeregfile_128x64`` per half (``g_table[h]``). Entry
 ``e`` of half ``h`` is word ``e`` of table ``h``. A 32-bit table write is sent
@@ -280,7 +280,7 @@ arrives. You can read one entry every cycle.
      - ``tr_data`` holds the entry.
 
 Grid buffer
------------
+~~~~~~~~~~~
 
 ``grid_buf`` holds the eight ``fakeram_256x128`` grid SRAMs as four pairs. Pair
 ``p`` (``g_pair[p]``) holds SRAM ``p`` of half 0 and SRAM ``p`` of half 1
@@ -330,7 +330,7 @@ channel. A registered enable would need the grid writer to announce a write one
 cycle early, which its port does not do.
 
 Memory wrappers and models
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``sram_grid`` and ``sram_table`` contain the macro and nothing else. The only
 change that they make is to force the grid chip enable and the table read and
@@ -356,7 +356,7 @@ The simulation models in ``tb/macros`` are written from the macros' pin lists.
        word at ``rclk``. ``rdata_out`` holds otherwise.
 
 Unit test
----------
+~~~~~~~~~
 
 ``tests/unit/cfg_regs/run.sh`` builds a simulator bench of ``cfg_regs`` with
 the reset synchronizers, all crossings of ``pucch_det``, ``alloc_tab`` and a

@@ -1,5 +1,5 @@
 Cyclic-shift transform
-======================
+----------------------
 
 The cyclic-shift transform (``cs_xform``) turns the grid rows of one RB into
 one vector per cyclic shift. For every symbol of the RB and every kept beam
@@ -22,7 +22,7 @@ and 0 in the others, which leaves 2.5 dB of headroom. Anything that is bit
 exact is defined by ``model/cs_xform.py``.
 
 Ports
------
+~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -78,7 +78,7 @@ Ports
      - The job, constant over its vectors
 
 Jobs and vectors
-----------------
+~~~~~~~~~~~~~~~~
 
 A job is accepted at a rising edge with ``job_valid`` and ``job_ready`` high.
 ``job_ready`` is high only when ``store_ready`` is high in the same cycle,
@@ -97,7 +97,7 @@ exactly one beat with ``vec_first`` and ``vec_last`` set, ``vec_symbol`` and
 ``vec_shift`` 0 and ``vec_data`` 0, in order behind the vectors of earlier jobs.
 
 Arithmetic
-----------
+~~~~~~~~~~
 
 Because every base-sequence phase is an odd multiple of pi/4, the derotated
 sample scaled by sqrt 2 is one of ``(S, -D)``, ``(-D, -S)``, ``(-S, D)`` and
@@ -155,7 +155,7 @@ Against the definition in floating point, the output is within 0.9 LSB
 ``S`` and ``D`` adds at most 0.37 LSB and about 0.04 LSB rms.
 
 Cycle plan
-----------
+~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +184,7 @@ edge 5 and shift 11 at edge 16. With rows that follow acceptance at once, a
 two-symbol job takes 27 cycles and a one-symbol job 20, measured back to back.
 
 Clock gating
-------------
+~~~~~~~~~~~~
 
 The unit gate runs ``unit_clk`` while a job is offered with ``store_ready``
 high, while any job, row or vector is in flight, and through reset. Its
@@ -230,7 +230,7 @@ is idle. Data registers have no reset. Control registers reset synchronously,
 and when the unit is idle they already hold their reset values.
 
 Special cases
--------------
+~~~~~~~~~~~~~
 
 Groups 30 and 31 are not defined by the standard. The unit takes them as
 groups 0 and 1.
@@ -240,7 +240,7 @@ A reset drops every job, row and vector in flight. ``job_ready`` is low while
 accepted.
 
 Verification
-------------
+~~~~~~~~~~~~
 
 ``tests/unit/cs_xform/run.sh`` lints the unit, checks the model against the
 definition, writes vectors from the model and runs the testbench in Verilator.

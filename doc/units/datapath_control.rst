@@ -1,5 +1,5 @@
 Grid writer, RB sequencer and result port
-=========================================
+-----------------------------------------
 
 These three units sit around the grid buffer and the allocation tables, all on
 ``core_clk``. The grid writer (``grid_wr``) owns the core side of arming,
@@ -13,10 +13,10 @@ half, which closes the loop back to the grid writer. The timing below is what
 you can rely on when you connect a neighbouring unit or write a test.
 
 Grid writer
------------
+~~~~~~~~~~~
 
 State of a half
-~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^
 
 Each half is in one of four states. ``own[h]`` is high in every state except
 free.
@@ -52,7 +52,7 @@ a closed half do not change until the half has been released and armed again,
 so you can read them from the sequencer without any handshake.
 
 Arming and release
-~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^
 
 The synchronized ``arm_req[h]`` is sampled on the free clock. If it is high in
 cycle C while ``own[h]`` is low, the half is taken in cycle C+1. At the end of
@@ -68,7 +68,7 @@ Without this, a request that the register side has not yet lowered would take
 the half a second time.
 
 Rules at the start of an RB-symbol
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Every word from the beam selector carries its sideband (``re_side_t``). When a
 word with index 0 arrives, the grid writer applies these rules with slot
@@ -93,7 +93,7 @@ half has closed in the meantime, the RB-symbol is not written. An RB-symbol
 that closes a half by repeat or overflow is not written either.
 
 Writing rows and committing tags
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Word ``i`` of a written RB-symbol goes to row ``12f + i`` of its half, where
 ``f`` is ``dir_fill`` of the half. The word with index 11 commits the tag to
@@ -125,7 +125,7 @@ T+2, and a tag committed in cycle T+1 is visible to the repeat check of the
 next word.
 
 Closes
-~~~~~~
+^^^^^^
 
 ``close_valid``, ``close_half`` and ``close_missed`` form a one-cycle pulse
 per closed half. One word can close two halves (a filling half by rule 1 or 3
@@ -134,10 +134,10 @@ are then sent in consecutive cycles, the filling half first, and two missed
 halves in half order. Halves are processed in this order.
 
 RB sequencer
-------------
+~~~~~~~~~~~~
 
 Walking a half
-~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^
 
 Closed halves wait in a two-entry queue. For the half at its head the
 sequencer captures the entry count, noise floor and slot, then walks entries
@@ -181,7 +181,7 @@ are defined. When ``two_symbols`` is 0, the fields of symbol 1 keep old values,
 and you must ignore them.
 
 Lookup and read timing
-~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^
 
 The table read and the tag match form a fixed pipeline. The directory of the
 half is compared with the key by 85 comparators, and entries at or above
@@ -220,7 +220,7 @@ two-symbol RB. A missing RB takes 8 cycles and a marker 2. The first entry of
 a half is read five cycles after its close pulse.
 
 Result port
------------
+~~~~~~~~~~~
 
 Decision words enter a 16-word FIFO together with their marker bit. Behind it
 are a stage register and the output register, which drives ``res_valid`` and
@@ -254,7 +254,7 @@ A word pushed in cycle P can be on ``res_data`` in cycle P+3 at the earliest.
 With ``res_ready`` held high the port passes one word per cycle.
 
 Clock gating
-------------
+~~~~~~~~~~~~
 
 Each unit has a unit gate whose enable is registered on the free clock from
 what the unit has in flight or will see in the next cycle. Wide register
@@ -276,7 +276,7 @@ last at least two ``core_clk`` cycles, which the 20 ns minimum of the core
 reset covers.
 
 Unit test
----------
+~~~~~~~~~
 
 ``tests/unit/grid_seq`` runs the three units together with stand-ins for the
 grid buffer and the tables, which have the read latency of two cycles given
@@ -331,7 +331,7 @@ when the testbench reports the lost word.
        result back-pressure
 
 Results
-~~~~~~~
+^^^^^^^
 
 The unit test passes all 13 scenarios with Verilator at seeds 1 to 9, and at
 seed 1 in a four-state simulation of the same testbench, in which no control
