@@ -3,7 +3,7 @@
 package pucch_pkg;
 
   // array size
-  parameter int NUM_MULT = 8;
+  parameter int NUM_MULT = 4;
 
   // grid and table sizes
   parameter int RES_PER_RB = 12;
