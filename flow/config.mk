@@ -1,0 +1,68 @@
+# Flow settings
+
+DESIGN_TOP = pucch_det
+FLOW_THREADS = 8
+BUILD = build/flow
+
+# platform
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+VT_TAGS = L SL
+CELL_LEFS = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+MACRO_LIBS = $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_128x64.lib
+corner_libs = $(foreach vt,$(VT_TAGS), \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz)
+SLOW_LIBS = $(call corner_libs,SS)
+RC_SETTINGS = $(PLATFORM_DIR)/setRC.tcl
+TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+SITE = asap7sc7p5t
+TAP_CELL = TAPCELL_ASAP7_75t_L
+
+# constraints
+FUNC_SDC = constraints/func.sdc
+SDC_HELPER_DIR = /opt/signoff
+
+# synthesis
+# DFFHQx4 has no scan twin, and the scan flops and clock gates come from
+# the scan swap and the RTL only.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASR* DFFL* DHL* DLL*
+SLVT_MAX_PCT = 35
+
+# floorplan
+CORE_UTILIZATION = 53
+UTILIZATION_MAX = 62
+CORE_ASPECT = 1.5
+CORE_MARGIN = 2.16
+CORE_WIDTH =
+CORE_HEIGHT =
+MACRO_HALO = 2.16
+PAIR_CHANNEL = 12.0
+TABLE_CHANNEL = 12.0
+PIN_LAYER = M5
+SOUTH_PIN_ORDER = flow/south_pins.txt
+NORTH_PIN_ORDER = flow/north_pins.txt
+NORTH_PIN_SPAN = 40.0
+MIN_SIGNAL_LAYER = M2
+MAX_SIGNAL_LAYER = M7
+TAP_DISTANCE = 25
+
+# power grid
+M5_PITCH = 5.4
+M6_PITCH = 5.4
+M7_PITCH = 10.8
+TOP_STRAP_PITCH = 40.0
+TOP_STRAP_WIDTH = 1.6
+
+# placement
+PLACE_DENSITY = 0.62
+LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASR* DFFL* DHL* DLL* SDFL*
+
+# scan
+CORE_CHAINS = 8
+CFG_CHAINS = 1

@@ -1,0 +1,95 @@
+# PUCCH format 0 detector, flat block on ASAP7
+
+include = "signoff/pucch_det.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/synth.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SRAMs: the grid SRAM comes with the kit, the table SRAM's kit model has other ports
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan and the chains are stitched after placement; the RTL ties scan_out low"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "each reset pin is asynchronous and passes rst_sync in its own clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "in scan shift the resets are held by the tester and the chains pass through the reset synchronizers"
+
+# levels between the clock domains
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_regs.arm_req*"]
+reason = "arm requests, levels held until the core answers with ownership"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_grid_wr.own*"]
+reason = "ownership levels of the halves, read back by the register side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_rst.stage2_n*"]
+reason = "core reset state for the status register"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_event*.u_event.src_req*", "g_event*.u_event.u_req_sync.stage2*"]
+reason = "error event requests and their acknowledges, levels of a four-phase handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_grid_wr.drop_gray*", "u_res_port.slot_gray*"]
+reason = "status counters in Gray code, one bit changing at a time"
+
+# held fields
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_regs.g_half*.fields*"]
+reason = "armed fields, held in cfg_clk while the arm request is high and captured behind a clock gate enabled from the synchronized request"
+
+# coverage
+[[coverage.exclude]]
+module = "rb_seq"
+text = ["default: begin"]
+reason = "state is only loaded with the six codes of state_t, so the default item of its case is never reached"
+
+# Power at the typical corner, fed where the M8 and M9 straps of each net
+# cross, as the chip grid above them does. scripts/power_sources.py writes
+# these points from the placed DEF; write them again when the outline moves.
+[power]
+mode = "func"
+sources.VDD = [["M9", 15.760, 15.760], ["M9", 15.760, 55.760], ["M9", 15.760, 95.760], ["M9", 15.760, 135.760], ["M9", 15.760, 175.760], ["M9", 55.760, 15.760], ["M9", 55.760, 55.760], ["M9", 55.760, 95.760], ["M9", 55.760, 135.760], ["M9", 55.760, 175.760], ["M9", 95.760, 15.760], ["M9", 95.760, 55.760], ["M9", 95.760, 95.760], ["M9", 95.760, 135.760], ["M9", 95.760, 175.760], ["M9", 135.760, 15.760], ["M9", 135.760, 55.760], ["M9", 135.760, 95.760], ["M9", 135.760, 135.760], ["M9", 135.760, 175.760], ["M9", 175.760, 15.760], ["M9", 175.760, 55.760], ["M9", 175.760, 95.760], ["M9", 175.760, 135.760], ["M9", 175.760, 175.760], ["M9", 215.760, 15.760], ["M9", 215.760, 55.760], ["M9", 215.760, 95.760], ["M9", 215.760, 135.760], ["M9", 215.760, 175.760], ["M9", 255.760, 15.760], ["M9", 255.760, 55.760], ["M9", 255.760, 95.760], ["M9", 255.760, 135.760], ["M9", 255.760, 175.760], ["M9", 295.760, 15.760], ["M9", 295.760, 55.760], ["M9", 295.760, 95.760], ["M9", 295.760, 135.760], ["M9", 295.760, 175.760]]
+sources.VSS = [["M9", 12.160, 12.160], ["M9", 12.160, 52.160], ["M9", 12.160, 92.160], ["M9", 12.160, 132.160], ["M9", 12.160, 172.160], ["M9", 52.160, 12.160], ["M9", 52.160, 52.160], ["M9", 52.160, 92.160], ["M9", 52.160, 132.160], ["M9", 52.160, 172.160], ["M9", 92.160, 12.160], ["M9", 92.160, 52.160], ["M9", 92.160, 92.160], ["M9", 92.160, 132.160], ["M9", 92.160, 172.160], ["M9", 132.160, 12.160], ["M9", 132.160, 52.160], ["M9", 132.160, 92.160], ["M9", 132.160, 132.160], ["M9", 132.160, 172.160], ["M9", 172.160, 12.160], ["M9", 172.160, 52.160], ["M9", 172.160, 92.160], ["M9", 172.160, 132.160], ["M9", 172.160, 172.160], ["M9", 212.160, 12.160], ["M9", 212.160, 52.160], ["M9", 212.160, 92.160], ["M9", 212.160, 132.160], ["M9", 212.160, 172.160], ["M9", 252.160, 12.160], ["M9", 252.160, 52.160], ["M9", 252.160, 92.160], ["M9", 252.160, 132.160], ["M9", 252.160, 172.160], ["M9", 292.160, 12.160], ["M9", 292.160, 52.160], ["M9", 292.160, 92.160], ["M9", 292.160, 132.160], ["M9", 292.160, 172.160]]
