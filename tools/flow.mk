@@ -1,0 +1,20 @@
+# Tool commands of the flow
+
+TOOL_VERSIONS := $(shell gatesyn --version 2>&1; laypnr --version 2>&1; eqcheck --version 2>&1)
+
+# synthesis: gatesyn with the script beside this file
+run_synthesis = gatesyn tools/synth.tcl
+
+# layout stages: laypnr takes OpenROAD's Tcl
+run_layout = laypnr -threads $(FLOW_THREADS) -no_splash -log $(BUILD)/logs/$(2).log -exit $(1)
+
+# equivalence: eqcheck on a job that tools/equivalence.sh writes
+run_equivalence = tools/equivalence.sh
+
+# stop early where a tool of the flow is missing
+.PHONY: tools-present
+tools-present:
+	@for tool in gatesyn laypnr eqcheck openroad signoff verilator; do \
+	  command -v $$tool > /dev/null || { echo "tools: $$tool is not installed"; exit 1; }; \
+	done
+	@echo "tools: $(TOOL_VERSIONS)"
