@@ -119,7 +119,7 @@ module cov_acc
     amount = 5'(exponent + 6'sd18);
     shifted = wide >>> amount;
     below = 48'(wide) & ~({48{1'b1}} << amount);
-    guard = (amount != 5'd0) && below[6'(amount) - 6'd1];
+    guard = (amount != 5'd0) && below[6'(amount - 5'd1)];
     sticky = (amount > 5'd1) && ((below & ~({48{1'b1}} << (amount - 5'd1))) != '0);
     return shifted[19:0] + 20'(guard && (sticky || shifted[0]));
   endfunction
@@ -320,7 +320,8 @@ module cov_acc
     end
   end
 
-  assign read_data = store[read_slot][read_index];
+  // Read 0 past the last vector, which no task asks for.
+  assign read_data = (read_index < 5'd24) ? store[read_slot][read_index] : '0;
 
   // covariance tasks
   logic [2:0]  cov_place;

@@ -221,6 +221,11 @@ module glrt
     end
   end
 
+  // Widen to eight UE codes, so that the unused codes 6 and 7 read 0.
+  logic [7:0] two_bit_wide;
+
+  assign two_bit_wide = 8'(job.ue_two_bit[0]);
+
   // word of the issue
   always_comb begin
     item.kind = (walk_state == WALK_SEEK) ? KIND_END
@@ -228,7 +233,7 @@ module glrt
               : KIND_DECISION;
     item.hypothesis = (walk_state == WALK_RECORDS) ? chosen_hypothesis : 2'd0;
     item.ue = (walk_state == WALK_RECORDS) ? record_ue : ue;
-    item.two_bit = job.ue_two_bit[0][item.ue];
+    item.two_bit = two_bit_wide[item.ue];
     item.rb = job.rb;
     item.symbol = job.symbol;
     item.slot = job.slot;
@@ -283,6 +288,8 @@ module glrt
     logic [5:0] right;
     logic [5:0] left;
     logic [39:0] below;
+    logic [63:0] below_wide;
+    logic [63:0] product_wide;
     if (scale_valid) begin
       round_item <= scale_item;
       right = 6'(-scale_item.shift);
@@ -294,8 +301,12 @@ module glrt
       end else begin
         below = scale_product & ~({40{1'b1}} << right);
         round_quotient <= 32'(scale_product >> right);
-        round_up <= below[right - 6'd1]
-                  & (((below & ~({40{1'b1}} << (right - 6'd1))) != '0) | scale_product[right]);
+        // Index zero-extended copies, whose bits above 39 are 0, because a
+        // wide right shift rounds on them.
+        below_wide = 64'(below);
+        product_wide = 64'(scale_product);
+        round_up <= below_wide[right - 6'd1]
+                  & (((below & ~({40{1'b1}} << (right - 6'd1))) != '0) | product_wide[right]);
         round_overflow <= (scale_product >> right) > 40'hFFFF_FFFF;
       end
     end

@@ -194,12 +194,15 @@ module whiten
   logic [3:0]  step;
   logic [3:0]  shift;
   logic [4:0]  shift_sum;
+  logic [7:0]  two_bit_wide;
 
   assign walk_slot = walk_place[1:0];
   assign walk_present = (walk_place != slot_count);
   assign job = slot_job[walk_slot];
   assign handshake = ch_valid & ch_ready;
-  assign two_bit = job.ue_two_bit[0][ue];
+  // Widen to eight UE codes, so that the unused codes 6 and 7 read 0.
+  assign two_bit_wide = 8'(job.ue_two_bit[0]);
+  assign two_bit = two_bit_wide[ue];
   assign last_symbol = !job.two_symbols | symbol;
   assign last_hypothesis = two_bit ? (hypothesis == 2'd3) : (hypothesis == 2'd1);
 
