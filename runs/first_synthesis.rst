@@ -26,10 +26,14 @@ kept, LVT and SLVT cells). The counts are those of ``make synth`` in
      - 406
      - 16.3%
 
+The factorization unit was still changing during these two runs. On the
+committed RTL (run r04) synthesis gives 116,620 cells at 8 and 112,273 at 4,
+so one multiplier lane costs about 1,090 cells and 160 um2.
+
 The plan estimated about 50,000 placed cells. The count is more than twice
 that at every accepted value, because the array is a small part of the block.
-Four multiplier lanes and their operand and product registers are about
-2,900 cells, 2.4% of the total. Most of the registers sit in the covariance
+Four multiplier lanes and their operand and product registers are 2,900 to
+4,350 cells, 2.4% to 3.7% of the total. Most of the registers sit in the covariance
 unit's vector store and the transform's accumulators:
 
 .. list-table:: Registers by unit at NUM_MULT = 8
