@@ -179,6 +179,11 @@ its section below. The covariance of one RB, the factorization of the next
 and the whitening of the one before overlap, because the array works RBs from
 a queue.
 
+``NUM_MULT`` is set to 4 in the package, the value that comes nearest the
+planned cell count (see the run record of the first synthesis). The array
+then takes 240 cycles for a two-symbol RB, inside the requirements' 256 at
+that size.
+
 A half is processed once its last RB-symbol is written. The first RB takes
 about 340 cycles from its first grid read to its last decision word, and
 each later RB adds at most the array time above. The back end's section gives
@@ -196,7 +201,30 @@ isolation selects are computed one cycle early and registered next to the
 gates they drive, so that no enable crosses the block within the cycle in
 which it is used. The sample edge registers are the stated exception, because
 ``smp_valid`` must enable them in its own cycle to capture the first beat
-after a gap. Multiplier operands are held by their registers when a lane is
+after a gap. A few gates take their enable in its own cycle from the valid
+flop of the stage just before them, which is placed next to the gate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Gated registers
+     - Enable in its own cycle
+   * - Sample edge registers (``smp_port``)
+     - the ``smp_valid`` pin
+   * - First DFT stage (``sdft``)
+     - ``re_valid`` from the sample port
+   * - Grid word register (``beam_sel``)
+     - the DFT's output valid
+   * - Input register of the grid writer (``grid_wr``)
+     - ``bs_valid`` from the beam reduction
+   * - SRAM write registers in the channel (``grid_buf``)
+     - ``gw_en`` from the grid writer
+   * - Result FIFO write side (``res_port``)
+     - ``rw_valid`` from the decision unit
+
+The result output register is loaded by ``res_ready`` in its own cycle, with
+the next word staged so that only a 2:1 select depends on the pin. Multiplier operands are held by their registers when a lane is
 idle, which isolates the multipliers without AND gates in the data path.
 
 With clocks running and no PUCCH, only the clock root, the unit gates, the
