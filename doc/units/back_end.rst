@@ -195,9 +195,9 @@ quads, goes into a four-entry record queue towards ``glrt``.
 Decision
 ~~~~~~~~
 
-T = ``nvec`` 2^-b sum ``|z|^2`` in true scale, which is sum y^H (R / nvec)^-1 y
+For each valid UE, ``glrt`` keeps the hypothesis with the largest energy E,
 the lowest ``k`` on a tie. Its statistic is
-T = ``nvec`` 2^-b sum |z|^2 in true scale, which is sum y^H (R / nvec)^-1 y
+T = ``nvec`` 2^-b sum ``|z|^2`` in true scale, which is sum y^H (R / nvec)^-1 y
 and does not change when the samples and the noise floor are scaled
 together. The metric field is T in unsigned fixed point with four fraction
 bits:
