@@ -122,7 +122,10 @@ Every run starts with both resets applied. Unless its row says otherwise,
    * - ``backpressure``
      - Three slots with many UEs per RB and ``res_ready`` high in 35% of
        cycles, with stalls of 60 cycles, so that the result FIFO fills and
-       the back end waits.
+       the back end waits. A fourth slot of six one-bit UEs per RB is then
+       sent with ``res_ready`` held low for 3,000 cycles. The result credits
+       and the record queue run out, and a missing entry is reached with no
+       credit left.
      - 
    * - ``hopping``
      - Two slots of two-symbol RBs whose UE base shifts differ per UE between
@@ -136,7 +139,12 @@ Every run starts with both resets applied. Unless its row says otherwise,
        samples doubled and ``NOISE`` four times larger, at an amplitude that
        keeps the spatial DFT out of saturation. The generator stops if the
        model's decisions of the two differ (DTX, missing, ACK bits, and the
-       hypothesis of a detected UE).
+       hypothesis of a detected UE). A third slot holds three RBs built from
+       noise-free tones, each on one kept beam and one shift: one whose
+       largest diagonal rounds up to 2^19 at the noise floor chosen for it,
+       one with a block exponent of 4 and a small positive Im R_32, and one
+       whose strongest vector has its row 3 imaginary whitening sum 1 to 3
+       above a rounding point.
      - ``slot_latency_cycles``
    * - ``errors``
      - Register map and reset values, unused addresses, ``COUNT`` above 128,
@@ -145,7 +153,11 @@ Every run starts with both resets applied. Unless its row says otherwise,
        an arm in the middle of its slot, an arm after its slot passed
        (released as missed while the next slot uses its own table), both
        halves armed with one slot number, writes and a second arm to an
-       owned half, and a table entry whose samples never arrive.
+       owned half, and a table entry whose samples never arrive. Then one
+       RB-symbol that closes two halves (filling half 0 and missed half 1,
+       the reverse, and two missed halves), entries with no valid UE with and
+       without samples, a noise floor of 0, and twelve trials in which
+       ``DROP`` is cleared one or two register cycles after a drop.
      - 
    * - ``ports``
      - Four slots whose samples are impulses on single ports, full-scale
@@ -278,6 +290,119 @@ the share of cycles left as gaps, a beat count for a partial RB-symbol, and
 an optional beat after which the bench cuts the stream with a core reset of
 60 cycles.
 
+Coverage and mutants
+--------------------
+
+Sign-off measures line and branch coverage over the twelve runs and injects
+mutants into the RTL. The figures below come from this command on the
+current cases:
+
+.. code-block:: sh
+
+   signoff run signoff/pucch_det.toml --only lock,design,bench,coverage,mutants -j 3 --out build/verif/final
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 34 32
+
+   * - Check
+     - Result
+     - Bar
+   * - Lines
+     - 99.2% (2,332 of 2,350)
+     - 90%
+   * - Branches
+     - 98.5% (930 of 944)
+     - 90%
+   * - Mutants over all modules
+     - 29 of 30 caught (96.7%)
+     - 85%
+   * - Mutants in control logic
+     - 16 of 20 caught (80%)
+     - 70%
+
+Before the runs were extended, the same bench reached 98.5% of lines and
+97.4% of branches, and caught 26 of the 30 mutants drawn over all modules.
+The extensions of ``backpressure``, ``all_shifts`` and ``errors`` reach ten
+more branches and catch three more mutants. All twelve runs take about 7 s
+in Verilator.
+
+The points that stay uncovered are listed in ``coverage/uncovered.txt`` of
+the run. One is excluded in ``signoff/pucch_det.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Point
+     - Why no run reaches it
+   * - ``rb_seq`` default state (excluded)
+     - ``state`` is only loaded with the six codes of ``state_t``.
+   * - ``glrt`` default walk state
+     - Same as above, for the three codes of ``walk_state_t``. It is not
+       excluded because the other two ``default:`` lines of the module are
+       reached and share its text.
+   * - ``grid_buf`` read select without a pending read
+     - The unit clock runs only in the cycle after a read, and otherwise
+       only with ``scan_en`` high.
+   * - ``mac_array`` energy cycle with no quad, ``whiten`` quad after a
+       closing quad
+     - At ``NUM_MULT`` = 4 the array has one lane group, so an energy cycle
+       always takes one quad and a cycle never holds a second one.
+   * - ``grid_wr`` release while the arm request is high
+     - The request falls three to four ``cfg_clk`` cycles after the take,
+       and no run closes and releases a half that quickly.
+   * - ``glrt`` metric saturation, ``whiten`` z saturation
+     - No run reaches them. Both need a nearly singular covariance together
+       with full-scale vectors aligned to the factor.
+   * - ``chol`` rounding carries and saturation (six points)
+     - Numerical corners of the factorization that the covariances of the
+       runs do not reach.
+
+These mutants survive in the last run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 58
+
+   * - Mutant
+     - Change
+     - Why no short test reaches it
+   * - 15
+     - Test enable of the ``cov_acc`` unit gate stuck at 1
+     - The unit clock also runs in idle cycles. The registers behind it then
+       load idle inputs that nothing reads, so no output changes.
+   * - 111
+     - ``cs_xform`` unit gate also opened while a job waits for
+       ``store_ready``
+     - As above.
+   * - 95
+     - ``cs_xform`` busy term without the row enables
+     - The unit clock stops for one cycle after the last row of a job when
+       nothing else is in flight, so the job's vectors leave one cycle later.
+       Words and their order do not change, and the interface gives no
+       cycle-exact result timing.
+   * - 93
+     - Reset of the ``chol`` step counter ``ahead[0]`` inverted
+     - It changes ``ahead[0]`` only while context 0 is neither live nor
+       running, and every use of it is qualified by ``live`` or ``run``. It
+       is equivalent by inspection. The tool's proof did not finish.
+   * - 94
+     - Gate enable of covariance term 8 stuck at 1
+     - Term 8 then also adds the products of cycle 4 of other tasks. That
+       shows only if a whitening task runs between two covariance tasks of
+       one RB. At four multipliers the transform delivers an RB's vectors
+       faster than the array takes them, and a whitening task fetched ahead
+       of them holds them back until its factor is ready. A scan of 30 RB
+       pairs, with the unused vectors moved over both symbols, never gave
+       that order.
+
+Three mutants of the earlier draw are now caught. The ``DROP`` event that
+reaches ``ERROR`` for two cycles instead of one fails the clear after a drop
+in ``errors``. A bit of Im R_32 stuck at 1 and a bit cleared in a whitening
+sum fail the crafted slot of ``all_shifts``. To repeat one mutant, run the
+command in ``mutants/runs/NUMBER.log.cmd`` of the sign-off output.
+
 Limits
 ------
 
@@ -300,3 +425,8 @@ These points are not checked, or only loosely.
   12-bit cyclic-shift transform, so ``ports`` catches most but not all of
   them. The unit models are the reference there.
 - Scan chains are not exercised, because they are stitched after placement.
+- The clear of ``DROP`` in ``errors`` relies on two drops that leave the pins
+  45 core cycles (40.005 ns) apart reaching ``ERROR`` eight ``cfg_clk``
+  cycles apart. A drop that reached the register side within 5 ps of a
+  ``cfg_clk`` edge would break this, and the run could then fail without a
+  design fault.

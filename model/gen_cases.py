@@ -8,6 +8,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import detect  # noqa: E402
 import pucch_model as pm  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -196,6 +197,8 @@ class Traffic:
             sequence = base_sequence(spec["groups"][position]) * np.exp(2j * np.pi * shift * elements / 12)
             signal += self.amplitude * ue["gain"] * np.outer(sequence, steering(ue["direction"]))
         for source in spec["interferers"]:
+            if source.get("position", position) != position:
+                continue
             sequence = base_sequence(source["group"]) * np.exp(2j * np.pi * source["shift"] * elements / 12)
             signal += self.amplitude * source["gain"] * np.outer(sequence, steering(source["direction"]))
         signal += self.noise * (rng.standard_normal((12, 16)) + 1j * rng.standard_normal((12, 16))) / np.sqrt(2)
@@ -901,7 +904,21 @@ def run_backpressure():
     case.wait_sent()
     case.wait_released(0)
     case.wait_released(1)
+
+    # Hold res_ready low long enough for the credits and the record queue to
+    # run out, with a missing entry behind the first 16 words.
+    case.say("long stall")
+    case.op(OP_RES_READY, 0)
+    specs = [traffic.rb(rb, [12, 13], kinds=[0] * 6) for rb in distinct_rbs(case.rng, 6)]
+    stalled = Slot(traffic, specs)
+    ghost = traffic.entries(traffic.rb(310, [12, 13], kinds=[0] * 6))
+    case.configure(1, 3, stalled.entries[:6] + ghost + stalled.entries[6:])
+    case.arm(2)
+    case.send_slot(stalled, 3)
+    case.wait_sent()
+    case.wait_core(3000)
     case.op(OP_RES_READY, 100)
+    case.wait_released(1)
     case.read(pm.REG_SLOT_COUNT)
     case.check_errors()
     case.finish()
@@ -965,6 +982,168 @@ def all_shift_specs(case, traffic):
     return specs
 
 
+def entry_job(entries, noise):
+    """The job that the sequencer makes of one RB's entries."""
+    fields = [pm.entry_fields(word) for word in entries]
+    pair = fields if len(fields) == 2 else fields * 2
+    return {
+        "marker": 0, "missed": 0, "missing": 0, "half": 0, "slot": 0, "noise": noise,
+        "threshold": fields[0]["threshold"], "two_symbols": int(len(fields) == 2),
+        "symbol": fields[0]["symbol"], "rb": fields[0]["rb"],
+        "group": [field["group"] for field in pair],
+        "ue_valid": [[ue[0] for ue in field["ues"]] for field in pair],
+        "ue_two_bit": [[ue[1] for ue in field["ues"]] for field in pair],
+        "ue_shift": [[ue[2] for ue in field["ues"]] for field in pair],
+    }
+
+
+def row3_imag_sum(factor, vector):
+    """Sum of row 3, imaginary part, of z = W y before its rounding."""
+    wdiag, woff_re, woff_im, _ = factor
+    total = wdiag[3] * vector[3][1]
+    for pair, column in ((3, 0), (4, 1), (5, 2)):
+        total += woff_re[pair] * vector[column][1] + woff_im[pair] * vector[column][0]
+    return total
+
+
+class Crafted:
+    """Noise-free two-symbol RBs made of tones that each land on one kept beam and one shift."""
+
+    # port amplitude to vector value: 4 in the spatial DFT, 12 / 256 in the transform
+    TRANSFER = 0.1875
+
+    def __init__(self, rng, beams):
+        self.rng = rng
+        self.beams = beams
+        self.kept = [(beams >> (4 * k)) & 0xF for k in range(4)]
+        self.traffic = Traffic(rng, beams=beams, amplitude=1.0, noise=0.0)
+        self.arithmetic = pm.Arithmetic()
+
+    def spec(self, rb, group, kinds, shifts):
+        ues = [{"field": index, "two_bit": kind, "shifts": [symbol[index] for symbol in shifts],
+                "tx": None, "direction": 0.0, "gain": 0.0} for index, kind in enumerate(kinds)]
+        return {"rb": rb, "symbols": [12, 13], "groups": [group, group], "threshold": THRESHOLD,
+                "ues": ues, "interferers": []}
+
+    def tone(self, spec, position, shift, beam, value):
+        spec["interferers"].append({"position": position, "shift": shift, "beam": beam,
+                                    "direction": float(self.kept[beam]), "group": spec["groups"][position],
+                                    "gain": complex(value) / self.TRANSFER})
+
+    def random_tone(self, spec, position, shift, beam, magnitude):
+        self.tone(spec, position, shift, beam, magnitude * np.exp(2j * np.pi * self.rng.uniform()))
+
+    def vectors(self, spec, position=None):
+        if position is None:
+            return [self.vectors(spec, index) for index in range(len(spec["symbols"]))]
+        rows = self.arithmetic.rows(self.traffic.samples(spec, position), self.beams)
+        return self.arithmetic.vectors(rows, spec["groups"][position])
+
+    def job(self, spec, noise):
+        return entry_job(self.traffic.entries(spec), noise)
+
+    def tune(self, spec, position, shift, target):
+        """Adjust the tones at one position and shift until the vector there equals target."""
+        tones = [source for source in spec["interferers"]
+                 if source["position"] == position and source["shift"] == shift]
+        for _ in range(60):
+            vector = self.vectors(spec, position)[shift]
+            if all(tuple(vector[source["beam"]]) == target[source["beam"]] for source in tones):
+                return True
+            for source in tones:
+                error = complex(*target[source["beam"]]) - complex(*vector[source["beam"]])
+                source["gain"] += 0.7 * error / self.TRANSFER
+        return False
+
+    def round_up(self, rb):
+        """An RB with four unused vectors and the noise floor that rounds its largest diagonal up to 2^19."""
+        level = 1006.0
+        for _ in range(40):
+            spec = self.spec(rb, 9, [1, 1, 0], [[1, 2, 3], [1, 2, 3]])
+            for position in (0, 1):
+                for shift in (0, 6):
+                    self.random_tone(spec, position, shift, 0, level)
+                    for beam in (1, 2, 3):
+                        self.random_tone(spec, position, shift, beam, 0.15 * level)
+                self.tone(spec, position, 1, 2, 300)
+            diag, _, _, count = detect.loaded_covariance(self.job(spec, 1), self.vectors(spec))
+            plain = max(diag) - count
+            for noise in range(1, 1 << 16):
+                largest = plain + count * noise
+                if detect.block_exponent(largest) > largest.bit_length() - 1 - detect.DIAG_MSB:
+                    return spec, noise
+            level *= 1.004
+        raise ValueError("no noise floor rounds the largest diagonal up")
+
+    def strong(self, rb, noise):
+        """An RB with a block exponent of at least 4 and a small positive Im R_32.
+
+        From an exponent of 4 on, bits 23 and up of a covariance term fall
+        inside R', and a small positive term has all of them clear.
+        """
+        spec = self.spec(rb, 4, [0], [[2], [2]])
+        for position in (0, 1):
+            for shift in (0, 6):
+                self.random_tone(spec, position, shift, 0, 1400)
+            self.tone(spec, position, 2, 1, 400)
+            self.tone(spec, position, 2, 3, 250j)
+        self.tone(spec, 0, 4, 2, 150)
+        self.tone(spec, 0, 4, 3, 150j)
+        diag, _, off_im, _ = detect.loaded_covariance(self.job(spec, noise), self.vectors(spec))
+        if detect.block_exponent(max(diag)) < 4 or not 0 < off_im[5] < 1 << 23:
+            raise ValueError("the strong RB misses its exponent or its Im R_32")
+        return spec
+
+    def boundary(self, rb, noise, draws=500000):
+        """An RB whose strongest vector has its row 3 imaginary sum just above a rounding point.
+
+        Symbol 0 holds every unused vector, so the factor is fixed before the
+        vector on shift 0 of symbol 1 is chosen. The (3,1) products of that sum
+        have bit 2 set, and the decision word changes if the sum is off by 4.
+        """
+        spec = self.spec(rb, 11, [1, 1, 1], [[0, 1, 1], [0, 1, 2]])
+        for shift in (2, 5, 8, 11):
+            for beam in range(4):
+                self.random_tone(spec, 0, shift, beam, 500 * self.rng.uniform(0.3, 1))
+        for beam in range(4):
+            self.tone(spec, 1, 0, beam, 0)
+        job = self.job(spec, noise)
+        vectors = self.vectors(spec)
+        diag, off_re, off_im, nvec, exponent = detect.scaled_covariance(job, vectors)
+        factor = detect.factorize(diag, off_re, off_im)
+        wdiag, woff_re, woff_im, wexp = factor
+        half = 1 << (detect.Z_SHIFT - 1)
+
+        for _ in range(40):
+            # draw I and Q of the four beams, then keep sums 1 to 3 above the rounding point
+            parts = self.rng.integers(-400, 401, size=(draws, 8))
+            real = parts[:, 0::2]
+            imag = parts[:, 1::2]
+            pair_sum = woff_re[4] * imag[:, 1] + woff_im[4] * real[:, 1]
+            total = wdiag[3] * imag[:, 3] + pair_sum
+            total += woff_re[3] * imag[:, 0] + woff_im[3] * real[:, 0]
+            total += woff_re[5] * imag[:, 2] + woff_im[5] * real[:, 2]
+            above = np.mod(total, 2 * half) - half
+            hits = np.nonzero((((pair_sum >> 2) & 1) == 1) & (above > 0) & (above < 4))[0]
+
+            for index in hits:
+                target = [(int(real[index, beam]), int(imag[index, beam])) for beam in range(4)]
+                vectors[1][0] = target
+                energy = sum(detect.energy(detect.whiten(factor, vectors[symbol][0])) for symbol in (0, 1))
+                z = detect.whiten(factor, target)[3][1]
+                moved = detect.saturate(detect.round_shift(row3_imag_sum(factor, target) - 4, detect.Z_SHIFT),
+                                        detect.Z_MAX)
+                other = energy - z * z + moved * moved
+                if detect.metric(energy, nvec, exponent, wexp) == detect.metric(other, nvec, exponent, wexp):
+                    continue
+                if not self.tune(spec, 1, 0, target):
+                    continue
+                words = detect.detect_rb(job, self.vectors(spec))
+                if (words[0] >> 24) & 3 == 0:
+                    return spec
+        raise ValueError("no vector found at the rounding point")
+
+
 def run_all_shifts():
     case = Case("all_shifts", 19)
 
@@ -995,6 +1174,19 @@ def run_all_shifts():
         raise AssertionError(f"all_shifts: scaled slot decides differently\n{first}\n{second}")
     check_mix(case, start, stop, "all_shifts")
     case.wait_released(1)
+    case.check_errors()
+
+    # crafted RBs at the corners of the covariance and whitening arithmetic
+    case.say("crafted")
+    crafted = Crafted(case.rng, 0x8765)
+    first, noise = crafted.round_up(50)
+    specs = [first, crafted.strong(51, noise), crafted.boundary(52, noise)]
+    print(f"all_shifts: crafted RBs at a noise floor of {noise}")
+    slot = Slot(crafted.traffic, specs, order="rb")
+    case.configure(0, 2, slot.entries, noise=noise)
+    case.arm(1)
+    case.send_slot(slot, 2)
+    case.wait_released(0)
     case.check_errors()
     case.finish()
 
@@ -1158,6 +1350,72 @@ def run_errors():
     case.read(pm.count_register(1))
     case.send_slot(slot_j, 3)
     case.wait_released(1)
+    case.check_errors()
+
+    # one RB-symbol closes half 0 without its last flag and misses half 1
+    case.say("two closes")
+    slot_k = small_slot(case, traffic)
+    slot_l = small_slot(case, traffic)
+    case.configure(0, 0, slot_k.entries)
+    case.configure(1, 1, slot_l.entries)
+    case.arm(3)
+    case.send_slot(slot_k, 0, last=False)
+    case.send(pm.make_tag(5, 13, 1, 2), filler)
+    case.wait_released(0)
+    case.wait_released(1)
+    case.check_errors()
+
+    # the same with the halves swapped
+    slot_m = small_slot(case, traffic)
+    slot_n = small_slot(case, traffic)
+    case.configure(1, 3, slot_m.entries)
+    case.configure(0, 0, slot_n.entries)
+    case.arm(3)
+    case.send_slot(slot_m, 3, last=False)
+    case.send(pm.make_tag(6, 13, 1, 1), filler)
+    case.wait_released(1)
+    case.wait_released(0)
+    case.check_errors()
+
+    # both halves missed by one RB-symbol
+    case.configure(0, 2, slot_k.entries)
+    case.configure(1, 3, slot_l.entries)
+    case.arm(3)
+    case.send(pm.make_tag(7, 13, 1, 0), filler)
+    case.wait_released(0)
+    case.wait_released(1)
+    case.check_errors()
+
+    # entries without a valid UE, with and without samples, and a noise floor of 0
+    case.say("no UE, NOISE 0")
+    quiet = [traffic.rb(rb, [12, 13], kinds=[]) for rb in (40, 41)]
+    specs = [traffic.rb(rb, [12, 13]) for rb in (42, 43, 44)] + quiet + [traffic.rb(45, [11])]
+    slot_o = Slot(traffic, specs, order="rb")
+    ghosts = traffic.entries(traffic.rb(302, [12, 13], kinds=[])) + traffic.entries(traffic.rb(303, [11]))
+    entries = slot_o.entries[:4] + ghosts[:2] + slot_o.entries[4:] + ghosts[2:]
+    case.configure(0, 1, entries, noise=0)
+    case.arm(1)
+    case.send_slot(slot_o, 1)
+    case.wait_released(0)
+    case.check_errors()
+
+    # A clear that follows a drop must stick. Two drops 45 core cycles
+    # (40.005 ns) apart reach ERROR eight register cycles apart, so the second
+    # clear below lands one or two cycles after the second drop. Each trial
+    # starts one core cycle later to take both phases.
+    case.say("clear after drop")
+    for trial in range(12):
+        case.wait_core(trial)
+        case.send(pm.make_tag(100 + trial, 2, 0, 1), filler)
+        case.send(pm.make_tag(120 + trial, 2, 0, 1), filler, idle=21)
+        case.poll(pm.REG_ERROR, pm.DROP, pm.DROP)
+        case.write(pm.REG_ERROR, pm.DROP)
+        case.read(pm.REG_ERROR, 0, pm.DROP)
+        case.read(pm.REG_ERROR, 0, pm.DROP)
+        case.write(pm.REG_ERROR, pm.DROP)
+        case.read(pm.REG_ERROR, 0, pm.DROP)
+        case.wait_sent()
+        case.wait_cfg(20)
     case.check_errors()
 
     case.read(pm.REG_SLOT_COUNT)
