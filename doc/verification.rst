@@ -424,9 +424,26 @@ These points are not checked, or only loosely.
 - A difference of one LSB in the spatial DFT is often rounded away in the
   12-bit cyclic-shift transform, so ``ports`` catches most but not all of
   them. The unit models are the reference there.
-- Scan chains are not exercised, because they are stitched after placement.
+- Scan chains are not exercised by the bench, because they are stitched
+  after placement. The scan shift check in ``tests/scan_shift/`` shifts
+  patterns through every chain of the stitched netlist (see the section on
+  test checks in the specification).
 - The clear of ``DROP`` in ``errors`` relies on two drops that leave the pins
   45 core cycles (40.005 ns) apart reaching ``ERROR`` eight ``cfg_clk``
   cycles apart. A drop that reached the register side within 5 ps of a
   ``cfg_clk`` edge would break this, and the run could then fail without a
   design fault.
+
+Known misses
+------------
+
+- The back-end unit test (``tests/unit/back_end/run.py``) fails one of its
+  24 checks. Its model check scales the samples by 2 and the noise floor by 4
+  over 266 decision words, and one decision differs, with metrics apart by up
+  to 4.89% against the check's 2% bar. The statistic itself is defined so
+  that it does not change with the input level. The residue comes from the
+  20-bit fixed point of the factorization on ill-conditioned covariances,
+  whose error grows with the condition number (see the factorization's
+  accuracy section), so a UE whose statistic lies within a few percent of
+  its threshold can change its decision. The bench's ``all_shifts`` run,
+  whose scaled slot must give the same decisions, passes.
