@@ -254,4 +254,6 @@ both clocks run at 10 ns with ``scan_en`` held at 1, and in ``func`` at 0.
 
 .. include:: units/back_end.rst
 
+.. include:: units/test_checks.rst
+
 .. include:: physical.rst
