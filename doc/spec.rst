@@ -256,4 +256,6 @@ both clocks run at 10 ns with ``scan_en`` held at 1, and in ``func`` at 0.
 
 .. include:: units/test_checks.rst
 
+.. include:: units/power.rst
+
 .. include:: physical.rst
