@@ -546,8 +546,11 @@ Register accesses are served one at a time, in the order they are issued.
 Resets
 ------
 
-Each reset acts on its own domain and is synchronized there, so its effect
-begins two cycles after the pin falls and ends two cycles after it rises.
+Each reset acts on its own domain and is synchronized there. A core reset
+takes hold three ``core_clk`` edges after the pin falls and ends three edges
+after it rises, and ``smp_ready`` and ``res_valid`` fall and rise at those
+same edges. A register reset takes hold and ends two ``cfg_clk`` edges after
+the pin changes.
 Hold ``core_rst_n`` low for at least 20 ns and ``cfg_rst_n`` for at least
 four ``cfg_clk`` cycles, so that the other domain sees the reset. A register
 access taken before the register reset acts is acknowledged, and the reset

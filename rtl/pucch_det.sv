@@ -42,7 +42,7 @@ module pucch_det
   logic core_rst_next_n;
   logic cfg_rst_sync_n;
 
-  rst_sync u_core_rst (
+  rst_sync #(.EARLY(1'b1)) u_core_rst (
     .clk       (core_clk),
     .rst_in_n    (core_rst_n),
     .rst_n       (core_rst_sync_n),

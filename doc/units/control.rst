@@ -129,9 +129,11 @@ taken half is released once the core has finished it.
 Resets
 ~~~~~~
 
-Each reset pin passes through ``rst_sync``, so its effect starts at the second
-rising edge after the pin falls and ends at the second rising edge after the
-pin rises.
+Each reset pin passes through ``rst_sync``. The register reset starts at the
+second rising edge after the pin falls and ends at the second rising edge
+after the pin rises. The core's synchronizer has a third stage, so the core
+reset starts and ends at the third edge, and the two south ports follow the
+second stage to close at the edge at which the reset takes hold.
 
 After a register reset the port stays closed for three cycles while the
 ``own`` mirror and ``owned`` refill. A request that is held from the moment the
