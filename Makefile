@@ -24,9 +24,14 @@ export LIMITS CORE_UTILIZATION UTILIZATION_MAX CORE_ASPECT CORE_MARGIN CORE_WIDT
 export PIN_LAYER SOUTH_PIN_ORDER NORTH_PIN_ORDER NORTH_PIN_SPAN MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER TAP_DISTANCE
 export M5_PITCH M6_PITCH M7_PITCH TOP_STRAP_PITCH TOP_STRAP_WIDTH
 export PLACE_DENSITY LAYOUT_DONT_USE CORE_CHAINS CFG_CHAINS
+export FAST_LIBS SHIFT_SDC CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN HOLD_MARGIN
+export ECO_HOLD_MARGIN HOLD_CELLS CTS_TOOL_ARGS TREE_HOOK PORT_REPAIR_ARGS
+export MIN_CLOCK_LAYER ROUTE_ADJUSTMENT ROUTE_ITERATIONS RCX_RULES FILL_CELLS
 
 .PHONY: FORCE synth floorplan pdn scan_swap place place-ci stitch detail_place image
-.PHONY: bench early early-ci eqcheck check-floorplan ci clean-flow
+.PHONY: cts cts_repair global_route detail_route eco final gds views routed-image
+.PHONY: clock-report eqcheck-final four-state scan-shift power vt-share utilization signoff-run signoff
+.PHONY: bench early early-ci eqcheck check-floorplan ci ci-function ci-flow clean-flow
 
 # Stage keys: each holds the hash of the stage's files, its settings and
 # the key of the stage before, so that a stage reruns only when one of its
@@ -38,6 +43,12 @@ FLOORPLAN_VARS = $(LAYOUT_VARS) SITE TRACKS TAP_CELL TAP_DISTANCE CORE_UTILIZATI
 PDN_VARS = $(LAYOUT_VARS) MACRO_HALO M5_PITCH M6_PITCH M7_PITCH TOP_STRAP_PITCH TOP_STRAP_WIDTH
 PLACE_VARS = $(LAYOUT_VARS) PLACE_DENSITY MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER
 STITCH_VARS = $(LAYOUT_VARS) CORE_CHAINS CFG_CHAINS
+TREE_VARS = $(LAYOUT_VARS) FAST_LIBS MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER SETUP_MARGIN HOLD_MARGIN ECO_HOLD_MARGIN HOLD_CELLS
+CTS_VARS = $(TREE_VARS) CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW CTS_MAX_SLEW CTS_TOOL_ARGS TREE_HOOK
+ROUTE_VARS = $(TREE_VARS) MIN_CLOCK_LAYER ROUTE_ADJUSTMENT ROUTE_ITERATIONS RCX_RULES
+FINAL_VARS = $(TREE_VARS) RCX_RULES FILL_CELLS
+GDS_VARS = TECH_LEF CELL_LEFS MACRO_LEFS KLAYOUT_TECH CELL_GDS GDS_ALLOW_EMPTY
+TREE_SCRIPTS = $(FUNC_SDC) flow/common.tcl flow/common_cts.tcl
 stage_key = KEY_EXTRA='$(TOOL_VERSIONS) $(foreach name,$(1),$(name)=$($(name)))' scripts/content_key.sh
 
 $(KEYS)/synth.key: FORCE
@@ -56,10 +67,34 @@ $(KEYS)/place.key: $(KEYS)/scan_swap.key FORCE
 	@$(call stage_key,$(PLACE_VARS)) $@ $< $(FUNC_SDC) flow/common.tcl flow/place.tcl
 
 $(KEYS)/stitch.key: $(KEYS)/place.key FORCE
-	@$(call stage_key,$(STITCH_VARS)) $@ $< flow/common.tcl flow/stitch.tcl
+	@$(call stage_key,$(STITCH_VARS)) $@ $< $(RTL_FILES) flow/common.tcl flow/stitch.tcl scripts/reset_flops.py
 
 $(KEYS)/detail_place.key: $(KEYS)/stitch.key FORCE
-	@$(call stage_key,$(PLACE_VARS)) $@ $< $(FUNC_SDC) flow/common.tcl flow/detail_place.tcl
+	@$(call stage_key,$(PLACE_VARS) PORT_REPAIR_ARGS) $@ $< $(FUNC_SDC) flow/common.tcl flow/detail_place.tcl
+
+$(KEYS)/cts.key: $(KEYS)/detail_place.key FORCE
+	@$(call stage_key,$(CTS_VARS)) $@ $< $(TREE_SCRIPTS) flow/cts.tcl $(TREE_HOOK)
+
+$(KEYS)/cts_repair.key: $(KEYS)/cts.key FORCE
+	@$(call stage_key,$(TREE_VARS)) $@ $< $(TREE_SCRIPTS) flow/cts_repair.tcl
+
+$(KEYS)/global_route.key: $(KEYS)/cts_repair.key FORCE
+	@$(call stage_key,$(ROUTE_VARS)) $@ $< $(TREE_SCRIPTS) flow/global_route.tcl
+
+$(KEYS)/detail_route.key: $(KEYS)/global_route.key FORCE
+	@$(call stage_key,$(ROUTE_VARS)) $@ $< $(TREE_SCRIPTS) flow/detail_route.tcl
+
+$(KEYS)/eco.key: $(KEYS)/detail_route.key FORCE
+	@$(call stage_key,$(ROUTE_VARS)) $@ $< $(TREE_SCRIPTS) flow/eco.tcl
+
+$(KEYS)/final.key: $(KEYS)/eco.key FORCE
+	@$(call stage_key,$(FINAL_VARS)) $@ $< $(TREE_SCRIPTS) flow/final.tcl
+
+$(KEYS)/gds.key: $(KEYS)/final.key FORCE
+	@$(call stage_key,$(GDS_VARS)) $@ $< scripts/def_to_gds.py
+
+$(KEYS)/views.key: $(KEYS)/final.key FORCE
+	@$(call stage_key,$(TREE_VARS)) $@ $< $(TREE_SCRIPTS) $(SHIFT_SDC) flow/liberty.tcl flow/mode_sdc.tcl
 
 # stages
 $(SYNTH_NETLIST): $(KEYS)/synth.key
@@ -80,11 +115,47 @@ $(BUILD)/4_scan_swap.odb: $(KEYS)/scan_swap.key | $(BUILD)/3_pdn.odb
 $(BUILD)/5_place.odb: $(KEYS)/place.key | $(BUILD)/4_scan_swap.odb
 	$(call run_layout,flow/place.tcl,place)
 
+# Chains end on flops with a reset, which the RTL names.
 $(BUILD)/6_stitch.odb: $(KEYS)/stitch.key | $(BUILD)/5_place.odb
-	$(call run_layout,flow/stitch.tcl,stitch)
+	python3 scripts/reset_flops.py $(DESIGN_JSON) $(DESIGN_TOP) $(BUILD)/5_place.v $(BUILD)/reports/reset_flops.txt
+	RESET_FLOPS=$(BUILD)/reports/reset_flops.txt $(call run_layout,flow/stitch.tcl,stitch)
 
 $(BUILD)/7_detail_place.odb: $(KEYS)/detail_place.key | $(BUILD)/6_stitch.odb
 	$(call run_layout,flow/detail_place.tcl,detail_place)
+
+$(BUILD)/8_cts.odb: $(KEYS)/cts.key | $(BUILD)/7_detail_place.odb
+	$(call run_layout,flow/cts.tcl,cts)
+
+$(BUILD)/9_cts_repair.odb: $(KEYS)/cts_repair.key | $(BUILD)/8_cts.odb
+	$(call run_layout,flow/cts_repair.tcl,cts_repair)
+
+$(BUILD)/10_global_route.odb: $(KEYS)/global_route.key | $(BUILD)/9_cts_repair.odb
+	$(call run_layout,flow/global_route.tcl,global_route)
+
+$(BUILD)/11_detail_route.odb: $(KEYS)/detail_route.key | $(BUILD)/10_global_route.odb
+	$(call run_layout,flow/detail_route.tcl,detail_route)
+
+$(BUILD)/12_eco.odb: $(KEYS)/eco.key | $(BUILD)/11_detail_route.odb
+	$(call run_layout,flow/eco.tcl,eco)
+
+$(BUILD)/13_final.odb: $(KEYS)/final.key | $(BUILD)/12_eco.odb
+	$(call run_layout,flow/final.tcl,final)
+
+# GDS of the final DEF with the cells' layouts
+$(BUILD)/final.gds: $(KEYS)/gds.key | $(BUILD)/13_final.odb
+	$(GDS_PYTHON) scripts/def_to_gds.py --def $(BUILD)/final.def --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	  --top $(DESIGN_TOP) $@ 2>&1 | tee $(BUILD)/logs/gds.log
+
+# hand-off views, one session for each corner and for each mode
+VIEWS = $(BUILD)/views
+$(VIEWS)/$(DESIGN_TOP)_%.lib: $(KEYS)/views.key | $(BUILD)/13_final.odb
+	@mkdir -p $(VIEWS)
+	VIEW_CORNER=$* $(call run_layout,flow/liberty.tcl,liberty_$*)
+
+$(VIEWS)/$(DESIGN_TOP)_%.sdc: $(KEYS)/views.key | $(BUILD)/13_final.odb
+	@mkdir -p $(VIEWS)
+	VIEW_MODE=$* $(call run_layout,flow/mode_sdc.tcl,sdc_$*)
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(BUILD)/2_floorplan.odb
@@ -93,6 +164,15 @@ scan_swap: $(BUILD)/4_scan_swap.odb
 place place-ci: $(BUILD)/5_place.odb
 stitch: $(BUILD)/6_stitch.odb
 detail_place: $(BUILD)/7_detail_place.odb
+cts: $(BUILD)/8_cts.odb
+cts_repair: $(BUILD)/9_cts_repair.odb
+global_route: $(BUILD)/10_global_route.odb
+detail_route: $(BUILD)/11_detail_route.odb
+eco: $(BUILD)/12_eco.odb
+final: $(BUILD)/13_final.odb
+gds: $(BUILD)/final.gds
+views: $(BUILD)/final.gds $(VIEWS)/$(DESIGN_TOP)_slow.lib $(VIEWS)/$(DESIGN_TOP)_fast.lib \
+  $(VIEWS)/$(DESIGN_TOP)_func.sdc $(VIEWS)/$(DESIGN_TOP)_shift.sdc
 
 # picture of the placed layout, drawn at 0.25 um a pixel so that rows show,
 # then halved into a small grey PNG
@@ -101,6 +181,13 @@ $(BUILD)/placed.png: $(BUILD)/7_detail_place.odb flow/image.tcl scripts/shrink_p
 	IMAGE_DEF=$(BUILD)/7_detail_place.def IMAGE_PNG=$(BUILD)/placed_full.png IMAGE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/image.tcl 2>&1 | tee $(BUILD)/logs/image.log
 	python3 scripts/shrink_png.py $(BUILD)/placed_full.png $@ 2
+
+# picture of the routed layout with its signal wires
+routed-image: $(BUILD)/routed.png
+$(BUILD)/routed.png: $(BUILD)/13_final.odb flow/image.tcl scripts/shrink_png.py
+	IMAGE_DEF=$(BUILD)/final.def IMAGE_ROUTING=1 IMAGE_PNG=$(BUILD)/routed_full.png IMAGE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/image.tcl 2>&1 | tee $(BUILD)/logs/routed_image.log
+	python3 scripts/shrink_png.py $(BUILD)/routed_full.png $@ 2
 
 # testbench on the RTL
 bench:
@@ -122,9 +209,60 @@ eqcheck: $(BUILD)/$(LAST_STAGE).odb
 check-floorplan: $(BUILD)/$(LAST_STAGE).odb
 	python3 scripts/check_floorplan.py $(if $(filter 7_%,$(LAST_STAGE)),--stitched --legal) $(BUILD)/$(LAST_STAGE).def
 
+# the project's own checks on the final layout
+clock-report: $(BUILD)/13_final.odb
+	CLOCK_STAGE=13_final CLOCK_SPEF=$(BUILD)/final.spef CLOCK_REPORT=$(BUILD)/reports/clock_report.txt \
+	  $(call run_layout,scripts/clock_report.tcl,clock_report)
+
+eqcheck-final: $(BUILD)/13_final.odb
+	$(run_equivalence) $(BUILD)/final.v
+
+four-state: $(BUILD)/13_final.odb
+	tests/four_state/run.sh --netlist $(BUILD)/final.v
+
+scan-shift: $(BUILD)/13_final.odb
+	tests/scan_shift/run.sh --netlist $(BUILD)/final.v --report $(BUILD)/reports/scan_chains.txt
+
+power: $(BUILD)/13_final.odb
+	@test -x scripts/power/measure.sh || { echo "power: scripts/power/measure.sh is missing"; exit 1; }
+	scripts/power/measure.sh --netlist $(BUILD)/final.v --spef $(BUILD)/final.spef
+
+vt-share: $(BUILD)/13_final.odb
+	@test -f scripts/vt_share.py || { echo "vt-share: scripts/vt_share.py is missing"; exit 1; }
+	python3 scripts/vt_share.py $(BUILD)/final.v
+
+utilization: $(BUILD)/13_final.odb
+	@test -f scripts/utilization.py || { echo "utilization: scripts/utilization.py is missing"; exit 1; }
+	python3 scripts/utilization.py $(BUILD)/final.def
+
+# Sign-off runs every check on the routed layout, on four cores because
+# of its memory.
+SIGNOFF_OUT = build/signoff_run
+signoff-run: views
+	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_OUT)
+
+# The block from its sources to GDS, sign-off and the project's checks.
+# Every check runs even if one before it fails, and the target fails if any
+# did.
+SIGNOFF_CHECKS = signoff-run clock-report eqcheck-final four-state scan-shift vt-share utilization power
+signoff: views
+	@status=0; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  echo "signoff: $$check"; \
+	  $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
 # continuous integration
+# The sign-off function checks and the flow run side by side, six cores and
+# eight, so that CI stays near its time budget.
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(MAKE) -j 2 ci-function ci-flow
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 6 --out $(BUILD)/signoff_ci
+
+ci-flow:
 	$(MAKE) place-ci
 	$(MAKE) eqcheck LAST_STAGE=5_place
 	$(MAKE) early-ci

@@ -6,7 +6,8 @@ one row along the north edge, and the standard cells fill the band below them,
 the channels between the SRAM pairs and the north centre. Samples enter and
 results leave on the south edge in the order that the front-end neighbor
 uses. The register port, the clocks, the resets and the scan pins enter in
-the middle of the north edge.
+the middle of the north edge. Signals route on M2 to M7 above the cells' own
+M1, and M8 and M9 carry only the supply.
 
 Running the flow
 ~~~~~~~~~~~~~~~~
@@ -42,22 +43,60 @@ stages are listed in ``tools/README.rst``, and all settings are in
      - Legal placement, timing at placement in
        ``build/flow/reports/7_detail_place_timing.txt`` and the worst path
        of each unit in ``build/flow/reports/7_timing_by_unit.txt``
+   * - ``make cts``
+     - Clock trees of both clocks, SRAM clock pins on the register tree
+   * - ``make cts_repair``
+     - Port budgets against the built tree, setup and hold repair at the
+       slow and fast corners
+   * - ``make global_route``
+     - Global routes, repair on them, antenna check
+   * - ``make detail_route``
+     - Detailed routes, violations in
+       ``build/flow/reports/11_route_drc.rpt``, timing on extracted wires
+   * - ``make eco``
+     - Last hold and slew fixes on the routed design, their nets routed again
+   * - ``make final``
+     - Fillers and decaps, ``final.def``, ``final.v``, ``final.spef`` and
+       the LEF abstract ``final.lef``, timing in
+       ``build/flow/reports/13_final_timing.txt``
+   * - ``make gds``
+     - ``build/flow/final.gds``
+   * - ``make views``
+     - The GDS, and in ``build/flow/views`` the Liberty views at the slow
+       and fast corners and the SDC of each mode
    * - ``make check-floorplan``
      - ``scripts/check_floorplan.py`` on the placed DEF (see below)
    * - ``make eqcheck``
-     - Equivalence of the last netlist with the RTL
+     - Equivalence of the placed netlist with the RTL, ``make eqcheck-final``
+       of the final one
    * - ``make early``
      - Sign-off's early run on the placed DEF
-   * - ``make image``
-     - ``build/flow/placed.png``, a picture of the placed layout
+   * - ``make image``, ``make routed-image``
+     - ``build/flow/placed.png`` and ``build/flow/routed.png``, pictures of
+       the placed and the routed layout
+   * - ``make clock-report``, ``four-state``, ``scan-shift``
+     - The project's own checks on the final layout (see Checks)
+   * - ``make signoff-run``
+     - The whole sign-off run on the final layout, into
+       ``build/signoff_run``
+   * - ``make signoff``
+     - Everything from the sources to GDS and the views, then the sign-off
+       run and every check of the project on the final layout
    * - ``make ci``
-     - What CI runs: sign-off's lock, design and bench checks, the flow
-       through global placement, the equivalence check, the early run and
-       the floorplan check
+     - What CI runs: sign-off's lock, design, bench and mutant checks, the
+       flow through global placement, the equivalence check, the early run
+       and the floorplan check
 
 The flow stops on a constraint that matches nothing, an endpoint that no
 constraint times, a macro outside the core, overlapping another or turned
 other than R0 or MY, and a supply pin without a net or a break in the grid.
+Up to detailed placement the stages time the slow corner alone. From the
+clock tree on they load the slow and the fast corner and repair both.
+
+Because the stages restart from the saved database of the stage before, you
+can change one stage's script or settings and rerun only from there. Note
+that the netlists, DEF, GDS, SPEF and views under ``build/`` are never
+committed.
 
 Floorplan
 ~~~~~~~~~
@@ -76,29 +115,32 @@ each flop, the area that the scan twin adds later. It then sizes the core as
 
 and rounds H up to 2.16 um and W to 0.432 um, the common steps of sites,
 rows and the M4 and M5 tracks. The core sits 2.16 um inside the die on every
-side. Once the RTL is frozen, ``CORE_WIDTH`` and ``CORE_HEIGHT`` in
-``flow/config.mk`` fix the outline.
+side.
 
-.. list-table:: Outline of run r04
+.. list-table:: Outline of run r06, to be fixed at RTL freeze
    :header-rows: 1
    :widths: 60 40
 
    * - Quantity
      - Value
    * - synthesized cells
-     - 18,134 um2
-   * - scan swap, 30,491 flops
+     - 18,040 um2
+   * - scan swap, 30,492 flops
      - 2,223 um2
    * - macros
      - 11,798 um2
    * - core at 53%
-     - 304.56 x 203.04 um
+     - 301.536 x 200.880 um
    * - die
-     - 308.88 x 207.36 um
+     - 305.856 x 205.200 um
    * - north centre
-     - 304.56 - 181.76 = 122.8 um wide
+     - 301.536 - 181.76 = 119.78 um wide
    * - south band below the SRAM keep-outs
-     - 203.04 - 84.0 - 2.16 = 116.9 um tall
+     - 200.88 - 84.0 - 2.16 = 114.72 um tall
+
+When you freeze the RTL, set ``CORE_WIDTH = 301.536`` and
+``CORE_HEIGHT = 200.880`` in ``flow/config.mk`` (or the figures of the last
+run before the freeze), so that later netlists keep this outline.
 
 The plan expected 7,000 to 8,900 um2 of cells and a core near 242 x 161 um.
 The RTL has about twice the planned registers, so the outline grew with it.
@@ -113,7 +155,10 @@ A pair is 2 x 16.72 + 12 = 45.44 um wide, so the four take 181.76 um. The
 centre needs at least 40 um for the 100 north pins, more than the table pair
 (2 x 8.36 + 12 + 2 x 2.16 = 33.04 um), so the row needs a core at least
 221.76 um wide. The two table SRAMs stand in the north centre as one more
-facing pair, table 0 mirrored on the west, flush with the north edge.
+facing pair, table 0 mirrored on the west, flush with the north edge. Their
+pin edges stand half-way between two M5 tracks, which widens their channel
+to 12.024 um. With the pins of the mirrored table right on the tracks, the
+router could not reach them without 476 spacing violations on M4.
 
 .. list-table:: Regions
    :header-rows: 1
@@ -141,7 +186,7 @@ above are what the pins and SRAMs lead to, and no fence holds a unit.
 .. figure:: placed.png
    :width: 100%
 
-   Placed layout of run r04, SRAMs at the top, south edge at the bottom.
+   Placed layout of run r06, SRAMs at the top, south edge at the bottom.
 
 Every macro has a keep-out of 2.16 um (eight rows) on all sides. It has no
 rows and a placement blockage over it, so legalized cells stay out of it,
@@ -154,7 +199,7 @@ Pins
 ~~~~
 
 All signal pins are on M5 at the die edge, a whole number of tracks apart:
-0.864 um (18 tracks) on the south edge of run r04 and 0.384 um (8 tracks) on
+0.864 um (18 tracks) on the south edge of run r06 and 0.384 um (8 tracks) on
 the north edge.
 The 340 south pins follow ``flow/south_pins.txt``, the order of the
 front-end neighbor, evenly over the width of the core from west to east:
@@ -214,26 +259,129 @@ from the points that ``scripts/power_sources.py`` writes from the placed DEF
 into ``signoff/pucch_det.toml``. Write them again whenever the outline moves.
 The drop needs the routed layout and has not been measured yet.
 
-Clocks
-~~~~~~
+Clock tree
+~~~~~~~~~~
 
 ``core_clk`` (889 ps) and ``cfg_clk`` (5 ns) enter in the north centre, and
-their roots stay there. The clock tree stage, which follows placement, builds
-the trees to this plan:
+the roots of both trees stay there. The tree is built after detailed
+placement as follows:
 
-- The ``core_clk`` tree fans out from the north centre to the unit gates.
-  Each unit gate is a sink near the registers that it serves, and the fine
-  gates sit next to their register groups, so the gated branches are short.
-- The SRAMs' clock pins join the register tree rather than a macro tree of
-  their own, so that the SRAMs are clocked with their channel registers.
-- Clock wires are estimated on M5. The registers on port paths must stay
-  near the mean clock arrival, since the port budgets count from it.
-- The ``cfg_clk`` tree stays in the north centre with ``cfg_regs`` and the
-  write side of the table SRAMs.
-- The SRAM inputs need about 50 ps of hold at every corner (their views are
-  typical only), and the hold buffers go in the channels.
+#. The SRAM clock pins are taken off the clock nets, so that the tree builder
+   does not give the SRAMs a macro tree of their own. Such a tree clocks them
+   well before their channel registers.
+#. Both trees are built with a ``BUFx16f`` root and ``BUFx4``, ``BUFx8`` and
+   ``BUFx12`` buffers, which the builder sizes by load, with a skew target of
+   40 ps and a slew target of 60 ps at the registers. Clock wires are
+   estimated on M5 (``set_wire_rc -clock -layer M5``), because the platform's
+   default for clocks is close to three times the resistance of M5.
+#. The unit gates are sinks of the free tree near the root, and the fine
+   gates are sinks of the unit gates' branches next to their register groups,
+   so the gated branches are balanced against the free tree.
+#. Each SRAM clock pin is hung back on the register tree by a copy of the
+   buffer that drives the nearest leaf buffer, placed at the pin and driven
+   from the same net. With copies of the leaf buffers the SRAMs were clocked
+   up to 54 ps after the mean register once routed.
+#. The constraints are read again with the tree in place, so that the port
+   budgets count from the mean clock arrival at the registers, and setup and
+   hold are repaired.
 
-Until then, timing uses ideal clocks.
+.. list-table:: Clock tree of run r06 (final layout, extracted)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - ``core_clk``
+     - ``cfg_clk``
+   * - registers
+     - 30,125
+     - 377
+   * - mean latency, slow / fast (ps)
+     - 317.8 / 187.0
+     - 144.8 / 84.4
+   * - latency range, slow (ps)
+     - 297.2 to 338.5
+     - 139.8 to 149.5
+   * - SRAM clock pins from the mean, slow (ps)
+     - -12.5 to +11.9
+     - -26.9 and -26.6
+
+Most hold repair falls on the scan inputs, where a chain joins flops of
+different gated branches. The HB delay cells, which the platform bars with
+the other weak cells, are freed for hold repair alone (``HOLD_CELLS``),
+because one of them replaces several buffers. Hold is repaired to 0 ps at
+the tree and at global routing and to 2 ps in the ECO stage. Setup is
+repaired to 5 ps from the tree on, because with no margin the final layout
+kept only 0.3 ps.
+
+Routing
+~~~~~~~
+
+Global routing uses M2 to M7 with a capacity reduction of 25% on every layer,
+and clocks from M4 up. The result is judged there before detailed routing:
+the global route must end without overflow, and setup and hold are repaired
+on the global routes. The ASAP7 technology LEF has no antenna rules, so the
+antenna check at global and detailed routing finds nothing to repair.
+Detailed routing is limited to 64 iterations, and a run that does not
+converge stops there with its violations in
+``build/flow/reports/11_route_drc.rpt``.
+
+The ECO stage reads the routed design and its extracted parasitics and makes
+the last hold, slew and capacitance fixes. It notes every cell before the
+repair, takes the wires off every net of a cell that was added, resized or
+moved, and routes these nets again. The final stage then fills the rows with
+decap and filler cells of both thresholds, extracts the parasitics again and
+writes the final layout.
+
+.. figure:: routed.png
+   :width: 100%
+
+   Routed layout of run r06 with its signal wires on M2 to M7, supply left
+   out.
+
+GDS and views
+~~~~~~~~~~~~~
+
+``scripts/def_to_gds.py`` reads ``final.def`` with the platform's KLayout
+technology and layer map where they lie, gives it the LEF paths in full and
+copies in the cells' layouts from the platform's GDS. The platform has no
+layout for either SRAM, so both stay empty cells, and any other cell without
+a layout stops the script.
+
+.. list-table:: Hand-off views in ``build/flow``
+   :header-rows: 1
+   :widths: 35 65
+
+   * - File
+     - Contents
+   * - ``final.gds``
+     - Layout
+   * - ``final.lef``
+     - LEF abstract
+   * - ``final.v``
+     - Final netlist
+   * - ``final.spef``
+     - Extracted parasitics
+   * - ``views/pucch_det_slow.lib``, ``views/pucch_det_fast.lib``
+     - Timing views at the slow and fast corners
+   * - ``views/pucch_det_func.sdc``, ``views/pucch_det_shift.sdc``
+     - Constraints of each mode as applied to the final layout
+
+Each Liberty view is written in a session of its own with only its corner
+loaded, because with several corners loaded a view takes clock-to-output
+times from the wrong corner. The views are written from a copy of
+``constraints/func.sdc`` without ``set_driving_cell``, to avoid the driving
+cell being counted into every arc from a port.
+
+Sign-off
+~~~~~~~~
+
+The block is flat, so its sign-off timing is the flat timing of this
+layout, and no partition views enter it. ``make signoff-run`` runs every check
+of ``signoff/pucch_det.toml`` on ``final.def`` and ``final.gds``, in both
+modes and at every corner, on four cores because the run takes up to about
+30 GB at this size. Its DRC checks the GDS in 131 windows of about four
+minutes each, so a whole run takes several hours. What does not pass yet is
+listed with its figure in ``signoff/pending``.
 
 Timing budget
 ~~~~~~~~~~~~~
@@ -278,16 +426,26 @@ Scan
 
 After the floorplan every ``DFFHQN`` becomes the ``SDFH`` of the same drive
 and threshold. Both store the complement of their data on QN, so no
-functional net changes. After global placement the flops of each clock are
+functional net changes. The flops' ``SE`` pins hang on a buffer of their own
+behind ``scan_en`` (``scan_enable_buffer``, kept by dont-touch), so that
+design repair gives them a tree apart from the clock gates' test enables and
+the SRAM controls. After global placement the flops of each clock are
 ordered by place: ``core_clk`` into eight chains of equal length, in strips
 from west to east, each running south down the west half of its strip and
 back north up the east half, and ``cfg_clk`` into one chain. A synchronizer's
 first stage is always followed by its own second stage, so no chain ends on
-one. Where the next flop of a chain is more than 20 um away, a buffer next to
+one. Every chain ends on a flop with a reset, or ``scan_out`` would be unknown
+after reset in functional mode. ``scripts/reset_flops.py`` lists the flops
+whose RTL register is assigned in a reset branch, and the last of them in each
+chain moves to its end. A chain without one trades a flop with the nearest
+chain that has two or more, so the lengths stay equal. Where the next flop of a chain is more than 20 um away, a buffer next to
 the flop drives the scan input, so that the functional output does not carry
 the long wire. Because each flop drives QN into the next scan input, the
 value shifted out of a chain is inverted once per flop.
-``build/flow/reports/scan_chains.txt`` lists each chain in shift order.
+``build/flow/reports/scan_chains.txt`` lists each chain in shift order. The
+output nets of these buffers are named ``scan_link_N``, apart from the
+instances ``scan_hop_N``, because a net and an instance of one name are not
+legal Verilog.
 
 Checks
 ~~~~~~
@@ -315,7 +473,8 @@ targets. Every item must pass.
    * - pin sides
      - south and north pins in the order of their files on M5, no other pins
    * - scan flops
-     - every flop a scan flop with ``SE`` driven from ``scan_en``
+     - every flop a scan flop with ``SE`` driven from ``scan_en`` through
+       buffers and inverter pairs
    * - chains
      - nine chains from ``scan_in[i]`` to ``scan_out[i]``, each on one clock,
        every scan flop in one chain, core chains within 1% of each other in
@@ -325,3 +484,32 @@ targets. Every item must pass.
      - signals on M2 to M7 as the limits allow, supply pins on M8 and M9
    * - Vt mix
      - at most 35% of the cells SLVT
+
+The final layout is also held to the checks below, which ``make signoff``
+runs after the sign-off run. Each was seen to fail once on a bad input (see
+the run records).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Target
+     - Rule
+   * - ``clock-report``
+     - ``scripts/clock_report.tcl`` gives the latency of every register at
+       a port and every SRAM clock pin at both corners, against the mean
+       latency of all registers of its clock, in
+       ``build/flow/reports/clock_report.txt``. Each must lie within the
+       larger of 5% of the period and 30 ps of the mean (44.5 ps for
+       ``core_clk``). Clock gates enabled from a port are listed but not
+       held to it, because they stand ahead of their registers.
+   * - ``eqcheck-final``
+     - the final netlist equals the RTL
+   * - ``four-state``
+     - ``tests/four_state/run.sh`` on the final netlist, every output and
+       ``scan_out`` known from reset on
+   * - ``scan-shift``
+     - ``tests/scan_shift/run.sh`` on the final netlist, every chain shifts
+   * - ``vt-share``, ``utilization``, ``power``
+     - ``scripts/vt_share.py``, ``scripts/utilization.py`` and
+       ``scripts/power/measure.sh`` on the final netlist, DEF and SPEF

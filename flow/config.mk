@@ -66,3 +66,33 @@ LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASR* DFFL* DHL* DLL* SDFL
 # scan
 CORE_CHAINS = 8
 CFG_CHAINS = 1
+
+# corners after placement
+FAST_LIBS = $(call corner_libs,FF)
+SHIFT_SDC = constraints/shift.sdc
+
+# clock tree
+CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+CTS_MAX_SKEW = 40
+CTS_MAX_SLEW = 60
+SETUP_MARGIN = 5
+HOLD_MARGIN = 0
+ECO_HOLD_MARGIN = 2
+HOLD_CELLS = */HB*_ASAP7_75t_L
+
+# routing
+MIN_CLOCK_LAYER = M4
+ROUTE_ADJUSTMENT = 0.25
+ROUTE_ITERATIONS = 64
+RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# fill
+FILL_CELLS = $(foreach vt,$(VT_TAGS),$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
+
+# GDS, written by KLayout's Python. The platform has no layout for either
+# SRAM, so both stay empty cells.
+GDS_PYTHON = $(or $(PYTHON_EXE),python3)
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY = fake.*

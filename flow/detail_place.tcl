@@ -6,8 +6,10 @@ read_constraints
 set_routing_layers -signal $::env(MIN_SIGNAL_LAYER)-$::env(MAX_SIGNAL_LAYER)
 
 # Buffer the scan enable, which case analysis holds, and the chain nets.
+# The router's option for ports under case analysis comes from the tool
+# settings.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}$::env(PORT_REPAIR_ARGS)
 
 # repair setup, then legalize
 repair_timing -setup

@@ -111,14 +111,20 @@ for {set pair 0} {$pair < 4} {incr pair} {
   place_macro -macro_name $east -location [list [expr {$pair_x + $grid_width + $pair_channel}] $grid_y] -orientation R0
 }
 
-# Place the table SRAMs in the north centre as one more facing pair.
+# Place the table SRAMs in the north centre as one more facing pair, with
+# their pins half-way between M5 tracks, the channel widened to suit. With
+# the mirrored table's pins right on the tracks, detailed routing left 476
+# spacing faults at them.
 set centre [expr {($core_left + $core_right) / 2.0}]
 set table_y [expr {$core_top - $table_height}]
 set half_channel [expr {$::env(TABLE_CHANNEL) / 2.0}]
+set pin_half 0.012
+set west_pin [expr {0.036 + floor(($centre - $half_channel - $pin_half - 0.036) / 0.048) * 0.048}]
+set east_pin [expr {0.036 + ceil(($centre + $half_channel + $pin_half - 0.036) / 0.048) * 0.048}]
 place_macro -macro_name [lindex $table_srams 0] \
-  -location [list [expr {$centre - $half_channel - $table_width}] $table_y] -orientation MY
+  -location [list [expr {$west_pin + $pin_half - $table_width}] $table_y] -orientation MY
 place_macro -macro_name [lindex $table_srams 1] \
-  -location [list [expr {$centre + $half_channel}] $table_y] -orientation R0
+  -location [list [expr {$east_pin - $pin_half}] $table_y] -orientation R0
 
 # check the macros
 set core_box [$block getCoreArea]

@@ -10,6 +10,16 @@ if {$scan_enable eq "NULL"} {
   error "scan_swap: the design has no scan_en net"
 }
 
+# Drive the flops' scan enables from a buffer of their own, so that design
+# repair builds them a tree apart from the clock gates' test enables and
+# the SRAM controls, which scan_en also drives. Repair removes the buffer
+# unless it is marked dont-touch.
+set enable_buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] scan_enable_buffer]
+[$enable_buffer findITerm A] connect $scan_enable
+set flop_enable [odb::dbNet_create $block scan_enable_flops]
+[$enable_buffer findITerm Y] connect $flop_enable
+$enable_buffer setDoNotTouch 1
+
 # Replace every DFFHQN by the SDFH of the same drive and threshold, under
 # the same name. Both store the complement of their data and drive QN only,
 # so no net changes polarity. The scan input stays open until the chains
@@ -36,7 +46,7 @@ foreach inst [$block getInsts] {
       [$flop findITerm $pin] connect $net
     }
   }
-  [$flop findITerm SE] connect $scan_enable
+  [$flop findITerm SE] connect $flop_enable
   incr swapped
 }
 

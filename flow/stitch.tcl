@@ -101,9 +101,83 @@ proc split_chains {units count} {
   return $chains
 }
 
+
+# read the flops that have a reset
+set has_reset {}
+set file [open $::env(RESET_FLOPS)]
+foreach name [split [read $file] "\n"] {
+  dict set has_reset $name 1
+}
+close $file
+
+proc has_reset {unit} {
+  dict exists $::has_reset [string map {\\ {}} [[lindex $unit 2 end] getName]]
+}
+
+# Give the index of the last unit of a chain that ends on a flop with a
+# reset, or -1.
+proc last_reset {chain} {
+  for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
+    if {[has_reset [lindex $chain $index]]} {
+      return $index
+    }
+  }
+  return -1
+}
+
+# End every chain of a clock on a flop with a reset, or scan_out is unknown
+# after reset in functional mode. A chain without such a flop trades its
+# last single flop for the nearest one of another chain that has two or
+# more, which keeps the lengths. The last unit that ends on a flop with a
+# reset then moves to the end of its chain.
+proc end_on_reset {chains} {
+  for {set target 0} {$target < [llength $chains]} {incr target} {
+    set chain [lindex $chains $target]
+    if {[last_reset $chain] >= 0} {
+      continue
+    }
+    set mine [lsearch -all -index 2 -regexp $chain {^\S+$}]
+    if {![llength $mine]} {
+      error "stitch: chain $target has no single flop to trade"
+    }
+    set mine [lindex $mine end]
+    lassign [lindex $chain $mine] x y
+    set best ""
+    for {set donor 0} {$donor < [llength $chains]} {incr donor} {
+      set other [lindex $chains $donor]
+      set resets [lmap unit $other {expr {[llength [lindex $unit 2]] == 1 && [has_reset $unit]}}]
+      if {$donor == $target || [llength [lsearch -all $resets 1]] < 2} {
+        continue
+      }
+      foreach index [lsearch -all $resets 1] {
+        lassign [lindex $other $index] ox oy
+        set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+        if {$best eq "" || $distance < [lindex $best 2]} {
+          set best [list $donor $index $distance]
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "stitch: no chain can spare a flop with a reset for chain $target"
+    }
+    lassign $best donor index
+    set other [lindex $chains $donor]
+    set unit [lindex $other $index]
+    lset other $index [lindex $chain $mine]
+    lset chain $mine $unit
+    lset chains $donor $other
+    lset chains $target $chain
+    puts "stitch: chain $target takes [[lindex $unit 2 end] getName] from chain $donor"
+  }
+  return [lmap chain $chains {
+    set index [last_reset $chain]
+    concat [lreplace $chain $index $index] [list [lindex $chain $index]]
+  }]
+}
+
 set chains [concat \
-  [split_chains [dict get $units core_clk] $::env(CORE_CHAINS)] \
-  [split_chains [dict get $units cfg_clk] $::env(CFG_CHAINS)]]
+  [end_on_reset [split_chains [dict get $units core_clk] $::env(CORE_CHAINS)]] \
+  [end_on_reset [split_chains [dict get $units cfg_clk] $::env(CFG_CHAINS)]]]
 
 # Give a flop's output a net, making one if it drives nothing yet.
 proc output_net {inst} {
@@ -143,11 +217,10 @@ proc scan_hop {net from to} {
   if {abs($from_x - $to_x) + abs($from_y - $to_y) <= $::hop_limit} {
     return $net
   }
-  set name "scan_hop_$::hops"
-  incr ::hops
-  set buffer [odb::dbInst_create [ord::get_db_block] $::hop_buffer $name]
+  set buffer [odb::dbInst_create [ord::get_db_block] $::hop_buffer "scan_hop_$::hops"]
   [$buffer findITerm A] connect $net
-  set far [odb::dbNet_create [ord::get_db_block] $name]
+  set far [odb::dbNet_create [ord::get_db_block] "scan_link_$::hops"]
+  incr ::hops
   [$buffer findITerm Y] connect $far
   $buffer setLocation $from_x $from_y
   $buffer setPlacementStatus PLACED

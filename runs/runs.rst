@@ -3,10 +3,13 @@ Flow runs
 
 Every run that decided something has a record beside this table, and the
 choice of ``NUM_MULT`` from the first synthesis is in
-``first_synthesis.rst``. Timing is at the slow corner after detailed
-placement, with ideal clocks, scan flops, clock gates, 5% derates and 27 ps
-of setup uncertainty. No run has reached routing yet, so overflow and DRC
-counts are not measured. Cell counts leave out the SRAMs and the tap cells.
+``first_synthesis.rst``. For runs that end at detailed placement, timing is
+at the slow corner with ideal clocks. For routed runs it is the flow's own
+timing of the final layout on extracted wires, with propagated clocks, setup
+at the slow corner and hold at the fast one. All runs count scan flops,
+clock gates, 5% derates and 27 ps of setup uncertainty. Cell counts leave out
+the SRAMs, the tap cells and the fillers, and the placed count of a routed
+run is that of its final layout.
 
 .. list-table::
    :header-rows: 1
@@ -68,12 +71,37 @@ counts are not measured. Cell counts leave out the SRAMs and the tap cells.
      - -3.9
      - not routed
      - not routed
+   * - r05_
+     - commit 38ceac2, ``NUM_MULT`` = 4
+     - final layout and GDS, sign-off stopped in DRC
+     - 112,421
+     - 140,541
+     - 18,096
+     - +3.8
+     - 0
+     - +6.3
+     - 0
+     - 0 by the router, sign-off's unfinished
+   * - r06_
+     - commit 7ca765b, ``NUM_MULT`` = 4
+     - final layout, GDS and views; sign-off stopped in DRC
+     - 111,402
+     - 135,882
+     - 18,040
+     - +8.4
+     - 0
+     - +3.7
+     - 0
+     - 0 by the router, sign-off's unfinished
 
 .. _r01: r01_first_flow.rst
 .. _r02: r02_setup_repair.rst
 .. _r03: r03_committed_rtl.rst
 .. _r04: r04_keepouts.rst
+.. _r05: r05_first_route.rst
+.. _r06: r06_signoff_run.rst
 
 Std-cell area is what the floorplan stage measures on the synthesized netlist,
-before the scan swap. Hold is the worst hold slack with ideal clocks, which
-the clock tree stage repairs.
+before the scan swap. Overflow is that of global routing beyond the real
+capacity, and DRC counts are given by the router and, where it ran, by
+sign-off (see the run records).

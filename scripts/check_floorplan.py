@@ -241,16 +241,18 @@ def check_chains(check, design, outputs, settings):
     # follow a scan enable pin back through buffers, counting inversions
     def enabled(inst):
         net, inverted = components[inst].get("pins", {}).get("SE"), 0
-        for _ in range(32):
+        seen = set()
+        while net not in seen:
+            seen.add(net)
             if net == enable:
                 return inverted % 2 == 0
             if net not in drivers:
                 return False
             driver = drivers[net][0]
             master = components[driver]["master"]
-            if not master.startswith(("BUF", "HB", "INV")):
+            if not master.startswith(("BUF", "HB", "INV", "CKINV")):
                 return False
-            inverted += master.startswith("INV")
+            inverted += master.startswith(("INV", "CKINV"))
             net = components[driver]["pins"].get("A")
         return False
 

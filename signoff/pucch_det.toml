@@ -42,12 +42,6 @@ from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "each reset pin is asynchronous and passes rst_sync in its own clock domain"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "in scan shift the resets are held by the tester and the chains pass through the reset synchronizers"
-
 # levels between the clock domains
 [[crossing]]
 scheme = "synchroniser"
@@ -61,8 +55,8 @@ reason = "ownership levels of the halves, read back by the register side"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_rst.stage2_n*"]
-reason = "core reset state for the status register"
+from = ["u_core_rst.g_early.stage3_n*"]
+reason = "core reset state for the status register, from the last stage of the core reset synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"

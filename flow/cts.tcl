@@ -1,0 +1,139 @@
+# Clock tree
+
+source flow/common_cts.tcl
+open_corners 7_detail_place
+read_constraints
+set_routing_layers -signal $::env(MIN_SIGNAL_LAYER)-$::env(MAX_SIGNAL_LAYER)
+
+# Estimate clock wires on M5, where the trunks will run. The platform's
+# default for clocks is nearly three times the resistance of M5.
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+
+# Take the SRAM clock pins off the clock nets, so that the tree builder
+# does not give them a macro tree of their own, which would clock them well
+# before their channel registers.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach term [$inst getITerms] {
+    if {[[$term getMTerm] getName] ni {clk wclk rclk}} {
+      continue
+    }
+    set net [$term getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lappend macro_clocks [list $term [$net getName]]
+    $term disconnect
+  }
+}
+puts "cts: [llength $macro_clocks] SRAM clock pins taken off the clock nets"
+
+# Build the trees. The tool's own limits on skew and slew come from the
+# tool settings.
+clock_tree_synthesis \
+  -root_buf $::env(CTS_ROOT_BUFFER) \
+  -buf_list $::env(CTS_BUFFERS) \
+  {*}$::env(CTS_TOOL_ARGS)
+
+# Collect the nets of a tree that drive register clock pins directly,
+# following buffers and inverters down from the root net but not clock
+# gates, since the SRAMs are clocked from the free clock.
+proc leaf_nets {root} {
+  set leaves {}
+  set queue [list $root]
+  set seen {}
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set registers 0
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        continue
+      }
+      set master [[$term getInst] getMaster]
+      if {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]] && ![$master isSequential]} {
+        foreach out [[$term getInst] getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend queue [$out getNet]
+          }
+        }
+      } elseif {[string match SDFH* [$master getName]]} {
+        incr registers
+      }
+    }
+    if {$registers} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# Hang each SRAM clock pin on the register tree: a copy of the buffer that
+# drives the nearest leaf buffer, driven from the same net, is placed at
+# the pin. Copies of the leaf buffers themselves clocked the SRAMs up to
+# 54 ps after the mean register after routing, because of the wire to the
+# pin, so the SRAMs start one level up.
+set count 0
+foreach entry $macro_clocks {
+  lassign $entry term root_name
+  set root [$block findNet $root_name]
+  lassign [$term getAvgXY] found x y
+  set leaf ""
+  set best_distance 0
+  foreach net [leaf_nets $root] {
+    foreach pin [$net getITerms] {
+      if {![$pin isOutputSignal]} {
+        continue
+      }
+      lassign [[$pin getInst] getLocation] px py
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$leaf eq "" || $distance < $best_distance} {
+        set leaf [$pin getInst]
+        set best_distance $distance
+      }
+    }
+  }
+  if {$leaf eq ""} {
+    error "cts: $root_name has no register tree for [[$term getInst] getName]"
+  }
+  foreach pin [[[$leaf findITerm A] getNet] getITerms] {
+    set parent [$pin getInst]
+    if {[$pin isOutputSignal] && [string match BUF* [[$leaf getMaster] getName]] && [string match BUF* [[$parent getMaster] getName]]} {
+      set leaf $parent
+    }
+  }
+  set buffer [odb::dbInst_create $block [$leaf getMaster] "sram_clock_buffer_$count"]
+  set net [odb::dbNet_create $block "sram_clock_$count"]
+  $net setSigType CLOCK
+  foreach pin [$leaf getITerms] {
+    set name [[$pin getMTerm] getName]
+    if {[$pin isInputSignal]} {
+      [$buffer findITerm $name] connect [$pin getNet]
+    } elseif {[$pin isOutputSignal]} {
+      [$buffer findITerm $name] connect $net
+    }
+  }
+  $term connect $net
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  puts "cts: [[$term getInst] getName]/[[$term getMTerm] getName] on a copy of [$leaf getName]"
+  incr count
+}
+detailed_placement
+
+# even out the tree with the SRAMs on it
+if {$::env(TREE_HOOK) ne ""} {
+  source $::env(TREE_HOOK)
+}
+
+check_supplies
+save_stage 8_cts

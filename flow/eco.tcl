@@ -1,0 +1,77 @@
+# Hold and slew fixes on the routed design
+
+source flow/common_cts.tcl
+open_corners 11_detail_route
+read_tree_constraints
+set_routing_layers -signal $::env(MIN_SIGNAL_LAYER)-$::env(MAX_SIGNAL_LAYER) -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_SIGNAL_LAYER)
+read_spef $::build/11_detail_route.spef
+report_corners eco
+
+set block [ord::get_db_block]
+
+# Note each cell's master and place, to find what the repair touches.
+proc cell_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $states
+}
+set before [cell_states]
+
+# repair slew, capacitance and hold on the extracted wires
+global_route -start_incremental
+repair_design
+allow_hold_cells
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+# Take the wires off every net of a new, resized or moved cell, so that the
+# router connects them afresh.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental -guide_file $::build/eco.guide
+
+# route the touched nets
+detailed_route \
+  -output_drc $::reports/12_eco_drc.rpt \
+  -droute_end_iter $::env(ROUTE_ITERATIONS) \
+  -bottom_routing_layer $::env(MIN_SIGNAL_LAYER) \
+  -top_routing_layer $::env(MAX_SIGNAL_LAYER)
+set violations [count_violations $::reports/12_eco_drc.rpt]
+puts "eco: $violations routing violations"
+set antennas [check_antennas -report_file $::reports/12_antenna.rpt]
+puts "eco: $antennas antenna violations"
+
+# report
+extract_routed $::build/12_eco.spef
+set report $::reports/12_eco_timing.txt
+report_corners eco
+report_worst_slack -max > $report
+report_tns >> $report
+report_worst_slack -min >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_checks -path_delay max -group_path_count 10 >> $report
+report_checks -path_delay min -group_path_count 10 >> $report
+
+check_supplies
+save_stage 12_eco
