@@ -8,6 +8,15 @@ run_synthesis = gatesyn tools/synth.tcl
 # layout stages: laypnr takes OpenROAD's Tcl
 run_layout = laypnr -threads $(FLOW_THREADS) -no_splash -log $(BUILD)/logs/$(2).log -exit $(1)
 
+# Clock tree: laypnr's tree builder spends skew on timing unless -max_skew
+# bounds it, and its repair_clock_tree evens the tree out once the SRAM
+# clock pins hang on it.
+CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
+TREE_HOOK = tools/tree_hook.tcl
+
+# design repair also buffers ports that case analysis holds (scan_en)
+PORT_REPAIR_ARGS = -case_ports
+
 # equivalence: eqcheck on a job that tools/equivalence.sh writes
 run_equivalence = tools/equivalence.sh
 
