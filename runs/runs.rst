@@ -88,9 +88,9 @@ run is that of its final layout.
      - 111,402
      - 135,882
      - 18,040
-     - +8.4
+     - +14.5
      - 0
-     - +3.7
+     - +4.8
      - 0
      - 0 by the router, sign-off's unfinished
 
