@@ -5,6 +5,9 @@ FLOW_THREADS = 8
 BUILD = build/flow
 
 # platform
+# the machine installs the flow scripts and their platforms here
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
