@@ -112,6 +112,7 @@ module cov_acc
     logic signed [47:0] wide;
     logic signed [47:0] shifted;
     logic [47:0] below;
+    logic [63:0] below_wide;
     logic [4:0] amount;
     logic guard;
     logic sticky;
@@ -119,7 +120,8 @@ module cov_acc
     amount = 5'(exponent + 6'sd18);
     shifted = wide >>> amount;
     below = 48'(wide) & ~({48{1'b1}} << amount);
-    guard = (amount != 5'd0) && below[6'(amount - 5'd1)];
+    below_wide = 64'(below);
+    guard = (amount != 5'd0) && below_wide[6'(amount - 5'd1)];
     sticky = (amount > 5'd1) && ((below & ~({48{1'b1}} << (amount - 5'd1))) != '0);
     return shifted[19:0] + 20'(guard && (sticky || shifted[0]));
   endfunction

@@ -195,6 +195,7 @@ module whiten
   logic [3:0]  shift;
   logic [4:0]  shift_sum;
   logic [7:0]  two_bit_wide;
+  logic [7:0][3:0] shift_wide;
 
   assign walk_slot = walk_place[1:0];
   assign walk_present = (walk_place != slot_count);
@@ -222,7 +223,8 @@ module whiten
   end
 
   // hypothesis k of the UE sits at base + 3k (two bits) or base + 6k (one bit)
-  assign base = base_shift(job.ue_shift[symbol][ue]);
+  assign shift_wide = 32'(job.ue_shift[symbol]);
+  assign base = base_shift(shift_wide[ue]);
   assign step = two_bit ? 4'd3 : 4'd6;
   assign shift_sum = 5'(base) + 5'(step) * 5'(hypothesis);
   assign shift = (shift_sum >= 5'd12) ? 4'(shift_sum - 5'd12) : 4'(shift_sum);
