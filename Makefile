@@ -30,8 +30,8 @@ export MIN_CLOCK_LAYER ROUTE_ADJUSTMENT ROUTE_ITERATIONS RCX_RULES FILL_CELLS
 
 .PHONY: FORCE synth floorplan pdn scan_swap place place-ci stitch detail_place image
 .PHONY: cts cts_repair global_route detail_route eco final gds views routed-image
-.PHONY: clock-report eqcheck-final four-state scan-shift power vt-share utilization signoff-run signoff
-.PHONY: bench early early-ci eqcheck check-floorplan ci ci-function ci-flow clean-flow
+.PHONY: clock-report equivalence-final four-state scan-shift power vt-share utilization signoff-run signoff
+.PHONY: bench early early-ci equivalence check-floorplan ci ci-function ci-flow clean-flow
 
 # Stage keys: each holds the hash of the stage's files, its settings and
 # the key of the stage before, so that a stage reruns only when one of its
@@ -202,7 +202,7 @@ early-ci: $(BUILD)/5_place.odb
 
 # equivalence of the last netlist of the flow with the RTL
 LAST_STAGE = 7_detail_place
-eqcheck: $(BUILD)/$(LAST_STAGE).odb
+equivalence: $(BUILD)/$(LAST_STAGE).odb
 	$(run_equivalence) $(BUILD)/$(LAST_STAGE).v
 
 # floorplan and scan targets on the placed design
@@ -214,7 +214,7 @@ clock-report: $(BUILD)/13_final.odb
 	CLOCK_STAGE=13_final CLOCK_SPEF=$(BUILD)/final.spef CLOCK_REPORT=$(BUILD)/reports/clock_report.txt \
 	  $(call run_layout,scripts/clock_report.tcl,clock_report)
 
-eqcheck-final: $(BUILD)/13_final.odb
+equivalence-final: $(BUILD)/13_final.odb
 	$(run_equivalence) $(BUILD)/final.v
 
 four-state: $(BUILD)/13_final.odb
@@ -244,7 +244,7 @@ signoff-run: views
 # The block from its sources to GDS, sign-off and the project's checks.
 # Every check runs even if one before it fails, and the target fails if any
 # did.
-SIGNOFF_CHECKS = signoff-run clock-report eqcheck-final four-state scan-shift vt-share utilization power
+SIGNOFF_CHECKS = signoff-run clock-report equivalence-final four-state scan-shift vt-share utilization power
 signoff: views
 	@status=0; \
 	for check in $(SIGNOFF_CHECKS); do \
@@ -264,7 +264,7 @@ ci-function:
 
 ci-flow:
 	$(MAKE) place-ci
-	$(MAKE) eqcheck LAST_STAGE=5_place
+	$(MAKE) equivalence LAST_STAGE=5_place
 	$(MAKE) early-ci
 	$(MAKE) check-floorplan LAST_STAGE=5_place
 

@@ -66,8 +66,8 @@ stages are listed in ``tools/README.rst``, and all settings are in
        and fast corners and the SDC of each mode
    * - ``make check-floorplan``
      - ``scripts/check_floorplan.py`` on the placed DEF (see below)
-   * - ``make eqcheck``
-     - Equivalence of the placed netlist with the RTL, ``make eqcheck-final``
+   * - ``make equivalence``
+     - Equivalence of the placed netlist with the RTL, ``make equivalence-final``
        of the final one
    * - ``make early``
      - Sign-off's early run on the placed DEF
@@ -503,7 +503,7 @@ the run records).
        larger of 5% of the period and 30 ps of the mean (44.5 ps for
        ``core_clk``). Clock gates enabled from a port are listed but not
        held to it, because they stand ahead of their registers.
-   * - ``eqcheck-final``
+   * - ``equivalence-final``
      - the final netlist equals the RTL
    * - ``four-state``
      - ``tests/four_state/run.sh`` on the final netlist, every output and

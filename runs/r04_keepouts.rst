@@ -72,7 +72,7 @@ Each check of the flow was given a bad input on this design once.
      - the placed DEF with the grid SRAM of pair 1, half 1 turned MX, and
        ``smp_data[10]`` and ``smp_data[11]`` swapped
      - 3 items failed: macro orientation, macro arrangement, pin sides
-   * - ``make eqcheck``
+   * - ``make equivalence``
      - the placed netlist with one AND2 replaced by an OR2
      - not equivalent, exit 1
    * - constraints that match nothing

@@ -106,7 +106,7 @@ The project's checks on the final layout:
    * - ``make clock-report``
      - PASS, registers at ports and SRAM clock pins within 44.5 ps of the
        mean at both corners
-   * - ``make eqcheck-final``
+   * - ``make equivalence-final``
      - PASS, equivalent with ``scan_en`` held at 0
    * - ``make four-state``
      - PASS, ``scan_out`` known from reset on
