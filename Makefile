@@ -25,7 +25,7 @@ export PIN_LAYER SOUTH_PIN_ORDER NORTH_PIN_ORDER NORTH_PIN_SPAN MIN_SIGNAL_LAYER
 export M5_PITCH M6_PITCH M7_PITCH TOP_STRAP_PITCH TOP_STRAP_WIDTH
 export PLACE_DENSITY LAYOUT_DONT_USE CORE_CHAINS CFG_CHAINS
 export FAST_LIBS SHIFT_SDC CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN HOLD_MARGIN
-export ECO_HOLD_MARGIN HOLD_CELLS CTS_TOOL_ARGS TREE_HOOK PORT_REPAIR_ARGS
+export ECO_HOLD_MARGIN HOLD_CELLS CTS_TOOL_ARGS TREE_HOOK PORT_REPAIR_ARGS WIRING_HOOK
 export MIN_CLOCK_LAYER ROUTE_ADJUSTMENT ROUTE_ITERATIONS RCX_RULES FILL_CELLS
 
 .PHONY: FORCE synth floorplan pdn scan_swap place place-ci stitch detail_place image
@@ -82,7 +82,7 @@ $(KEYS)/global_route.key: $(KEYS)/cts_repair.key FORCE
 	@$(call stage_key,$(ROUTE_VARS)) $@ $< $(TREE_SCRIPTS) flow/global_route.tcl
 
 $(KEYS)/detail_route.key: $(KEYS)/global_route.key FORCE
-	@$(call stage_key,$(ROUTE_VARS)) $@ $< $(TREE_SCRIPTS) flow/detail_route.tcl
+	@$(call stage_key,$(ROUTE_VARS) WIRING_HOOK) $@ $< $(TREE_SCRIPTS) flow/detail_route.tcl $(WIRING_HOOK)
 
 $(KEYS)/eco.key: $(KEYS)/detail_route.key FORCE
 	@$(call stage_key,$(ROUTE_VARS)) $@ $< $(TREE_SCRIPTS) flow/eco.tcl

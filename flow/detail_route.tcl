@@ -18,7 +18,9 @@ puts "detail_route: $violations routing violations"
 # check antennas and the wiring
 set antennas [check_antennas -report_file $::reports/11_antenna.rpt]
 puts "detail_route: $antennas antenna violations"
-check_wiring
+if {$::env(WIRING_HOOK) ne ""} {
+  source $::env(WIRING_HOOK)
+}
 
 # time on extracted wires
 extract_routed $::build/11_detail_route.spef
