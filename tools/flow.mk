@@ -14,6 +14,9 @@ run_layout = laypnr -threads $(FLOW_THREADS) -no_splash -log $(BUILD)/logs/$(2).
 CTS_TOOL_ARGS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
 TREE_HOOK = tools/tree_hook.tcl
 
+# check the routed wires for opens and loops
+WIRING_HOOK = tools/wiring_hook.tcl
+
 # design repair also buffers ports that case analysis holds (scan_en)
 PORT_REPAIR_ARGS = -case_ports
 

@@ -1,0 +1,3 @@
+# Wiring check after detailed routing
+
+check_wiring
