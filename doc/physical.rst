@@ -117,30 +117,33 @@ and rounds H up to 2.16 um and W to 0.432 um, the common steps of sites,
 rows and the M4 and M5 tracks. The core sits 2.16 um inside the die on every
 side.
 
-.. list-table:: Outline of run r06, to be fixed at RTL freeze
+.. list-table:: Outline fixed at RTL freeze (run r07)
    :header-rows: 1
    :widths: 60 40
 
    * - Quantity
      - Value
    * - synthesized cells
-     - 18,040 um2
+     - 18,086 um2
    * - scan swap, 30,492 flops
      - 2,223 um2
    * - macros
      - 11,798 um2
-   * - core at 53%
-     - 301.536 x 200.880 um
+   * - core at 53%, before rounding
+     - 301.4 x 200.9 um
+   * - core
+     - 304.560 x 203.040 um
    * - die
-     - 305.856 x 205.200 um
+     - 308.880 x 207.360 um
    * - north centre
-     - 301.536 - 181.76 = 119.78 um wide
+     - 304.560 - 181.76 = 122.80 um wide
    * - south band below the SRAM keep-outs
-     - 200.88 - 84.0 - 2.16 = 114.72 um tall
+     - 203.04 - 84.0 - 2.16 = 116.88 um tall
 
-When you freeze the RTL, set ``CORE_WIDTH = 301.536`` and
-``CORE_HEIGHT = 200.880`` in ``flow/config.mk`` (or the figures of the last
-run before the freeze), so that later netlists keep this outline.
+The height of 200.9 um rounds up to 94 rows of 2.16 um, so the core holds
+the cells and macros at 51.8% rather than 53%. The outline is fixed from
+the RTL freeze on. ``CORE_WIDTH`` and ``CORE_HEIGHT`` in ``flow/config.mk``
+hold it, and the floorplan stage then skips the sizing above.
 
 The plan expected 7,000 to 8,900 um2 of cells and a core near 242 x 161 um.
 The RTL has about twice the planned registers, so the outline grew with it.

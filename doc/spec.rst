@@ -191,6 +191,16 @@ both slot cases (42 two-symbol RBs and one one-symbol RB, and 85 one-symbol
 RBs) at 4, 8 and 12 multipliers against the bound of 6,000 cycles, which
 scales with the array.
 
+RTL freeze
+----------
+
+The RTL is frozen at the commit that keeps the back end's last two array
+reads inside their arrays, with ``NUM_MULT`` at 4. Its synthesis gives
+112,393 cells in 18,086 um2, and the outline that 53% starting utilization
+gives from it is fixed: a core of 304.560 x 203.040 um in a die of
+308.880 x 207.360 um (see Floorplan below). Later changes to the RTL or its
+tests are made as ECOs, with the frozen RTL and scripts left as they are.
+
 Power
 -----
 
