@@ -3,6 +3,9 @@
 include = "signoff/pucch_det.limits.toml"
 design = "design.json"
 
+# give every tool twice its usual time at this size
+patience = 2
+
 [files]
 synth = "build/flow/synth/synth.v"
 def = "build/flow/final.def"
