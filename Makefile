@@ -235,11 +235,13 @@ utilization: $(BUILD)/13_final.odb
 	@test -f scripts/utilization.py || { echo "utilization: scripts/utilization.py is missing"; exit 1; }
 	python3 scripts/utilization.py $(BUILD)/final.def
 
-# Sign-off runs every check on the routed layout, on four cores because
-# of its memory.
+# Sign-off runs every check on the routed layout. Six cores keep it near
+# 31 GB. Give SIGNOFF_FLAGS=--record to write its figures to runs/.
 SIGNOFF_OUT = build/signoff_run
+SIGNOFF_JOBS = 6
+SIGNOFF_FLAGS =
 signoff-run: views
-	signoff run $(SIGNOFF_CONFIG) -j 4 --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # The block from its sources to GDS, sign-off and the project's checks.
 # Every check runs even if one before it fails, and the target fails if any
