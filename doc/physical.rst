@@ -163,6 +163,13 @@ pin edges stand half-way between two M5 tracks, which widens their channel
 to 12.024 um. With the pins of the mirrored table right on the tracks, the
 router could not reach them without 476 spacing violations on M4.
 
+The table pair is not centred on the core. Its channel is centred between
+two pairs of M5 straps of the core grid instead, 2 um east of the core's
+centre, so that the short rows in the channel meet a strap pair about 1 um
+from each end. Centred on the core, those rows met one pair, 3 and 4.6 um
+from their ends, and sign-off found a static drop of 3.3% on VSS at the SRAM
+clock buffers there (run r07). The north pins stay centred on the core.
+
 .. list-table:: Regions
    :header-rows: 1
    :widths: 30 70
@@ -260,7 +267,6 @@ The static drop must stay within 3% of the supply on each rail, counting
 each net where its M8 and M9 straps cross, as the chip grid above them will,
 from the points that ``scripts/power_sources.py`` writes from the placed DEF
 into ``signoff/pucch_det.toml``. Write them again whenever the outline moves.
-The drop needs the routed layout and has not been measured yet.
 
 Clock tree
 ~~~~~~~~~~

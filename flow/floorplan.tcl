@@ -115,7 +115,15 @@ for {set pair 0} {$pair < 4} {incr pair} {
 # their pins half-way between M5 tracks, the channel widened to suit. With
 # the mirrored table's pins right on the tracks, detailed routing left 476
 # spacing faults at them.
-set centre [expr {($core_left + $core_right) / 2.0}]
+#
+# Centre the channel between two pairs of the core grid's M5 straps, so that
+# the short rows in it meet two pairs about 1.2 um from their ends. Centred
+# on the core, one pair met them 3 and 4.6 um from their ends, and the SRAM
+# clock buffers there dropped 3.3% of the supply.
+set pitch $::env(M5_PITCH)
+set strap_pair [expr {$core_left + $::env(M5_OFFSET) + 0.096}]
+set core_centre [expr {($core_left + $core_right) / 2.0}]
+set centre [expr {$strap_pair + $pitch / 2.0 + round(($core_centre - $strap_pair - $pitch / 2.0) / $pitch) * $pitch}]
 set table_y [expr {$core_top - $table_height}]
 set half_channel [expr {$::env(TABLE_CHANNEL) / 2.0}]
 set pin_half 0.012
@@ -201,7 +209,7 @@ if {$ports ne $listed} {
 }
 place_edge_pins $south $core_left $core_right 0
 set span $::env(NORTH_PIN_SPAN)
-place_edge_pins $north [expr {$centre - $span / 2}] [expr {$centre + $span / 2}] $die_height
+place_edge_pins $north [expr {$core_centre - $span / 2}] [expr {$core_centre + $span / 2}] $die_height
 puts "floorplan: [llength $south] pins south, [llength $north] pins north"
 
 save_stage 2_floorplan
