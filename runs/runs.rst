@@ -93,6 +93,28 @@ run is that of its final layout.
      - +4.8
      - 0
      - 0 by the router, sign-off's unfinished
+   * - r07_
+     - RTL frozen at b2ba919, flow of 9168eeb
+     - final layout, whole sign-off run ended (SIGNOFF FAIL)
+     - 112,393
+     - 135,933
+     - 18,086
+     - +10.9
+     - 0
+     - +6.1
+     - 0
+     - 0 by the router, 0 by sign-off
+   * - r08_
+     - RTL frozen, flow of 9a6af93
+     - final layout, sign-off's ir check alone
+     - 112,393
+     - 139,921
+     - 18,086
+     - +15.9
+     - 0
+     - +6.1
+     - 0
+     - 0 by the router, not judged by sign-off
 
 .. _r01: r01_first_flow.rst
 .. _r02: r02_setup_repair.rst
@@ -100,6 +122,8 @@ run is that of its final layout.
 .. _r04: r04_keepouts.rst
 .. _r05: r05_first_route.rst
 .. _r06: r06_signoff_run.rst
+.. _r07: r07_frozen_signoff.rst
+.. _r08: r08_table_channel.rst
 
 Std-cell area is what the floorplan stage measures on the synthesized netlist,
 before the scan swap. Overflow is that of global routing beyond the real
