@@ -259,6 +259,12 @@ Power grid
      - 40
      - straps at the chip grid's pitch, which are the block's supply pins
 
+The M8 pairs start 20 um above the core's bottom edge and the M9 pairs
+10 um from its west edge. With M8 a quarter pitch up, the top pair lay
+31 um below the north centre, whose table SRAMs draw 4.7 mW each in the
+drop analysis, and the drop on VSS there was 2.9% (run r08). Half a pitch up,
+the top pair crosses the table SRAMs.
+
 The vias above M6 are spaced 0.078 um apart (0.114 um between M8 and M9),
 because the default arrays break the cut spacing of the DRC deck. The grid
 pitch of the chip is not fixed yet, and the block assumes 40 um on M8 and M9.

@@ -62,6 +62,10 @@ M6_PITCH = 5.4
 M7_PITCH = 10.8
 TOP_STRAP_PITCH = 40.0
 TOP_STRAP_WIDTH = 1.6
+# The M8 pairs start half a pitch up, so that the top pair crosses the
+# table SRAMs. A quarter pitch left the north centre 31 um from any M8.
+M8_OFFSET = 20.0
+M9_OFFSET = 10.0
 
 # placement
 PLACE_DENSITY = 0.62

@@ -19,8 +19,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(M5_PITCH) -offset $::env(M5_OFFSET)
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(M6_PITCH) -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch $::env(M7_PITCH) -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width $top_width -spacing 2.0 -pitch $top_pitch -offset [expr {$top_pitch / 4}]
-add_pdn_stripe -grid core -layer M9 -width $top_width -spacing 2.0 -pitch $top_pitch -offset [expr {$top_pitch / 4}]
+add_pdn_stripe -grid core -layer M8 -width $top_width -spacing 2.0 -pitch $top_pitch -offset $::env(M8_OFFSET)
+add_pdn_stripe -grid core -layer M9 -width $top_width -spacing 2.0 -pitch $top_pitch -offset $::env(M9_OFFSET)
 
 # Space the cuts above M6 apart, because the default via arrays there are
 # closer than the DRC deck allows.
