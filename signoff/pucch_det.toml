@@ -88,5 +88,5 @@ reason = "state is only loaded with the six codes of state_t, so the default ite
 # these points from the placed DEF; write them again when the outline moves.
 [power]
 mode = "func"
-sources.VDD = [["M9", 15.760, 15.760], ["M9", 15.760, 55.760], ["M9", 15.760, 95.760], ["M9", 15.760, 135.760], ["M9", 15.760, 175.760], ["M9", 55.760, 15.760], ["M9", 55.760, 55.760], ["M9", 55.760, 95.760], ["M9", 55.760, 135.760], ["M9", 55.760, 175.760], ["M9", 95.760, 15.760], ["M9", 95.760, 55.760], ["M9", 95.760, 95.760], ["M9", 95.760, 135.760], ["M9", 95.760, 175.760], ["M9", 135.760, 15.760], ["M9", 135.760, 55.760], ["M9", 135.760, 95.760], ["M9", 135.760, 135.760], ["M9", 135.760, 175.760], ["M9", 175.760, 15.760], ["M9", 175.760, 55.760], ["M9", 175.760, 95.760], ["M9", 175.760, 135.760], ["M9", 175.760, 175.760], ["M9", 215.760, 15.760], ["M9", 215.760, 55.760], ["M9", 215.760, 95.760], ["M9", 215.760, 135.760], ["M9", 215.760, 175.760], ["M9", 255.760, 15.760], ["M9", 255.760, 55.760], ["M9", 255.760, 95.760], ["M9", 255.760, 135.760], ["M9", 255.760, 175.760], ["M9", 295.760, 15.760], ["M9", 295.760, 55.760], ["M9", 295.760, 95.760], ["M9", 295.760, 135.760], ["M9", 295.760, 175.760]]
-sources.VSS = [["M9", 12.160, 12.160], ["M9", 12.160, 52.160], ["M9", 12.160, 92.160], ["M9", 12.160, 132.160], ["M9", 12.160, 172.160], ["M9", 52.160, 12.160], ["M9", 52.160, 52.160], ["M9", 52.160, 92.160], ["M9", 52.160, 132.160], ["M9", 52.160, 172.160], ["M9", 92.160, 12.160], ["M9", 92.160, 52.160], ["M9", 92.160, 92.160], ["M9", 92.160, 132.160], ["M9", 92.160, 172.160], ["M9", 132.160, 12.160], ["M9", 132.160, 52.160], ["M9", 132.160, 92.160], ["M9", 132.160, 132.160], ["M9", 132.160, 172.160], ["M9", 172.160, 12.160], ["M9", 172.160, 52.160], ["M9", 172.160, 92.160], ["M9", 172.160, 132.160], ["M9", 172.160, 172.160], ["M9", 212.160, 12.160], ["M9", 212.160, 52.160], ["M9", 212.160, 92.160], ["M9", 212.160, 132.160], ["M9", 212.160, 172.160], ["M9", 252.160, 12.160], ["M9", 252.160, 52.160], ["M9", 252.160, 92.160], ["M9", 252.160, 132.160], ["M9", 252.160, 172.160], ["M9", 292.160, 12.160], ["M9", 292.160, 52.160], ["M9", 292.160, 92.160], ["M9", 292.160, 132.160], ["M9", 292.160, 172.160]]
+sources.VDD = [["M9", 15.760, 25.760], ["M9", 15.760, 65.760], ["M9", 15.760, 105.760], ["M9", 15.760, 145.760], ["M9", 15.760, 185.760], ["M9", 55.760, 25.760], ["M9", 55.760, 65.760], ["M9", 55.760, 105.760], ["M9", 55.760, 145.760], ["M9", 55.760, 185.760], ["M9", 95.760, 25.760], ["M9", 95.760, 65.760], ["M9", 95.760, 105.760], ["M9", 95.760, 145.760], ["M9", 95.760, 185.760], ["M9", 135.760, 25.760], ["M9", 135.760, 65.760], ["M9", 135.760, 105.760], ["M9", 135.760, 145.760], ["M9", 135.760, 185.760], ["M9", 175.760, 25.760], ["M9", 175.760, 65.760], ["M9", 175.760, 105.760], ["M9", 175.760, 145.760], ["M9", 175.760, 185.760], ["M9", 215.760, 25.760], ["M9", 215.760, 65.760], ["M9", 215.760, 105.760], ["M9", 215.760, 145.760], ["M9", 215.760, 185.760], ["M9", 255.760, 25.760], ["M9", 255.760, 65.760], ["M9", 255.760, 105.760], ["M9", 255.760, 145.760], ["M9", 255.760, 185.760], ["M9", 295.760, 25.760], ["M9", 295.760, 65.760], ["M9", 295.760, 105.760], ["M9", 295.760, 145.760], ["M9", 295.760, 185.760]]
+sources.VSS = [["M9", 12.160, 22.160], ["M9", 12.160, 62.160], ["M9", 12.160, 102.160], ["M9", 12.160, 142.160], ["M9", 12.160, 182.160], ["M9", 52.160, 22.160], ["M9", 52.160, 62.160], ["M9", 52.160, 102.160], ["M9", 52.160, 142.160], ["M9", 52.160, 182.160], ["M9", 92.160, 22.160], ["M9", 92.160, 62.160], ["M9", 92.160, 102.160], ["M9", 92.160, 142.160], ["M9", 92.160, 182.160], ["M9", 132.160, 22.160], ["M9", 132.160, 62.160], ["M9", 132.160, 102.160], ["M9", 132.160, 142.160], ["M9", 132.160, 182.160], ["M9", 172.160, 22.160], ["M9", 172.160, 62.160], ["M9", 172.160, 102.160], ["M9", 172.160, 142.160], ["M9", 172.160, 182.160], ["M9", 212.160, 22.160], ["M9", 212.160, 62.160], ["M9", 212.160, 102.160], ["M9", 212.160, 142.160], ["M9", 212.160, 182.160], ["M9", 252.160, 22.160], ["M9", 252.160, 62.160], ["M9", 252.160, 102.160], ["M9", 252.160, 142.160], ["M9", 252.160, 182.160], ["M9", 292.160, 22.160], ["M9", 292.160, 62.160], ["M9", 292.160, 102.160], ["M9", 292.160, 142.160], ["M9", 292.160, 182.160]]
