@@ -196,7 +196,7 @@ above are what the pins and SRAMs lead to, and no fence holds a unit.
 .. figure:: placed.png
    :width: 100%
 
-   Placed layout of run r06, SRAMs at the top, south edge at the bottom.
+   Placed layout of run r09, SRAMs at the top, south edge at the bottom.
 
 Every macro has a keep-out of 2.16 um (eight rows) on all sides. It has no
 rows and a placement blockage over it, so legalized cells stay out of it,
@@ -209,7 +209,7 @@ Pins
 ~~~~
 
 All signal pins are on M5 at the die edge, a whole number of tracks apart:
-0.864 um (18 tracks) on the south edge of run r06 and 0.384 um (8 tracks) on
+0.864 um (18 tracks) on the south edge and 0.384 um (8 tracks) on
 the north edge.
 The 340 south pins follow ``flow/south_pins.txt``, the order of the
 front-end neighbor, evenly over the width of the core from west to east:
@@ -300,7 +300,7 @@ placement as follows:
    budgets count from the mean clock arrival at the registers, and setup and
    hold are repaired.
 
-.. list-table:: Clock tree of run r06 (final layout, extracted)
+.. list-table:: Clock tree of run r09 (final layout, extracted)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -311,14 +311,14 @@ placement as follows:
      - 30,125
      - 377
    * - mean latency, slow / fast (ps)
-     - 317.8 / 187.0
-     - 144.8 / 84.4
+     - 348.8 / 203.6
+     - 119.8 / 70.8
    * - latency range, slow (ps)
-     - 297.2 to 338.5
-     - 139.8 to 149.5
+     - 320.2 to 366.4
+     - 111.6 to 136.4
    * - SRAM clock pins from the mean, slow (ps)
-     - -12.5 to +11.9
-     - -26.9 and -26.6
+     - -7.3 to +14.6
+     - +10.5 and +10.8
 
 Most hold repair falls on the scan inputs, where a chain joins flops of
 different gated branches. The HB delay cells, which the platform bars with
@@ -338,7 +338,11 @@ on the global routes. The ASAP7 technology LEF has no antenna rules, so the
 antenna check at global and detailed routing finds nothing to repair.
 Detailed routing is limited to 64 iterations, and a run that does not
 converge stops there with its violations in
-``build/flow/reports/11_route_drc.rpt``.
+``build/flow/reports/11_route_drc.rpt``. When faults are left, the nets
+that the report names lose their wires and are routed again, up to three
+rounds. The pins of the table SRAMs lie close to the SRAMs' own M4 supply
+pins, and a few line-end faults there were left twice (runs r07 and r09),
+each cleared by one such round.
 
 The ECO stage reads the routed design and its extracted parasitics and makes
 the last hold, slew and capacitance fixes. It notes every cell before the
@@ -350,7 +354,7 @@ writes the final layout.
 .. figure:: routed.png
    :width: 100%
 
-   Routed layout of run r06 with its signal wires on M2 to M7, supply left
+   Routed layout of run r09 with its signal wires on M2 to M7, supply left
    out.
 
 GDS and views
