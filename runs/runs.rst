@@ -115,6 +115,17 @@ run is that of its final layout.
      - +6.1
      - 0
      - 0 by the router, not judged by sign-off
+   * - r09_
+     - RTL frozen, flow of 5bb1e79
+     - final layout, whole sign-off run (see the record)
+     - 112,393
+     - 139,009
+     - 18,086
+     - +14.7
+     - 0
+     - +6.5
+     - 0
+     - 0 by the router, 0 by sign-off
 
 .. _r01: r01_first_flow.rst
 .. _r02: r02_setup_repair.rst
@@ -124,6 +135,7 @@ run is that of its final layout.
 .. _r06: r06_signoff_run.rst
 .. _r07: r07_frozen_signoff.rst
 .. _r08: r08_table_channel.rst
+.. _r09: r09_top_straps.rst
 
 Std-cell area is what the floorplan stage measures on the synthesized netlist,
 before the scan swap. Overflow is that of global routing beyond the real
