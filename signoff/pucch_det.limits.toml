@@ -69,12 +69,20 @@ macro_mw.fakeregfile_128x64 = 1.0
 figure = "macro_area_um2"
 min = 11790.0
 
-# sustained rate at the planned eight array multipliers: one two-symbol RB every 128 cycles, in every run that measures it
+# sustained rate at the chosen four array multipliers (NUM_MULT = 4, set from the
+# first cell count): one two-symbol RB every 256 cycles, in every run that measures it
 [[goal]]
 figure = "bench_max_rb_interval_cycles"
-max = 128
+max = 256
 
-# last resource element of a slot to its last decision word at eight multipliers, worst slot of any run
+# last resource element of a slot to its last decision word, worst slot of any run:
+# 6,000 cycles at eight multipliers, scaled to 12,000 at four
 [[goal]]
 figure = "bench_max_slot_latency_cycles"
-max = 6000
+max = 12000
+
+# outline fixed at RTL freeze from 53% starting utilization:
+# die 308.880 x 207.360 um (core 304.560 x 203.040 um)
+[[goal]]
+figure = "die_area_um2"
+max = 64050.0
