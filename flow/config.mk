@@ -84,9 +84,23 @@ CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 CTS_MAX_SKEW = 40
 CTS_MAX_SLEW = 60
+
+# SRAM clock branches
+# Each SRAM clock pin is moved to the tree net within reach (um) and given
+# the buffer size that brings it nearest its clock's mean register latency
+# at both corners. The tolerance (ps) stops the stage well inside the 44.5 ps
+# (5% of the period) that the clock report allows after routing.
+SRAM_CLOCK_BUFFERS = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+SRAM_CLOCK_REACH = 80
+SRAM_CLOCK_TOLERANCE = 12
+
+# repair margins (ps)
+# Sign-off's own extraction read setup 4.7 ps better and fast-corner hold
+# 2.6 ps worse than the flow's final timing of run r09. Hold is repaired
+# on the routed wires to 8 ps, so that the gap can't take it below zero.
 SETUP_MARGIN = 5
 HOLD_MARGIN = 0
-ECO_HOLD_MARGIN = 2
+ECO_HOLD_MARGIN = 8
 HOLD_CELLS = */HB*_ASAP7_75t_L
 
 # routing

@@ -1,11 +1,16 @@
 # Timing repair behind the clock tree
 
 source flow/common_cts.tcl
+source flow/sram_clock.tcl
 open_corners 8_cts
 read_tree_constraints
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $::env(MIN_SIGNAL_LAYER)-$::env(MAX_SIGNAL_LAYER)
 estimate_parasitics -placement
+
+# set each SRAM clock branch to its clock's mean register latency
+set reach [expr {round($::env(SRAM_CLOCK_REACH) * [[ord::get_db_block] getDbUnitsPerMicron])}]
+tune_sram_clocks $::env(SRAM_CLOCK_BUFFERS) $reach $::env(SRAM_CLOCK_TOLERANCE)
 
 # repair setup, then hold at both corners
 report_corners cts_repair
