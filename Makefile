@@ -272,3 +272,31 @@ ci-flow:
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# own checks on built files, without rebuilding
+# These name no stage as a prerequisite, because a copy of the build has
+# other dates and would start the flow again. Sign-off's faults run them.
+BUILT_THREADS = 2
+POWER_WORK = build/power
+.PHONY: built-power-ratios built-vt-share built-utilization built-clock-report built-scan-shift built-four-state
+
+built-power-ratios:
+	python3 scripts/power/ratios.py --full $(POWER_WORK)/workload --partial $(POWER_WORK)/partial --idle $(POWER_WORK)/idle
+
+built-vt-share:
+	python3 scripts/vt_share.py $(BUILD)/final.v
+
+built-utilization:
+	python3 scripts/utilization.py $(BUILD)/final.def
+
+built-clock-report: FLOW_THREADS = $(BUILT_THREADS)
+built-clock-report:
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	CLOCK_STAGE=13_final CLOCK_SPEF=$(BUILD)/final.spef CLOCK_REPORT=$(BUILD)/reports/clock_report.txt \
+	  $(call run_layout,scripts/clock_report.tcl,clock_report)
+
+built-scan-shift:
+	tests/scan_shift/run.sh --netlist $(BUILD)/final.v --report $(BUILD)/reports/scan_chains.txt
+
+built-four-state:
+	tests/four_state/run.sh --netlist $(BUILD)/final.v

@@ -90,3 +90,48 @@ reason = "state is only loaded with the six codes of state_t, so the default ite
 mode = "func"
 sources.VDD = [["M9", 15.760, 25.760], ["M9", 15.760, 65.760], ["M9", 15.760, 105.760], ["M9", 15.760, 145.760], ["M9", 15.760, 185.760], ["M9", 55.760, 25.760], ["M9", 55.760, 65.760], ["M9", 55.760, 105.760], ["M9", 55.760, 145.760], ["M9", 55.760, 185.760], ["M9", 95.760, 25.760], ["M9", 95.760, 65.760], ["M9", 95.760, 105.760], ["M9", 95.760, 145.760], ["M9", 95.760, 185.760], ["M9", 135.760, 25.760], ["M9", 135.760, 65.760], ["M9", 135.760, 105.760], ["M9", 135.760, 145.760], ["M9", 135.760, 185.760], ["M9", 175.760, 25.760], ["M9", 175.760, 65.760], ["M9", 175.760, 105.760], ["M9", 175.760, 145.760], ["M9", 175.760, 185.760], ["M9", 215.760, 25.760], ["M9", 215.760, 65.760], ["M9", 215.760, 105.760], ["M9", 215.760, 145.760], ["M9", 215.760, 185.760], ["M9", 255.760, 25.760], ["M9", 255.760, 65.760], ["M9", 255.760, 105.760], ["M9", 255.760, 145.760], ["M9", 255.760, 185.760], ["M9", 295.760, 25.760], ["M9", 295.760, 65.760], ["M9", 295.760, 105.760], ["M9", 295.760, 145.760], ["M9", 295.760, 185.760]]
 sources.VSS = [["M9", 12.160, 22.160], ["M9", 12.160, 62.160], ["M9", 12.160, 102.160], ["M9", 12.160, 142.160], ["M9", 12.160, 182.160], ["M9", 52.160, 22.160], ["M9", 52.160, 62.160], ["M9", 52.160, 102.160], ["M9", 52.160, 142.160], ["M9", 52.160, 182.160], ["M9", 92.160, 22.160], ["M9", 92.160, 62.160], ["M9", 92.160, 102.160], ["M9", 92.160, 142.160], ["M9", 92.160, 182.160], ["M9", 132.160, 22.160], ["M9", 132.160, 62.160], ["M9", 132.160, 102.160], ["M9", 132.160, 142.160], ["M9", 132.160, 182.160], ["M9", 172.160, 22.160], ["M9", 172.160, 62.160], ["M9", 172.160, 102.160], ["M9", 172.160, 142.160], ["M9", 172.160, 182.160], ["M9", 212.160, 22.160], ["M9", 212.160, 62.160], ["M9", 212.160, 102.160], ["M9", 212.160, 142.160], ["M9", 212.160, 182.160], ["M9", 252.160, 22.160], ["M9", 252.160, 62.160], ["M9", 252.160, 102.160], ["M9", 252.160, 142.160], ["M9", 252.160, 182.160], ["M9", 292.160, 22.160], ["M9", 292.160, 62.160], ["M9", 292.160, 102.160], ["M9", 292.160, 142.160], ["M9", 292.160, 182.160]]
+
+# faults of the project's own checks
+# Each damages a file of the last flow run in the copy and runs the check
+# through a Makefile target that names no stage, so no layout is rebuilt.
+# The slowest come first, so that the short ones fill in beside them.
+[[fault]]
+name = "scan_link_skips_flop"
+build = "python3 tests/scan_shift/chains.py build/flow/final.v build/flow/reports/scan_chains.txt --break-chain 3 --broken build/flow/final.v"
+command = "make built-scan-shift"
+says = "scan shift: chain 3 FAILS"
+needs = ["build/flow/final.v", "build/flow/reports/scan_chains.txt"]
+
+[[fault]]
+name = "slow_sram_clock"
+build = "python3 tests/faults/slow_clock_pin.py build/flow/final.spef 'u_grid_buf.g_pair[0].g_half[0].u_sram.u_macro' clk"
+command = "make built-clock-report"
+says = 'u_grid_buf.g_pair\[0\].g_half\[0\].u_sram.u_macro/clk  MISS'
+needs = ["build/flow/13_final.odb", "build/flow/final.spef"]
+
+[[fault]]
+name = "res_valid_flop_held"
+build = "python3 tests/faults/hold_flop.py build/flow/final.v res_valid"
+command = "make built-four-state"
+says = "four state: res_valid is x"
+needs = ["build/flow/final.v"]
+
+[[fault]]
+name = "cells_placed_twice"
+build = "python3 tests/faults/double_cells.py build/flow/final.def"
+command = "make built-utilization"
+says = "utilization: FAIL, "
+needs = ["build/flow/final.def"]
+
+[[fault]]
+name = "all_cells_slvt"
+build = '''sed -E -i 's/^( *[A-Za-z0-9_]+_ASAP7_75t_)L /\1SL /' build/flow/final.v'''
+command = "make built-vt-share"
+says = "vt_share: FAIL, SLVT is 100.0%"
+needs = ["build/flow/final.v"]
+
+[[fault]]
+name = "idle_at_full_load"
+build = "cp build/power/workload.json build/power/idle.json && cp build/power/workload.annotation build/power/idle.annotation"
+command = "make built-power-ratios"
+says = "ratios: FAIL idle is 100.0% of full load"
