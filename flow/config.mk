@@ -95,12 +95,16 @@ SRAM_CLOCK_REACH = 80
 SRAM_CLOCK_TOLERANCE = 12
 
 # repair margins (ps)
-# Sign-off's own extraction read setup 4.7 ps better and fast-corner hold
-# 2.6 ps worse than the flow's final timing of run r09. Hold is repaired
-# on the routed wires to 8 ps, so that the gap can't take it below zero.
+# On run r09 sign-off's extraction timed every setup endpoint near the limit
+# 2.3 to 6.9 ps better than the flow's, so setup keeps a small margin. It
+# timed fast-corner hold up to 7.9 ps worse on endpoints that the flow put
+# under 30 ps (SRAM data pins, whose long clock branches the flow's
+# extraction makes faster), so hold is repaired on the routed wires to
+# 10 ps. The hold margin at the tree only sets how much the routed repair
+# has left to do.
 SETUP_MARGIN = 5
 HOLD_MARGIN = 0
-ECO_HOLD_MARGIN = 8
+ECO_HOLD_MARGIN = 10
 HOLD_CELLS = */HB*_ASAP7_75t_L
 
 # routing

@@ -2,9 +2,12 @@
 
 source flow/common_cts.tcl
 open_corners 11_detail_route
+
+# Read the wires before the constraints, so that the port budgets count
+# from the routed clock arrival, as sign-off counts them.
+read_spef $::build/11_detail_route.spef
 read_tree_constraints
 set_routing_layers -signal $::env(MIN_SIGNAL_LAYER)-$::env(MAX_SIGNAL_LAYER) -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_SIGNAL_LAYER)
-read_spef $::build/11_detail_route.spef
 report_corners eco
 
 set block [ord::get_db_block]

@@ -2,15 +2,16 @@
 
 source flow/common_cts.tcl
 open_corners 12_eco
-read_tree_constraints
 
 # fill the rows
 filler_placement $::env(FILL_CELLS)
 check_supplies
 check_placement -verbose
 
-# report on extracted wires
+# Report on extracted wires. The constraints come after the wires, so that
+# the port budgets count from the routed clock arrival.
 extract_routed $::build/final.spef
+read_tree_constraints
 set report $::reports/13_final_timing.txt
 report_corners final
 report_worst_slack -max > $report
