@@ -96,6 +96,10 @@ $(KEYS)/gds.key: $(KEYS)/final.key FORCE
 $(KEYS)/views.key: $(KEYS)/final.key FORCE
 	@$(call stage_key,$(TREE_VARS)) $@ $< $(TREE_SCRIPTS) $(SHIFT_SDC) flow/liberty.tcl flow/mode_sdc.tcl
 
+$(KEYS)/physical_views.key: $(KEYS)/final.key FORCE
+	@$(call stage_key,$(LAYOUT_VARS) MAX_SIGNAL_LAYER) $@ $< flow/common.tcl flow/abstract.tcl scripts/pin_tables.py \
+	  $(SOUTH_PIN_ORDER) $(NORTH_PIN_ORDER)
+
 # stages
 $(SYNTH_NETLIST): $(KEYS)/synth.key
 	@mkdir -p $(BUILD)/logs
@@ -149,6 +153,14 @@ $(BUILD)/final.gds: $(KEYS)/gds.key | $(BUILD)/13_final.odb
 
 # hand-off views, one session for each corner and for each mode
 VIEWS = $(BUILD)/views
+VIEW_FILES = $(DESIGN_TOP).lef $(DESIGN_TOP)_slow.lib $(DESIGN_TOP)_fast.lib $(DESIGN_TOP)_func.sdc \
+  $(DESIGN_TOP)_shift.sdc south_pins.csv north_pins.csv
+.PHONY: views-commit view-timing view-timing-slow view-timing-fast
+
+$(VIEWS)/$(DESIGN_TOP).lef: $(KEYS)/physical_views.key | $(BUILD)/13_final.odb
+	@mkdir -p $(VIEWS)
+	$(call run_layout,flow/abstract.tcl,abstract)
+
 $(VIEWS)/$(DESIGN_TOP)_%.lib: $(KEYS)/views.key | $(BUILD)/13_final.odb
 	@mkdir -p $(VIEWS)
 	VIEW_CORNER=$* $(call run_layout,flow/liberty.tcl,liberty_$*)
@@ -156,6 +168,37 @@ $(VIEWS)/$(DESIGN_TOP)_%.lib: $(KEYS)/views.key | $(BUILD)/13_final.odb
 $(VIEWS)/$(DESIGN_TOP)_%.sdc: $(KEYS)/views.key | $(BUILD)/13_final.odb
 	@mkdir -p $(VIEWS)
 	VIEW_MODE=$* $(call run_layout,flow/mode_sdc.tcl,sdc_$*)
+
+# pin tables of the south and north edges for the front-end neighbor
+PIN_ORDER_south = $(SOUTH_PIN_ORDER)
+PIN_ORDER_north = $(NORTH_PIN_ORDER)
+$(VIEWS)/%_pins.csv: $(KEYS)/physical_views.key | $(BUILD)/13_final.odb
+	@mkdir -p $(VIEWS)
+	python3 scripts/pin_tables.py --edge $* --order $(PIN_ORDER_$*) $(BUILD)/final.def $@
+
+# Copy the built views into views/, where they are committed. Sign-off's
+# rebuilt check compares the two.
+views-commit: views
+	cp $(addprefix $(VIEWS)/,$(VIEW_FILES)) views/
+
+# Liberty views against flat timing at the ports: the flat layout in the
+# router's timer, the view alone in OpenSTA, one corner at a time
+VIEW_TIMING = $(BUILD)/reports/view_timing
+VIEW_TIMING_LIMIT = 2.0
+view-timing: view-timing-slow view-timing-fast
+view-timing-slow view-timing-fast: view-timing-%: $(VIEWS)/$(DESIGN_TOP)_%.lib $(VIEWS)/$(DESIGN_TOP)_func.sdc \
+  | $(BUILD)/13_final.odb
+	@mkdir -p $(VIEW_TIMING)/$*
+	rm -f $(VIEW_TIMING)/$*/flat.txt $(VIEW_TIMING)/$*/view.txt
+	python3 scripts/view_timing.py constraints $(VIEWS)/$(DESIGN_TOP)_func.sdc $(VIEW_TIMING)/$*
+	python3 scripts/view_timing.py wrapper $(VIEWS)/$(DESIGN_TOP)_$*.lib $(VIEW_TIMING)/$*/wrapper.v
+	VIEW_SIDE=flat VIEW_CORNER=$* VIEW_CONSTRAINTS=$(VIEW_TIMING)/$* VIEW_REPORT=$(VIEW_TIMING)/$*/flat.txt \
+	  $(call run_layout,scripts/view_timing.tcl,view_timing_flat_$*)
+	VIEW_SIDE=view VIEW_CORNER=$* VIEW_CONSTRAINTS=$(VIEW_TIMING)/$* VIEW_REPORT=$(VIEW_TIMING)/$*/view.txt \
+	  VIEW_LIB=$(VIEWS)/$(DESIGN_TOP)_$*.lib VIEW_WRAPPER=$(VIEW_TIMING)/$*/wrapper.v \
+	  sta -no_splash -exit scripts/view_timing.tcl 2>&1 | tee $(BUILD)/logs/view_timing_view_$*.log
+	python3 scripts/view_timing.py compare --corner $* --limit $(VIEW_TIMING_LIMIT) $(VIEW_TIMING)/$* \
+	  $(VIEW_TIMING)/$*/flat.txt $(VIEW_TIMING)/$*/view.txt | tee $(VIEW_TIMING)/$*/compare.txt
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(BUILD)/2_floorplan.odb
@@ -171,8 +214,7 @@ detail_route: $(BUILD)/11_detail_route.odb
 eco: $(BUILD)/12_eco.odb
 final: $(BUILD)/13_final.odb
 gds: $(BUILD)/final.gds
-views: $(BUILD)/final.gds $(VIEWS)/$(DESIGN_TOP)_slow.lib $(VIEWS)/$(DESIGN_TOP)_fast.lib \
-  $(VIEWS)/$(DESIGN_TOP)_func.sdc $(VIEWS)/$(DESIGN_TOP)_shift.sdc
+views: $(BUILD)/final.gds $(addprefix $(VIEWS)/,$(VIEW_FILES))
 
 # picture of the placed layout, drawn at 0.25 um a pixel so that rows show,
 # then halved into a small grey PNG
