@@ -22,9 +22,15 @@ proc cell_states {} {
 }
 set before [cell_states]
 
-# repair slew, capacitance and hold on the extracted wires
+# Repair slew, capacitance and hold on the extracted wires. The timer
+# leaves the slew of a net that case analysis holds untimed, so scan_en is
+# released while the design is repaired: on run r11 four pins of its tree
+# stood at 322 ps against the 320 ps limit, which the flow never saw. Slew
+# and capacitance keep 10% in hand for sign-off's heavier extraction.
 global_route -start_incremental
-repair_design
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 allow_hold_cells
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 detailed_placement
