@@ -269,6 +269,13 @@ power: $(BUILD)/13_final.odb
 	@test -x scripts/power/measure.sh || { echo "power: scripts/power/measure.sh is missing"; exit 1; }
 	scripts/power/measure.sh --netlist $(BUILD)/final.v --spef $(BUILD)/final.spef
 
+# power by unit, group and corner, the SRAMs and the clock gating, on the
+# final layout
+.PHONY: power-analysis
+power-analysis: $(BUILD)/13_final.odb
+	scripts/power/analysis.sh --netlist $(BUILD)/final.v --spef $(BUILD)/final.spef \
+	  --work build/power_analysis --report $(BUILD)/reports/power_analysis.txt
+
 vt-share: $(BUILD)/13_final.odb
 	@test -f scripts/vt_share.py || { echo "vt-share: scripts/vt_share.py is missing"; exit 1; }
 	python3 scripts/vt_share.py $(BUILD)/final.v

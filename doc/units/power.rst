@@ -16,7 +16,7 @@ Measuring the three loads
 
 You run the measurement from the top of the repository::
 
-   scripts/power/measure.sh [--netlist FILE] [--def FILE] [--spef FILE] [--work DIR]
+   scripts/power/measure.sh [--netlist FILE] [--def FILE] [--spef FILE] [--work DIR] [--activity-only]
 
 ``make power`` runs it on the routed netlist and its extracted parasitics
 (``--netlist build/flow/final.v --spef build/flow/final.spef``), which is
@@ -26,7 +26,10 @@ read. Without options the script takes the placed and stitched netlist
 from the placement. Results go to ``build/power/`` unless ``--work`` names
 another folder. The inputs are copied there first, so that
 a flow run in the meantime can't mix two versions of the design. The script
-uses at most three threads and exits non-zero on any failure below.
+uses at most three threads and exits non-zero on any failure below. With
+``--activity-only`` it stops once the activity of the three runs is written,
+which is how the power analysis takes it (Power analysis of pucch_det,
+Running the analysis).
 
 Three runs of the testbench give the activity. Each prints the start and end
 of its window in ns, and only that window is measured.

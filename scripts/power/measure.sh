@@ -9,13 +9,15 @@ netlist=$flow/7_detail_place.v
 def=$flow/7_detail_place.def
 spef=""
 work=build/power
+activity_only=0
 while [ $# -gt 0 ]; do
   case $1 in
     --netlist) netlist=$2; shift 2 ;;
     --def) def=$2; shift 2 ;;
     --spef) spef=$2; shift 2 ;;
     --work) work=$2; shift 2 ;;
-    *) echo "usage: $0 [--netlist FILE] [--def FILE] [--spef FILE] [--work DIR]"; exit 1 ;;
+    --activity-only) activity_only=1; shift ;;
+    *) echo "usage: $0 [--netlist FILE] [--def FILE] [--spef FILE] [--work DIR] [--activity-only]"; exit 1 ;;
   esac
 done
 
@@ -24,21 +26,7 @@ progress() {
   echo "power: [$(( $(date +%s) - started )) s] $*"
 }
 
-# settings of the flow, and the typical libraries of its thresholds
-flow_setting() {
-  make -s --no-print-directory -f flow/config.mk --eval="show: ; @echo $1" show
-}
-export DESIGN_TOP=$(flow_setting '$(DESIGN_TOP)')
-export TECH_LEF=$(flow_setting '$(TECH_LEF)')
-export CELL_LEFS=$(flow_setting '$(CELL_LEFS)')
-export MACRO_LEFS=$(flow_setting '$(MACRO_LEFS)')
-export MACRO_LIBS=$(flow_setting '$(MACRO_LIBS)')
-export RC_SETTINGS=$(flow_setting '$(RC_SETTINGS)')
-export FUNC_SDC=$(flow_setting '$(FUNC_SDC)')
-export TYPICAL_LIBS=$(flow_setting '$(call corner_libs,TT)')
-for file in $TECH_LEF $CELL_LEFS $MACRO_LEFS $MACRO_LIBS $RC_SETTINGS $FUNC_SDC $TYPICAL_LIBS; do
-  [ -f "$file" ] || { echo "power: FAIL, $file is missing"; exit 1; }
-done
+source scripts/power/settings.sh
 
 # Copy the inputs, so that a flow run in the meantime can't mix two
 # versions of the design.
@@ -87,6 +75,12 @@ for test in workload partial idle; do
   tools/activity.sh "$work/files.f" "$work" "$test" "$work/$test.window.log" "$work/$test.nets.saif" "$start" "$end"
   python3 scripts/power/saif_pins.py "$POWER_NETLIST" "$work/$test.nets.saif" "$work/$test.saif"
 done
+
+# The power analysis takes the activity alone.
+if [ $activity_only -eq 1 ]; then
+  progress "activity in $work"
+  exit 0
+fi
 
 # Measure the three windows side by side, one thread each.
 progress "power of the three windows at the typical corner"

@@ -29,7 +29,7 @@ def saif_name(name):
 
 
 def read_netlist(path):
-    """Top ports and every instance's pin connections, bus pins split into bits"""
+    """Top ports, and every instance's master and pin connections with bus pins split into bits"""
     ports = []
     instances = []
     with open(path) as handle:
@@ -54,7 +54,8 @@ def read_netlist(path):
         statement += line + "\n"
         if not statement.rstrip().endswith(";"):
             continue
-        name = plain(INSTANCE.match(statement).group(2))
+        master, name = INSTANCE.match(statement).group(1, 2)
+        name = plain(name)
         pins = {}
         for pin, net in CONNECTION.findall(statement):
             if net.startswith("{"):
@@ -63,7 +64,7 @@ def read_netlist(path):
                     pins[f"{pin}[{index}]"] = bit
             elif net:
                 pins[pin] = plain(net)
-        instances.append((name, pins))
+        instances.append((name, master, pins))
         statement = ""
     return ports, instances
 
@@ -129,7 +130,7 @@ def main():
         else:
             missing.append(port)
     lines.append(")")
-    for name, pins in instances:
+    for name, _, pins in instances:
         known = [(pin, nets[net]) for pin, net in pins.items() if net in nets]
         missing += [f"{name}/{pin}" for pin, net in pins.items() if net not in nets]
         pin_count += len(pins)
