@@ -29,7 +29,7 @@ export ECO_HOLD_MARGIN HOLD_CELLS SRAM_CLOCK_BUFFERS SRAM_CLOCK_REACH SRAM_CLOCK
 export MIN_CLOCK_LAYER ROUTE_ADJUSTMENT ROUTE_ITERATIONS RCX_RULES FILL_CELLS
 
 .PHONY: FORCE synth floorplan pdn scan_swap place place-ci stitch detail_place image
-.PHONY: cts cts_repair global_route detail_route eco final gds views routed-image
+.PHONY: cts cts_repair global_route detail_route eco final gds views routed-image unit-image
 .PHONY: clock-report equivalence-final four-state scan-shift power vt-share utilization signoff-run signoff
 .PHONY: bench early early-ci equivalence check-floorplan ci ci-function ci-flow clean-flow
 
@@ -223,6 +223,11 @@ $(BUILD)/placed.png: $(BUILD)/7_detail_place.odb flow/image.tcl scripts/shrink_p
 	IMAGE_DEF=$(BUILD)/7_detail_place.def IMAGE_PNG=$(BUILD)/placed_full.png IMAGE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/image.tcl 2>&1 | tee $(BUILD)/logs/image.log
 	python3 scripts/shrink_png.py $(BUILD)/placed_full.png $@ 2
+
+# picture of the placed layout with every unit in its own colour
+unit-image: $(BUILD)/placed_units.png
+$(BUILD)/placed_units.png: $(BUILD)/7_detail_place.odb scripts/unit_image.py
+	python3 scripts/unit_image.py $(BUILD)/7_detail_place.def $@ $(CELL_LEFS) $(MACRO_LEFS) 2>&1 | tee $(BUILD)/logs/unit_image.log
 
 # picture of the routed layout with its signal wires
 routed-image: $(BUILD)/routed.png

@@ -46,8 +46,9 @@ stages are listed in ``tools/README.rst``, and all settings are in
    * - ``make cts``
      - Clock trees of both clocks, SRAM clock pins on the register tree
    * - ``make cts_repair``
-     - Port budgets against the built tree, setup and hold repair at the
-       slow and fast corners
+     - SRAM clock branches set to the mean register latency, port budgets
+       against the built tree, setup and hold repair at the slow and fast
+       corners
    * - ``make global_route``
      - Global routes, repair on them, antenna check
    * - ``make detail_route``
@@ -56,14 +57,19 @@ stages are listed in ``tools/README.rst``, and all settings are in
    * - ``make eco``
      - Last hold and slew fixes on the routed design, their nets routed again
    * - ``make final``
-     - Fillers and decaps, ``final.def``, ``final.v``, ``final.spef`` and
-       the LEF abstract ``final.lef``, timing in
-       ``build/flow/reports/13_final_timing.txt``
+     - Fillers and decaps, ``final.def``, ``final.v`` and ``final.spef``,
+       timing in ``build/flow/reports/13_final_timing.txt``
    * - ``make gds``
      - ``build/flow/final.gds``
    * - ``make views``
-     - The GDS, and in ``build/flow/views`` the Liberty views at the slow
-       and fast corners and the SDC of each mode
+     - The GDS, and in ``build/flow/views`` the LEF abstract, the Liberty
+       views at the slow and fast corners, the SDC of each mode and the
+       south and north pin tables. ``make views-commit`` copies them into
+       ``views/``, and ``make view-timing`` holds the Liberty views to the
+       flat timing at the ports
+   * - ``make worst-paths``, ``make timing-gap``
+     - The worst paths of the final layout for the run records, and their
+       gap to a sign-off run (``SIGNOFF_OUT``)
    * - ``make check-floorplan``
      - ``scripts/check_floorplan.py`` on the placed DEF (see below)
    * - ``make equivalence``
@@ -71,9 +77,13 @@ stages are listed in ``tools/README.rst``, and all settings are in
        of the final one
    * - ``make early``
      - Sign-off's early run on the placed DEF
-   * - ``make image``, ``make routed-image``
-     - ``build/flow/placed.png`` and ``build/flow/routed.png``, pictures of
-       the placed and the routed layout
+   * - ``make image``, ``make unit-image``, ``make routed-image``
+     - ``build/flow/placed.png``, ``placed_units.png`` and ``routed.png``,
+       pictures of the placed layout, of the placed layout coloured by
+       unit, and of the routed layout
+   * - ``make power-analysis``
+     - Power by unit and group at idle, partial and full load (see the power
+       analysis document)
    * - ``make clock-report``, ``four-state``, ``scan-shift``
      - The project's own checks on the final layout (see Checks)
    * - ``make signoff-run``
@@ -191,12 +201,83 @@ clock buffers there (run r07). The north pins stay centred on the core.
        ``glrt`` and ``res_port`` under the result pins
 
 The placer puts the units where their connections pull them. The regions
-above are what the pins and SRAMs lead to, and no fence holds a unit.
+above are what the pins and SRAMs lead to, and no fence holds a unit. The
+placed layout differs from them in three places. ``grid_wr`` sits in the
+north centre between grid SRAM pair 1 and the table SRAMs, and ``glrt`` and
+``res_port`` sit north of the centre rather than under the result pins,
+because their wires to the SRAMs and to ``cfg_regs`` outweigh the few
+result pins. The south band holds ``cs_xform``, ``cov_acc`` and ``chol``
+from west to east, with ``whiten`` at the east end, and ``smp_port`` is
+spread along the sample pins. Every port is registered at the edge and the
+port budgets are met with over 130 ps to spare (see Timing budget), so
+no unit was fenced.
 
-.. figure:: placed.png
+.. figure:: placed_units.png
    :width: 100%
 
-   Placed layout of run r09, SRAMs at the top, south edge at the bottom.
+   Placed layout of run r12 coloured by unit, SRAMs at the top, south edge
+   at the bottom. ``scripts/unit_image.py`` counts a logic cell in the unit
+   whose registers it drives, because synthesis keeps unit names on
+   registers, clock gates and SRAMs only.
+
+.. list-table:: Colours of the units
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Unit
+     - Colour
+     - Function
+   * - ``u_smp_port``
+     - red
+     - Edge registers, beat pairing and framing of the samples
+   * - ``u_sdft``
+     - orange
+     - 16-point spatial DFT across the ports
+   * - ``u_beam_sel``
+     - ochre
+     - Keeps 4 of the 16 beams per half
+   * - ``u_grid_wr``
+     - brown
+     - Arming, half state, rows and tag directory of each half
+   * - ``u_cs_xform``
+     - green
+     - Base-sequence derotation and 12-point DFT
+   * - ``u_mac_array``
+     - olive
+     - Shared real multipliers
+   * - ``u_cov_acc``
+     - blue
+     - Interference covariance from the unused shifts
+   * - ``u_chol``
+     - purple
+     - Cholesky factor and its inverse
+   * - ``u_whiten``
+     - cyan
+     - Whitened energy of every used shift
+   * - ``u_glrt``
+     - magenta
+     - Hypothesis test and decision per UE
+   * - ``u_res_port``
+     - maroon
+     - Result FIFO and output register
+   * - ``u_grid_buf``
+     - teal, SRAMs pale teal
+     - Eight 256x128 grid SRAMs and their channel registers
+   * - ``u_alloc_tab``
+     - navy, SRAMs pale navy
+     - Two 128x64 allocation table SRAMs
+   * - ``u_cfg_regs``
+     - yellow-green
+     - Software registers, table window, arming and status
+   * - ``u_rb_seq``
+     - salmon
+     - RB sequencer, issues jobs and grid reads
+   * - top level
+     - dark grey
+     - Reset and clock-domain synchronizers
+   * - no unit
+     - light grey
+     - Tap cells, repair, port and scan buffers
 
 Every macro has a keep-out of 2.16 um (eight rows) on all sides. It has no
 rows and a placement blockage over it, so legalized cells stay out of it,
@@ -292,15 +373,21 @@ placement as follows:
 #. The unit gates are sinks of the free tree near the root, and the fine
    gates are sinks of the unit gates' branches next to their register groups,
    so the gated branches are balanced against the free tree.
-#. Each SRAM clock pin is hung back on the register tree by a copy of the
-   buffer that drives the nearest leaf buffer, placed at the pin and driven
-   from the same net. With copies of the leaf buffers the SRAMs were clocked
-   up to 54 ps after the mean register once routed.
+#. Each SRAM clock pin is hung back on the register tree by a buffer of its
+   own, placed at the pin.
+#. In the next stage, on placement parasitics with both corners loaded,
+   ``flow/sram_clock.tcl`` takes the mean latency of each clock's
+   registers and moves each SRAM buffer to the tree net within 80 um, and
+   to the one of four buffer sizes, that brings the pin nearest that mean
+   at the worse corner. The stage stops if a pin stays more than 12 ps from
+   the mean. Left where placement put the nearest leaf, the table SRAMs'
+   ``rclk`` arrived 45.7 ps early in run r07, beyond the 44.5 ps that the
+   clock report allows (run r10 has the details).
 #. The constraints are read again with the tree in place, so that the port
    budgets count from the mean clock arrival at the registers, and setup and
    hold are repaired.
 
-.. list-table:: Clock tree of run r09 (final layout, extracted)
+.. list-table:: Clock tree of run r12 (final layout, extracted)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -311,22 +398,29 @@ placement as follows:
      - 30,125
      - 377
    * - mean latency, slow / fast (ps)
-     - 348.8 / 203.6
-     - 119.8 / 70.8
+     - 349.3 / 203.9
+     - 121.1 / 71.3
    * - latency range, slow (ps)
-     - 320.2 to 366.4
-     - 111.6 to 136.4
-   * - SRAM clock pins from the mean, slow (ps)
-     - -7.3 to +14.6
-     - +10.5 and +10.8
+     - 320.6 to 368.4
+     - 115.6 to 136.4
+   * - port registers from the mean, slow / fast (ps)
+     - -25.7 to +10.5 / -20.7 to +2.6
+     - -5.5 to +0.9 / -4.6 to 0.0
+   * - SRAM clock pins from the mean, slow / fast (ps)
+     - -11.8 to -0.6 / -10.8 to -4.8
+     - -4.2 to -2.1 / -3.3 to -2.7
 
 Most hold repair falls on the scan inputs, where a chain joins flops of
 different gated branches. The HB delay cells, which the platform bars with
 the other weak cells, are freed for hold repair alone (``HOLD_CELLS``),
 because one of them replaces several buffers. Hold is repaired to 0 ps at
-the tree and at global routing and to 2 ps in the ECO stage. Setup is
-repaired to 5 ps from the tree on, because with no margin the final layout
-kept only 0.3 ps.
+the tree and at global routing and to 10 ps in the ECO stage. The flow's
+extraction makes the long SRAM clock branches faster than sign-off's does,
+so on run r09 sign-off timed fast-corner hold up to 7.9 ps worse than the
+flow at endpoints under 30 ps, all of them SRAM data pins, and 10 ps covers
+that gap (run r11). Setup is repaired to 5 ps from the tree on, because with
+no margin the final layout kept only 0.3 ps. Sign-off timed every setup
+endpoint near the limit 2.3 to 6.9 ps better than the flow.
 
 Routing
 ~~~~~~~
@@ -345,7 +439,11 @@ pins, and a few line-end faults there were left twice (runs r07 and r09),
 each cleared by one such round.
 
 The ECO stage reads the routed design and its extracted parasitics and makes
-the last hold, slew and capacitance fixes. It notes every cell before the
+the last hold, slew and capacitance fixes, with 10% in hand on slew and
+capacitance. The timer leaves a net that case analysis holds untimed, so
+``scan_en`` is released from it while the design is repaired. Otherwise its
+tree stays at the slew that the placement repair left, which sign-off
+found 2 ps over the limit at four pins in run r11. It notes every cell before the
 repair, takes the wires off every net of a cell that was added, resized or
 moved, and routes these nets again. The final stage then fills the rows with
 decap and filler cells of both thresholds, extracts the parasitics again and
@@ -354,7 +452,7 @@ writes the final layout.
 .. figure:: routed.png
    :width: 100%
 
-   Routed layout of run r09 with its signal wires on M2 to M7, supply left
+   Routed layout of run r12 with its signal wires on M2 to M7, supply left
    out.
 
 GDS and views
@@ -366,24 +464,34 @@ copies in the cells' layouts from the platform's GDS. The platform has no
 layout for either SRAM, so both stay empty cells, and any other cell without
 a layout stops the script.
 
-.. list-table:: Hand-off views in ``build/flow``
+.. list-table:: Hand-off views
    :header-rows: 1
    :widths: 35 65
 
    * - File
      - Contents
-   * - ``final.gds``
+   * - ``build/flow/final.gds``
      - Layout
-   * - ``final.lef``
-     - LEF abstract
-   * - ``final.v``
+   * - ``build/flow/final.v``
      - Final netlist
-   * - ``final.spef``
+   * - ``build/flow/final.spef``
      - Extracted parasitics
+   * - ``views/pucch_det.lef``
+     - LEF abstract: outline, pins, obstructions on M1 to M7, supply pins on
+       the M8 and M9 straps
    * - ``views/pucch_det_slow.lib``, ``views/pucch_det_fast.lib``
      - Timing views at the slow and fast corners
    * - ``views/pucch_det_func.sdc``, ``views/pucch_det_shift.sdc``
      - Constraints of each mode as applied to the final layout
+   * - ``views/south_pins.csv``, ``views/north_pins.csv``
+     - Pin order of each edge with direction, layer and position
+
+The files in ``views/`` are committed, and sign-off's rebuilt check holds
+each to the one that ``make views`` builds. The abstract is written by
+``flow/abstract.tcl``, which keeps the obstructions on the signal layers
+only, so that the chip grid can reach the straps on M8 and M9. The netlist,
+SPEF and GDS are rebuilt by make and not committed; the release notes give
+their checksums.
 
 Each Liberty view is written in a session of its own with only its corner
 loaded, because with several corners loaded a view takes clock-to-output
@@ -397,10 +505,11 @@ Sign-off
 The block is flat, so its sign-off timing is the flat timing of this
 layout, and no partition views enter it. ``make signoff-run`` runs every check
 of ``signoff/pucch_det.toml`` on ``final.def`` and ``final.gds``, in both
-modes and at every corner, on four cores because the run takes up to about
-30 GB at this size. Its DRC checks the GDS in 131 windows of about four
-minutes each, so a whole run takes several hours. What does not pass yet is
-listed with its figure in ``signoff/pending``.
+modes and at every corner. On six cores it takes up to about 31 GB and
+about 90 minutes, on eight about 37 GB and an hour. Its DRC checks the GDS
+in a draw of windows that ``--seed`` changes. ``make signoff`` runs the
+project's own checks and then sign-off at the release bars, where nothing
+may stand in ``signoff/pending``.
 
 Timing budget
 ~~~~~~~~~~~~~
