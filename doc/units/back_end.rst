@@ -408,13 +408,96 @@ every R' against the model and returns the model's W after ``L`` cycles
        0.5% and 99% of the words within 5%
 
 Every word is compared bit for bit, and the result side fails on a word
-pushed without a credit. The decision fields under scaling matched in all 266
-words, with metrics within 1.9%. Against the float statistic the median error
-is 0.02% and the 99th percentile 2.4%. The largest error, 14%, comes from an
-RB with four unused vectors and a noise floor of 0, where R is nearly
-singular. Array sizes 5, 6, 7, 9, 10 and 11 pass the same runs.
+pushed without a credit. With ``factor()`` of ``model/chol.py``, the two model
+checks of ``run.py`` give these results. Under scaling, one of the 266
+decision words differs and the metrics are up to 4.89% apart, so the scale
+check fails (see the next section). Against the float statistic, 1,268 words
+have a median error of 0.030%, a 99th percentile of 3.41% and a largest error
+of 9.2%, which passes.
 
-These results were taken with a floating-point stand-in for ``factor()``,
-because ``model/chol.py`` did not exist yet. The runs with the real
-factorization model, with ``rtl/chol.sv``, in four-state simulation and on a
-netlist have not been done.
+The simulation runs were first taken with a floating-point stand-in for
+``factor()``, and array sizes 5, 6, 7, 9, 10 and 11 passed them. The runs
+with ``rtl/chol.sv``, in four-state simulation and on a netlist have not been
+done.
+
+Scale check
+~~~~~~~~~~~
+
+The statistic does not change when the samples and the noise floor are
+scaled together, and most of the back end follows that exactly. With the
+samples doubled and the noise floor multiplied by 4, the covariance terms and
+the loading grow by exactly 4 and ``b`` rises by exactly 2, so R', W and
+``wexp`` are the same in both runs. The whitening sums W_int y are exactly
+doubled. Only the rounding of z parts the two runs, because the LSB of z is
+tied to the sample LSB and not to the level of the RB. The doubled run keeps
+one more bit of z.
+
+One z LSB is 2^(17 - ``wexp`` - b/2) sqrt(``nvec``) whitened units, so z is
+coarse when the samples are small or R is badly conditioned. The rounding
+moves a hypothesis energy of E z LSB^2 by about 0.58 / sqrt(E) of its value
+(one sigma), and the difference between the two runs by about 0.65 / sqrt(E).
+For E near 1,000 that is 2%, the size of the check's bar, so a UE whose
+statistic lies within a few percent of its DTX limit can change its decision.
+
+``python3 tests/unit/back_end/compare_scaled.py`` runs both cases of the
+check through the model stage by stage. It finds every one of the 80 RBs
+equal up to the whitening sums, 77 of them parting at the rounding of z, and
+3 equal throughout. The differing word and the largest metric difference
+both come from RB 61. Its covariance is the noise floor alone (``nvec`` = 1,
+condition number 1.0), its largest sample is 11, and one z LSB is 1/8 of a
+whitened unit.
+
+.. list-table:: RB 61 in the scale check, ``compare_scaled.py``
+   :header-rows: 1
+   :widths: 10 18 18 18 12 12 12
+
+   * - UE
+     - Metric, samples x1
+     - Metric, samples x2
+     - Metric, z unrounded
+     - Float
+     - DTX limit
+     - E (z LSB^2)
+   * - 0
+     - 550
+     - 548
+     - 544
+     - 544
+     - 260
+     - 2,201
+   * - 1
+     - 181
+     - 175
+     - 173
+     - 173
+     - 260
+     - 725
+   * - 2
+     - 266 (ACK)
+     - 253 (DTX)
+     - 253
+     - 253
+     - 260
+     - 1,065
+
+The unrounded metric of UE 2 is 253 in both runs and equals the float
+statistic, so the doubled run gives the right decision and the rounding of
+the plain run lifts the metric above the limit. The difference of 4.89% is
+about 2.5 times the rounding spread of 1.98% for this energy. The
+factorization plays no part here. Over the set the condition number of R has
+a median of 1.0 and a largest value of 4,236 (RB 6, whose metrics differ by
+2.8% and 1.1%, both on UEs far from their limits).
+
+The miss stays listed until the RTL changes. A block exponent on the samples
+would remove it within the present formats. ``cov_acc`` would record the
+sign bits that every sample of an RB has to spare (``h``, 0 to 7), the array
+would whiten y 2^h in place of y, which still fits in 12 bits, and the metric
+would use 2^(38 - 2 ``wexp`` - b - 2h). ``compare_scaled.py
+--sample-exponent 7`` tries this in the model. All 266 words of the check are
+then equal bit for bit, and the 99th percentile against the float statistic
+falls from 3.41% to 1.14%.
+
+Note that the present check passes or fails with its draw. With ``--seed 3``,
+``5`` and ``7`` and ``--count 200``, 0, 1 and 3 decision words differ, and
+the metrics are up to 6.0%, 6.6% and 4.9% apart. With the sample exponent
+no word differs in any of them.
