@@ -297,17 +297,43 @@ SIGNOFF_FLAGS =
 signoff-run: views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
-# The block from its sources to GDS, sign-off and the project's checks.
-# Every check runs even if one before it fails, and the target fails if any
-# did.
-SIGNOFF_CHECKS = signoff-run clock-report equivalence-final four-state scan-shift vt-share utilization power
+# The block from its sources to GDS, the project's own checks, and sign-off
+# at the release bars. The own checks come first, because sign-off's faults
+# check plants its faults in their outputs. Every check runs even if one
+# before it fails, and the target fails if any did.
+OWN_CHECKS = power clock-report equivalence-final four-state scan-shift vt-share utilization gating
 signoff: views
 	@status=0; \
-	for check in $(SIGNOFF_CHECKS); do \
+	for check in $(OWN_CHECKS); do \
 	  echo "signoff: $$check"; \
 	  $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
+	echo "signoff: sign-off release run"; \
+	$(MAKE) signoff-run SIGNOFF_FLAGS=--release || { echo "signoff: sign-off release run failed"; status=1; }; \
 	exit $$status
+
+# clock gating test on the bench's traffic; it names no stage, so that
+# sign-off's faults check can run it in a copy of the project
+.PHONY: gating
+gating:
+	tests/gating/run.sh
+
+# worst paths of the final layout, one session for each corner and mode,
+# with every endpoint's slack for the comparison with sign-off
+PATHS = $(BUILD)/reports/paths
+PATH_RUNS = func_slow func_fast shift_fast shift_slow
+.PHONY: worst-paths timing-gap
+worst-paths: $(BUILD)/13_final.odb
+	@mkdir -p $(PATHS)
+	@for run in $(PATH_RUNS); do \
+	  PATHS_MODE=$${run%_*} PATHS_CORNER=$${run#*_} PATHS_REPORT=$(PATHS)/$$run.txt PATHS_ENDPOINTS=$(PATHS)/endpoints \
+	    $(call run_layout,scripts/worst_paths.tcl,worst_paths_$$run) > /dev/null || exit 1; \
+	done
+	cat $(PATHS)/func_slow.txt $(PATHS)/func_fast.txt $(PATHS)/shift_fast.txt | tee $(BUILD)/reports/worst_paths.txt
+
+# gap between the flow's timing and a sign-off run
+timing-gap: worst-paths
+	python3 scripts/timing_gap.py $(BUILD) $(SIGNOFF_OUT)
 
 # continuous integration
 # The sign-off function checks and the flow run side by side, six cores and

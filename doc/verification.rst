@@ -359,34 +359,52 @@ the run. One is excluded in ``signoff/pucch_det.toml``.
      - Numerical corners of the factorization that the covariances of the
        runs do not reach.
 
-These mutants survive in the last run.
+Five mutants survive the bench in the last whole sign-off run, on the
+layout of run r09. None of them changes a result word, so the bench cannot see them at the
+ports. The clock gating test below catches each of them. Every mutant is
+also kept as a patch of the RTL in ``tests/mutants/NUMBER.patch``, which
+plants it in a copy for ``patch -p1``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 34 58
+   :widths: 7 23 36 34
 
    * - Mutant
      - Change
-     - Why no short test reaches it
+     - Why the bench misses it
+     - Caught by the gating test
    * - 15
      - Test enable of the ``cov_acc`` unit gate stuck at 1
      - The unit clock also runs in idle cycles. The registers behind it then
        load idle inputs that nothing reads, so no output changes.
+     - Test enable and back-end unit gate rules, in 12 of 12 runs:
+       ``clock gate u_cov_acc.u_unit_gate has its test enable at 1 while
+       scan_en is low``
    * - 111
      - ``cs_xform`` unit gate also opened while a job waits for
        ``store_ready``
      - As above.
+     - Transform unit gate rule, in 12 of 12 runs: ``cs_xform unit gate open
+       with nothing in flight``
    * - 95
      - ``cs_xform`` busy term without the row enables
      - The unit clock stops for one cycle after the last row of a job when
        nothing else is in flight, so the job's vectors leave one cycle later.
        Words and their order do not change, and the interface gives no
        cycle-exact result timing.
+     - Transform unit gate and vector timing rules, in 9 of 12 runs:
+       ``cs_xform: symbol 0 shift 0 left 6 edges after its last row,
+       expected 5``. In ``partial``, ``workload`` and ``hopping`` the last
+       row of every job arrives while an earlier symbol still drains.
    * - 93
      - Reset of the ``chol`` step counter ``ahead[0]`` inverted
-     - It changes ``ahead[0]`` only while context 0 is neither live nor
-       running, and every use of it is qualified by ``live`` or ``run``. It
-       is equivalent by inspection. The tool's proof did not finish.
+     - The counter is no longer cleared in reset, and is cleared instead in
+       every cycle in which context 0 is neither started nor live. Every use
+       of it is qualified by ``live`` or ``run``, so no run shows it at the
+       ports. The equivalence checker gives no answer (see below).
+     - ``chol`` reset rule, in 12 of 12 runs: ``chol control register
+       ahead[0] is 2 after two reset edges, not 0``. The counter keeps the
+       value that it had when the first reset came.
    * - 94
      - Gate enable of covariance term 8 stuck at 1
      - Term 8 then also adds the products of cycle 4 of other tasks. That
@@ -396,12 +414,142 @@ These mutants survive in the last run.
        of them holds them back until its factor is ready. A scan of 30 RB
        pairs, with the unused vectors moved over both symbols, never gave
        that order.
+     - Covariance term rule, in 12 of 12 runs: ``cov_acc term 8 gate open
+       with no covariance product for it``
+
+You repeat the comparison with the command below. It runs the gating test
+on the clean RTL, which must pass, and then on a patched copy of the RTL for
+each patch, which must fail. The line of each mutant gives the number of
+runs that failed and the first failure, and a patch that the test does not
+catch fails the command. It took 7.5 minutes on three cores. Given a patch
+that changes only a comment, it reported the patch as not caught and failed.
+
+.. code-block:: sh
+
+   tests/mutants/run.sh                  # all patches, or name some: 93 95
+   tests/mutants/run.sh --jobs 1         # build on one core, about 16 minutes
+
+Mutant 93 was also given to the equivalence checker, on ``chol`` alone:
+
+.. code-block:: sh
+
+   tools/mutant_proof.sh tests/mutants/93.patch chol
+
+The script writes the unit from the RTL and from a patched copy, lowers both
+to gate cells in the same way, and asks whether both give the same outputs in
+every cycle after a common reset, with registers free to differ. It ended
+undecided (exit 2) at its budget of 1,200 s on three cores. A second run
+(``--budget 3600 --threads 2``, with a larger share of the budget for the
+search) ended undecided in the same way after 2,100 s. The checker paired
+``ahead[0]`` of the two designs by name, saw the pair differ and found no run
+in which a port differs, but it found no relation between the registers that
+proves the outputs equal. The mutant is therefore not shown to be
+equivalent, and the reset rule of the gating test is what catches it. Given
+the patch of mutant 95 and ``cs_xform``, the same script reports a
+difference in 19 s.
 
 Three mutants of the earlier draw are now caught. The ``DROP`` event that
 reaches ``ERROR`` for two cycles instead of one fails the clear after a drop
 in ``errors``. A bit of Im R_32 stuck at 1 and a bit cleared in a whitening
 sum fail the crafted slot of ``all_shifts``. To repeat one mutant, run the
 command in ``mutants/runs/NUMBER.log.cmd`` of the sign-off output.
+
+Clock gating test
+-----------------
+
+The specification makes clock gating part of the design (see its Power
+section). Every unit has a unit gate that stops its clock when nothing is in
+flight, and fine gates below it follow the load enables of wide register
+groups. A gate that opens too often or a cycle late changes no result word,
+so the bench cannot check it at the ports. The gating test runs the bench
+unchanged inside a wrapper top, ``gating_tb`` in
+``tests/gating/gating_tb.sv``, which reads the gate cells and the handshakes
+of the units in ``dut`` by their hierarchical names and checks the rules
+below in every ``core_clk`` cycle. A monitor is bound into every instance of
+the clock gate cell model.
+
+You run it from the top of the repository:
+
+.. code-block:: sh
+
+   tests/gating/run.sh                   # all twelve runs, or name some: idle partial
+   tests/gating/run.sh --rtl-dir DIR     # the RTL from another folder
+   tests/gating/run.sh --build DIR --jobs 3
+
+The script builds the design, the bench and the wrapper in Verilator under
+``build/gating/verilator/`` and replays the twelve runs of the bench with
+their cases from ``tests/cases/``. As in sign-off, every register powers up
+at all ones. Each run prints one line with its counts, and each failure is
+printed once as ``GATING FAIL`` with the time and the rule. A run passes
+only if the bench ends in ``BENCH PASS`` and the wrapper in ``GATING PASS``.
+The script ends with the count of passed and failed runs and ``gating:
+PASS`` or ``gating: FAIL``, and exits non-zero on any failure, a failed build
+or no run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 52 26
+
+   * - Rule
+     - Check
+     - From the specification
+   * - Test enable
+     - The test enable of every gate is low at every edge of its clock,
+       since the bench holds ``scan_en`` low.
+     - Test
+   * - Idle window
+     - No gate passes a clock edge from the release of both resets to the
+       first register access, beat or core reset. That is 12,002 cycles in
+       ``idle`` and 6 in most other runs.
+     - Power
+   * - ``cs_xform`` unit gate
+     - The gate passes the edge that ends a cycle exactly when, in the cycle
+       before, a job was offered with ``store_ready`` high, a job was in
+       flight (from its handshake to its last vector) or the unit was in
+       reset.
+     - Cyclic-shift transform, Clock gating
+   * - ``cs_xform`` vector timing
+     - Shift 0 of every symbol leaves at edge 5 and shift 11 at edge 16,
+       counted from the edge that captures the symbol's last row.
+     - Cyclic-shift transform, Cycle plan
+   * - Back-end unit gates
+     - The gates of ``cov_acc``, ``mac_array`` and ``whiten`` pass the edge
+       that ends a cycle exactly when a slot is held in that cycle or the
+       units were in reset in the cycle before. A job holds a slot from its
+       handshake at the transform until ``glrt`` frees it. The ``glrt`` gate
+       must pass these edges too, and may pass more for its word pipeline.
+     - Back end, Vector store and slots, and Clock gating
+   * - Covariance terms
+     - The gate of term m passes exactly the edges that end a cycle in which
+       product 2m or 2m + 1 of a covariance task arrives, for all 16 terms.
+     - Back end, Covariance and Clock gating
+   * - ``chol`` unit gate
+     - The gate passes the edge that ends a cycle exactly when, in the cycle
+       before, ``in_valid`` was high, a context was in use (from its transfer
+       until its result is taken) or the unit was in reset.
+     - Factorization, Clock gating
+   * - ``chol`` reset
+     - After two edges in reset, every control register of the unit
+       (``busy``, ``run``, ``live``, ``count``, ``ahead``, ``arm``,
+       ``head``, ``tail``) is 0.
+     - Factorization, Clock gating
+
+On the current RTL all twelve runs pass, with 4.67 million checks and 1,030
+symbols timed (``tests/mutants/run.sh``, clean line). The build takes about
+50 s on three cores and the twelve runs about 15 s. Each of the five mutant
+patches makes the test fail, as the table of surviving mutants shows.
+
+The test has these limits.
+
+- Outside the idle window, only the unit gates of ``cs_xform``, the back end
+  and ``chol`` and the gates of the covariance terms are checked. The gates
+  of the front end, the control units and the result port, and the other
+  fine gates, are checked only in the idle window and for their test
+  enable.
+- The rules name units, ports, gate instances and the ``chol`` control
+  registers of the RTL. A renamed one stops the build, and the test fails.
+- ``core_reset`` has no idle window, because it offers beats as soon as
+  the resets are released.
 
 Limits
 ------
@@ -438,12 +586,24 @@ Known misses
 ------------
 
 - The back-end unit test (``tests/unit/back_end/run.py``) fails one of its
-  24 checks. Its model check scales the samples by 2 and the noise floor by 4
-  over 266 decision words, and one decision differs, with metrics apart by up
-  to 4.89% against the check's 2% bar. The statistic itself is defined so
-  that it does not change with the input level. The residue comes from the
-  20-bit fixed point of the factorization on ill-conditioned covariances,
-  whose error grows with the condition number (see the factorization's
-  accuracy section), so a UE whose statistic lies within a few percent of
-  its threshold can change its decision. The bench's ``all_shifts`` run,
-  whose scaled slot must give the same decisions, passes.
+  24 checks. Its model check scales the samples by 2 and the noise floor by
+  4 over 266 decision words, and one decision differs, with metrics apart
+  by up to 4.89% against the check's 2% bar. The two runs are identical up
+  to the whitening sums, because the covariance grows by exactly 4 and the
+  block exponent by exactly 2, so the factorization receives the same
+  scaled covariance and returns the same factor in all 80 RBs. They part
+  where z is rounded to 16 bits, since its LSB follows the sample LSB and
+  not the level of the RB, and the rounding moves a hypothesis energy of
+  E z LSB^2 by about 0.58 / sqrt(E). The differing word is UE 2 of RB 61,
+  whose covariance is the noise floor alone (condition number 1.0) and
+  whose largest sample is 11. Its statistic of 253 lies below the DTX
+  limit of 260, as the doubled run reports, and the rounding of the plain
+  run lifts it to 266. The condition number over the set has a median of
+  1.0 and a largest value of 4,236, so the factorization does not cause the
+  miss. ``tests/unit/back_end/compare_scaled.py`` shows where the runs
+  part. A block exponent on the samples ahead of the whitening removes the
+  miss in the model (all 266 words equal), but it changes the specified
+  arithmetic and the frozen RTL of three units, so it is not in this
+  release (see the back-end unit description, Scale check). The bench's
+  ``all_shifts`` run, whose scaled slot must give the same decisions,
+  passes.

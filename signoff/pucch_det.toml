@@ -164,3 +164,34 @@ name = "idle_at_full_load"
 build = "cp build/power/workload.json build/power/idle.json && cp build/power/workload.annotation build/power/idle.annotation"
 command = "make built-power-ratios"
 says = "ratios: FAIL idle is 100.0% of full load"
+
+# surviving mutants of the sign-off draw, each caught by the clock gating test
+[[fault]]
+name = "mutant_15"
+patch = "tests/mutants/15.patch"
+command = "make gating"
+says = "clock gate u_cov_acc.u_unit_gate has its test enable at 1 while scan_en is low"
+
+[[fault]]
+name = "mutant_93"
+patch = "tests/mutants/93.patch"
+command = "make gating"
+says = "chol control register ahead[0] is 2 after two reset edges, not 0"
+
+[[fault]]
+name = "mutant_94"
+patch = "tests/mutants/94.patch"
+command = "make gating"
+says = "cov_acc term 8 gate open with no covariance product for it"
+
+[[fault]]
+name = "mutant_95"
+patch = "tests/mutants/95.patch"
+command = "make gating"
+says = "cs_xform: symbol 0 shift 0 left 6 edges after its last row, expected 5"
+
+[[fault]]
+name = "mutant_111"
+patch = "tests/mutants/111.patch"
+command = "make gating"
+says = "cs_xform unit gate open with nothing in flight"
