@@ -8,7 +8,7 @@ of wide register groups, and the multiplier lanes hold their operands in
 registers when they do not issue. The ten SRAMs are counted apart, because
 their views charge the same energy on every clock edge whatever the load.
 
-The figures below are those of run r09 (the routed netlist ``final.v`` and the
+The figures below are those of run r12 (the routed netlist ``final.v`` and the
 parasitics ``final.spef`` of the flow's final stage), at the typical corner
 (0.7 V, 25 C) unless a table names the slow one. The specification's two
 limits, idle standard-cell power at most 15% and partial-load power at most
@@ -77,9 +77,10 @@ The script goes through the following steps and stops at the first failure.
    and its table is added to the report. The script exits with the ratio
    check's status.
 
-Each timer session uses four threads and about 2.2 GB. On run r09 the whole
-analysis took 55 minutes. The testbench runs took 6 minutes, the typical
-session with its five loads 31 minutes and the slow one 16 minutes. After
+Each timer session uses four threads. On run r12 the whole analysis took
+59 minutes (3,545 s). The testbench runs took 8 minutes, the typical session
+with its five loads 32 minutes and the slow one 17 minutes. The memory was
+not measured on run r12 (a timer session peaked at 2.2 GB on run r09). After
 ``make power`` you can skip the testbench runs with ``--activity build/power``.
 
 .. list-table:: Files in the work folder
@@ -147,9 +148,9 @@ Results
 -------
 
 The activity windows are 30,154 core cycles at full load, 31,014 at partial
-load and 12,000 at idle (run r09, as in the ratio check).
+load and 12,000 at idle (run r12, as in the ratio check).
 
-.. list-table:: Standard-cell power by group, run r09, typical corner (mW)
+.. list-table:: Standard-cell power by group, run r12, typical corner (mW)
    :header-rows: 1
    :widths: 16 18 14 14 14 14
 
@@ -161,88 +162,88 @@ load and 12,000 at idle (run r09, as in the ratio check).
      - Total
    * - full
      - clock network
-     - 1.733
-     - 3.052
+     - 1.755
+     - 3.063
      - 0.016
-     - 4.801
+     - 4.834
    * -
      - sequential
-     - 6.827
-     - 0.883
-     - 0.139
-     - 7.849
+     - 6.853
+     - 0.894
+     - 0.143
+     - 7.890
    * -
      - combinational
-     - 2.847
-     - 4.296
-     - 0.240
-     - 7.383
+     - 2.892
+     - 4.301
+     - 0.253
+     - 7.446
    * -
      - all cells
-     - 11.406
-     - 8.231
-     - 0.396
-     - 20.033
+     - 11.500
+     - 8.258
+     - 0.411
+     - 20.169
    * - partial
      - clock network
-     - 0.529
-     - 0.882
+     - 0.551
+     - 0.892
      - 0.016
-     - 1.427
+     - 1.459
    * -
      - sequential
-     - 1.248
-     - 0.137
-     - 0.141
-     - 1.526
+     - 1.252
+     - 0.138
+     - 0.144
+     - 1.535
    * -
      - combinational
-     - 0.421
-     - 0.635
-     - 0.248
-     - 1.305
+     - 0.428
+     - 0.636
+     - 0.262
+     - 1.326
    * -
      - all cells
-     - 2.197
-     - 1.654
-     - 0.406
-     - 4.257 (21.3%)
+     - 2.231
+     - 1.667
+     - 0.423
+     - 4.320 (21.4%)
    * - idle
      - clock network
-     - 0.314
-     - 0.500
+     - 0.337
+     - 0.510
      - 0.016
-     - 0.831
+     - 0.864
    * -
      - sequential
      - 0.215
      - 0.000
-     - 0.138
-     - 0.353
+     - 0.141
+     - 0.356
    * -
      - combinational
      - 0.000
      - 0.000
-     - 0.383
-     - 0.383
+     - 0.408
+     - 0.408
    * -
      - all cells
-     - 0.529
-     - 0.500
-     - 0.537
-     - 1.566 (7.8%)
+     - 0.552
+     - 0.510
+     - 0.565
+     - 1.627 (8.1%)
 
-At idle no data net toggles. The 1.566 mW are the clock network up to the
+At idle no data net toggles. The 1.627 mW are the clock network up to the
 closed gates, the clock pins of the registers that no gate stops (the
 synchronizers and part of the register port) and leakage, which is a third of
 the total. Leakage depends on the logic state, and with the registers at 0,
-where the testbench starts them, the combinational cells leak 0.383 mW
-against 0.240 mW at full load.
+where the testbench starts them, the combinational cells leak 0.408 mW
+against 0.253 mW at full load.
 
 Power by unit
 ~~~~~~~~~~~~~
 
-.. list-table:: Standard-cell power by unit, run r09, typical corner (mW)
+.. list-table:: Standard-cell power by unit, run r12, typical corner (mW)
    :header-rows: 1
    :widths: 26 12 12 12 12 13 13
 
@@ -255,115 +256,115 @@ Power by unit
      - Share of full
    * - clock tree
      - 1,912
-     - 4.131
-     - 1.153
-     - 0.627
-     - 15.2%
-     - 20.6%
+     - 4.143
+     - 1.164
+     - 0.637
+     - 15.4%
+     - 20.5%
    * - ``u_mac_array``
-     - 9,796
-     - 3.012
-     - 0.456
-     - 0.032
+     - 9,789
+     - 3.046
+     - 0.462
+     - 0.033
      - 1.1%
-     - 15.0%
+     - 15.1%
    * - ``u_whiten``
-     - 9,240
-     - 2.513
-     - 0.406
-     - 0.050
-     - 2.0%
-     - 12.5%
+     - 9,069
+     - 2.482
+     - 0.405
+     - 0.055
+     - 2.2%
+     - 12.3%
    * - ``u_sdft``
-     - 13,030
-     - 2.090
-     - 0.446
-     - 0.119
-     - 5.7%
+     - 12,912
+     - 2.094
+     - 0.450
+     - 0.126
+     - 6.0%
      - 10.4%
    * - ``u_cov_acc``
-     - 19,596
-     - 1.914
-     - 0.349
-     - 0.082
-     - 4.3%
-     - 9.6%
+     - 19,541
+     - 1.922
+     - 0.352
+     - 0.084
+     - 4.4%
+     - 9.5%
    * - ``u_cs_xform``
      - 17,320
-     - 1.428
-     - 0.250
-     - 0.076
-     - 5.3%
+     - 1.440
+     - 0.253
+     - 0.081
+     - 5.6%
      - 7.1%
    * - ``u_chol``
-     - 21,202
+     - 21,159
      - 1.422
-     - 0.266
-     - 0.120
-     - 8.4%
-     - 7.1%
+     - 0.269
+     - 0.124
+     - 8.7%
+     - 7.0%
    * - repair and port buffers
-     - 6,393
-     - 1.343
-     - 0.227
-     - 0.041
+     - 6,716
+     - 1.389
+     - 0.235
+     - 0.043
      - 3.1%
-     - 6.7%
+     - 6.9%
    * - ``u_glrt``
-     - 2,621
+     - 2,614
      - 0.571
      - 0.101
      - 0.015
      - 2.6%
      - 2.8%
    * - ``u_smp_port``
-     - 1,188
-     - 0.481
+     - 1,189
+     - 0.480
      - 0.100
      - 0.013
-     - 2.7%
+     - 2.8%
      - 2.4%
    * - hold buffers
-     - 18,107
-     - 0.202
-     - 0.038
-     - 0.009
-     - 4.6%
-     - 1.0%
+     - 22,947
+     - 0.231
+     - 0.044
+     - 0.012
+     - 5.1%
+     - 1.1%
+   * - SRAM clock buffers
+     - 12
+     - 0.191
+     - 0.191
+     - 0.191
+     - 100.0%
+     - 0.9%
    * - ``u_rb_seq``
-     - 4,031
+     - 4,030
      - 0.184
      - 0.033
      - 0.013
      - 7.1%
      - 0.9%
-   * - SRAM clock buffers
-     - 12
-     - 0.169
-     - 0.169
-     - 0.169
-     - 100.0%
-     - 0.8%
    * - ``u_grid_buf``
      - 2,379
-     - 0.167
+     - 0.168
      - 0.049
      - 0.027
-     - 16.1%
+     - 15.9%
      - 0.8%
    * - ``u_grid_wr``
      - 7,304
      - 0.126
      - 0.044
      - 0.026
-     - 20.8%
+     - 20.9%
      - 0.6%
    * - ``u_beam_sel``
      - 1,006
-     - 0.108
+     - 0.109
      - 0.023
      - 0.004
-     - 3.8%
+     - 3.7%
      - 0.5%
    * - ``u_cfg_regs``
      - 909
@@ -377,7 +378,7 @@ Power by unit
      - 0.031
      - 0.021
      - 0.019
-     - 61.7%
+     - 61.9%
      - 0.2%
    * - scan buffers
      - 177
@@ -387,34 +388,34 @@ Power by unit
      - 1.9%
      - 0.1%
    * - ``u_alloc_tab``
-     - 187
+     - 186
      - 0.006
      - 0.004
      - 0.004
-     - 63.1%
+     - 65.7%
      - 0.0%
    * - synchronizers and resets
-     - 287
+     - 286
      - 0.077
      - 0.077
      - 0.077
      - 100.0%
      - 0.4%
    * - all
-     - 139,009
-     - 20.033
-     - 4.258
-     - 1.567
-     - 7.8%
+     - 143,769
+     - 20.169
+     - 4.320
+     - 1.628
+     - 8.1%
      - 100.0%
 
-The datapath units draw 1% to 8% of their full-load power at idle, which is
+The datapath units draw 1% to 9% of their full-load power at idle, which is
 their leakage and the clock pins of their gates and of the enable registers
 ahead of them. The grid writer and the grid buffer keep 16% to 21%, because
 they draw little at full load. The clock tree is the
 largest single row at every load. Its idle power is that of the trunk, which
 runs to every unit gate and every ungated register in every cycle, and it
-takes 0.627 mW of the 1.566 mW at idle. The rows that keep their power at
+takes 0.637 mW of the 1.627 mW at idle. The rows that keep their power at
 idle are the ones without a gate: the synchronizers (``g_event``,
 ``u_*_sync``, ``u_*_rst``), the register port on ``cfg_clk`` and the SRAM
 clock buffers. The per-unit split by group and by internal, switching and
@@ -429,7 +430,7 @@ exist at the typical corner only, and they have no lower energy for a clock
 edge while the macro is disabled. Every SRAM figure here is therefore an
 estimate from these views.
 
-.. list-table:: SRAM power, run r09, typical views (mW)
+.. list-table:: SRAM power, run r12, typical views (mW)
    :header-rows: 1
    :widths: 34 16 16 16 18
 
@@ -455,18 +456,18 @@ estimate from these views.
      - 1.289
 
 The SRAM clock pins toggle in every cycle at idle. In the idle window of run
-r09 all twelve SRAM clock pins see every edge of their clock: ``clk`` of the
+r12 all twelve SRAM clock pins see every edge of their clock: ``clk`` of the
 eight grid SRAMs and ``rclk`` of the two tables on ``core_clk``, and ``wclk``
 of the tables on ``cfg_clk``. No chip, read or write enable is high at any
 time in that window. The views charge 1.345 pJ on each clock edge, so the
-SRAMs draw 32.624 mW at idle, 0.03% less than at full load and about 21
+SRAMs draw 32.624 mW at idle, 0.03% less than at full load and about 20
 times the idle power of all standard cells. The SRAM clocks have no gate in
 the design, and the twelve SRAM clock buffers that drive them draw another
-0.169 mW at every load. How much of the 32.6 mW a real memory would draw
+0.191 mW at every load. How much of the 32.6 mW a real memory would draw
 with its enables low depends on that memory, and it can't be told from these
 views.
 
-.. list-table:: SRAM pins, run r09
+.. list-table:: SRAM pins, run r12
    :header-rows: 1
    :widths: 28 24 16 16 16
 
@@ -507,7 +508,7 @@ cycle.
 Leakage at the slow corner
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Standard-cell leakage, run r09 (mW)
+.. list-table:: Standard-cell leakage, run r12 (mW)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -516,17 +517,17 @@ Leakage at the slow corner
      - Slow (0.63 V, 100 C)
      - Slow / typical
    * - full
-     - 0.396
-     - 2.999
-     - 7.58
+     - 0.411
+     - 3.095
+     - 7.53
    * - partial
-     - 0.406
-     - 3.062
-     - 7.55
+     - 0.423
+     - 3.165
+     - 7.49
    * - idle
-     - 0.537
-     - 4.018
-     - 7.48
+     - 0.565
+     - 4.190
+     - 7.41
 
 The slow corner is read with the SS libraries and the same activity. Its
 dynamic power is not used, because that session reads no parasitics. The SRAM
@@ -540,7 +541,7 @@ The table counts, for the registers and gates of each unit, the share of
 their clock's edges that reach them (``cfg_clk`` for the register port,
 ``core_clk`` elsewhere). A register behind a closed gate counts no edge.
 
-.. list-table:: Clock edges at register clock pins and gate outputs, run r09
+.. list-table:: Clock edges at register clock pins and gate outputs, run r12
    :header-rows: 1
    :widths: 18 11 10 8 10 10 10 11 12
 
@@ -710,7 +711,7 @@ stays that of the run, and no recirculating multiplexer is added in front of
 the registers, so the difference is the clock-pin power alone and a lower
 bound of what an ungated design would draw.
 
-.. list-table:: Standard-cell power with the gates as built and all open, run r09 (mW)
+.. list-table:: Standard-cell power with the gates as built and all open, run r12 (mW)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -721,60 +722,60 @@ bound of what an ungated design would draw.
      - Saved
    * - partial
      - clock network
-     - 1.427
-     - 26.617
-     - 25.190
+     - 1.459
+     - 26.666
+     - 25.207
    * -
      - sequential
-     - 1.526
-     - 40.538
-     - 39.012
+     - 1.535
+     - 40.584
+     - 39.049
    * -
      - combinational
-     - 1.305
-     - 1.305
+     - 1.326
+     - 1.326
      - 0.000
    * -
      - all cells
-     - 4.257
-     - 68.460
-     - 64.202
+     - 4.320
+     - 68.576
+     - 64.256
    * -
      - share of full load
-     - 21.3%
-     - 341.7%
+     - 21.4%
+     - 340.0%
      -
    * - idle
      - clock network
-     - 0.831
-     - 26.617
-     - 25.786
+     - 0.864
+     - 26.666
+     - 25.802
    * -
      - sequential
-     - 0.353
-     - 39.917
-     - 39.564
+     - 0.356
+     - 39.958
+     - 39.602
    * -
      - combinational
-     - 0.383
-     - 0.383
+     - 0.408
+     - 0.408
      - 0.000
    * -
      - all cells
-     - 1.566
-     - 66.917
-     - 65.350
+     - 1.627
+     - 67.032
+     - 65.404
    * -
      - share of full load
-     - 7.8%
-     - 334.0%
+     - 8.1%
+     - 332.4%
      -
 
-With every gate open the standard cells would draw 66.9 mW at idle and
-68.5 mW at partial load, more than three times the full-load power as built.
+With every gate open the standard cells would draw 67.0 mW at idle and
+68.6 mW at partial load, more than three times the full-load power as built.
 Nearly all of it is the clock pins of the 30,137 registers behind the gates
 (the sequential group) and the gated clock nets and their buffers (the clock
-network). The gates bring idle down from 334% to 7.8% of full load. The
+network). The gates bring idle down from 332% to 8.1% of full load. The
 largest savings are in ``u_cov_acc`` (14.8 mW at idle), the gated part of the
 clock tree (21.5 mW) and ``u_cs_xform`` (6.0 mW), the units with the most
 registers. The per-unit figures are in the report.
@@ -788,7 +789,7 @@ lane issues. The table gives the clock edges and output toggles of the
 operand registers and the input toggles of the product registers behind the
 multipliers, each per register and core cycle.
 
-.. list-table:: Multiplier lanes, run r09 (per register and cycle)
+.. list-table:: Multiplier lanes, run r12 (per register and cycle)
    :header-rows: 1
    :widths: 16 28 12 14 14 14
 
@@ -869,8 +870,8 @@ Each new script was given a bad input once and failed as follows.
      - Bad input
      - Result
    * - ``analysis.sh``
-     - ``--activity`` naming the activity of run r09 with the netlist of a
-       later flow run
+     - ``--activity`` naming the activity of run r09 with the netlist of
+       run r12
      - The netlists differ, and the script fails before any run.
    * - ``open_gates.py``
      - The simulator's net activity in place of the pin activity
@@ -878,5 +879,5 @@ Each new script was given a bad input once and failed as follows.
        script fails.
    * - ``analysis.py``
      - The cell report of the partial load given as that of idle
-     - The clock-network cells add up to 1.4268e-03 W against 8.3112e-04 W
+     - The clock-network cells add up to 1.4594e-03 W against 8.6360e-04 W
        in the idle report, and the script fails.
