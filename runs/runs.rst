@@ -126,6 +126,40 @@ run is that of its final layout.
      - +6.5
      - 0
      - 0 by the router, 0 by sign-off
+   * - r10_
+     - RTL frozen, flow of fd31200
+     - final layout, no sign-off
+     - 112,393
+     - not counted
+     - 18,086
+     - +23.6
+     - 0
+     - +7.95
+     - 0
+     - 0 by the router
+   * - r11_
+     - RTL frozen, flow of cf33cc6
+     - final layout, sign-off's slack, clocks and electrical checks
+       (electrical failed)
+     - 112,393
+     - 143,768
+     - 18,086
+     - +23.6
+     - 0
+     - +9.6
+     - 0
+     - 0 by the router
+   * - r12_
+     - RTL frozen, flow of f3f455a
+     - final layout, SIGNOFF PASS recorded and at the release bars
+     - 112,393
+     - 143,769
+     - 18,086
+     - +23.6
+     - 0
+     - +9.6
+     - 0
+     - 0 by the router, 0 by sign-off in five draws of windows
 
 .. _r01: r01_first_flow.rst
 .. _r02: r02_setup_repair.rst
@@ -136,6 +170,9 @@ run is that of its final layout.
 .. _r07: r07_frozen_signoff.rst
 .. _r08: r08_table_channel.rst
 .. _r09: r09_top_straps.rst
+.. _r10: r10_sram_clock.rst
+.. _r11: r11_hold_margin.rst
+.. _r12: r12_release.rst
 
 Std-cell area is what the floorplan stage measures on the synthesized netlist,
 before the scan swap. Overflow is that of global routing beyond the real
