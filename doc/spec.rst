@@ -237,9 +237,18 @@ The result output register is loaded by ``res_ready`` in its own cycle, with
 the next word staged so that only a 2:1 select depends on the pin. Multiplier operands are held by their registers when a lane is
 idle, which isolates the multipliers without AND gates in the data path.
 
+Every SRAM clock pin has a gate in its memory wrapper, enabled by the term
+that enables the macro in that cycle, so an SRAM is clocked only when it is
+read or written. The macros' views charge their clock energy at every edge,
+and with free clocks the ten SRAMs drew more than all standard cells together
+at full load (Power analysis of pucch_det, section SRAMs, release 1.0).
+
 With clocks running and no PUCCH, only the clock root, the unit gates, the
-sample handshake and the ``cfg_clk`` logic toggle. Standard-cell power at idle
-must be at most 15% of full load, and at one RB per 1,280 cycles at most 25%.
+sample handshake and the ``cfg_clk`` logic toggle, and no SRAM clock pin sees
+an edge. Standard-cell power at idle must be at most 15% of full load, and at
+one RB per 1,280 cycles at most 25%. The block's power with the SRAMs counted
+must be at idle at most 15% of the same at full load. That figure is an
+estimate, because the SRAM views are typical only.
 
 Test
 ----
@@ -248,9 +257,10 @@ The design is fully scanned with synchronous resets. Every flop is replaced
 by a scan flop after the floorplan, and the chains are stitched by placement
 after the first global placement: eight chains on ``core_clk`` and one on
 ``cfg_clk``, none crossing a domain and none ending on a synchronizer's first
-stage. ``scan_en`` drives the test enable of every clock gate, forces the grid
-SRAMs' chip enables low and the table SRAMs' enables low. In the ``shift`` mode
-both clocks run at 10 ns with ``scan_en`` held at 1, and in ``func`` at 0.
+stage. ``scan_en`` drives the test enable of every clock gate, the SRAM clock
+gates included, and forces the grid SRAMs' chip enables low and the table
+SRAMs' enables low. In the ``shift`` mode both clocks run at 10 ns with
+``scan_en`` held at 1, and in ``func`` at 0.
 
 .. include:: units/front_end.rst
 

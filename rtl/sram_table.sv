@@ -13,14 +13,39 @@ module sram_table (
   input  logic        scan_en
 );
 
+  logic write_enable;
+  logic read_enable;
+  logic macro_wclk;
+  logic macro_rclk;
+
+  // disable both ports in shift
+  assign write_enable = wen && !scan_en;
+  assign read_enable = ren && !scan_en;
+
+  // Clock each port only in the cycles that use it. The read data holds
+  // between reads.
+  clk_gate u_write_gate (
+    .clk      (wclk),
+    .en       (write_enable),
+    .test_en  (scan_en),
+    .gclk     (macro_wclk)
+  );
+
+  clk_gate u_read_gate (
+    .clk      (rclk),
+    .en       (read_enable),
+    .test_en  (scan_en),
+    .gclk     (macro_rclk)
+  );
+
   fakeregfile_128x64 u_macro (
-    .wclk       (wclk),
-    .wen_in     (wen && !scan_en),
+    .wclk       (macro_wclk),
+    .wen_in     (write_enable),
     .waddr_in   (waddr),
     .wdata_in   (wdata),
     .wmask_in   (wmask),
-    .rclk       (rclk),
-    .ren_in     (ren && !scan_en),
+    .rclk       (macro_rclk),
+    .ren_in     (read_enable),
     .raddr_in   (raddr),
     .rdata_out  (rdata)
   );

@@ -209,9 +209,9 @@ Clock gating
 ~~~~~~~~~~~~
 
 Every gate enable is a flop on the clock above the gate, loaded one cycle
-before the edge that it opens. The write gates of the grid SRAM pairs are the
+before the edge that it opens. The write gates of the grid SRAM pairs are one
 exception, because they take ``gw_en`` of the same cycle (see the grid buffer
-below).
+below), and the SRAM clock gates in the memory wrappers are the other.
 
 .. list-table::
    :header-rows: 1
@@ -334,11 +334,48 @@ cycle early, which its port does not do.
 Memory wrappers and models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``sram_grid`` and ``sram_table`` contain the macro and nothing else. The only
-change that they make is to force the grid chip enable and the table read and
+``sram_grid`` and ``sram_table`` contain the macro and a clock gate for each
+of its clock pins. They force the grid chip enable and the table read and
 write enables low while ``scan_en`` is high. Addresses and data are held by the
 registers that drive them, and an SRAM address changes only for its own read or
 when its pair takes a new write.
+
+Each SRAM clock pin is gated by the same term that drives the macro's enable
+in that cycle, so a macro sees a clock edge exactly in the cycles in which it
+is read or written. The macros charge their clock energy at every edge,
+whatever the enable, and the power analysis of release 1.0 (Power analysis of
+pucch_det, section SRAMs) found the ten SRAMs drawing 32.6 mW at every load
+with their clocks free, against 20.2 mW for all standard cells at full load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 25 30
+
+   * - Macro pin
+     - Clock
+     - Gate enable
+     - Gate
+   * - ``clk`` of ``sram_grid``
+     - ``core_clk``
+     - ``ce && !scan_en``
+     - ``u_clock_gate``
+   * - ``rclk`` of ``sram_table``
+     - ``core_clk``
+     - ``ren && !scan_en``
+     - ``u_read_gate``
+   * - ``wclk`` of ``sram_table``
+     - ``cfg_clk``
+     - ``wen && !scan_en``
+     - ``u_write_gate``
+
+The test enable of these gates is ``scan_en``, as for every other gate, so in
+shift the SRAM clocks run while the macro enables are held low. The macros
+hold their read data between reads, so nothing changes at the wrappers'
+outputs. The enable terms are one gate behind flops (``gr_en``, ``gr_half``
+and ``gr_row`` from ``rb_seq``, the channel's ``write_en`` and
+``write_half``, ``tr_en`` and ``tr_half``, and the table write request of
+``cfg_regs``), so they are the second exception to the early-enable rule of
+the clock gating above.
 
 The simulation models in ``tb/macros`` are written from the macros' pin lists.
 
