@@ -165,6 +165,12 @@ build = "cp build/power/workload.json build/power/idle.json && cp build/power/wo
 command = "make built-power-ratios"
 says = "ratios: FAIL idle is 100.0% of full load"
 
+[[fault]]
+name = "idle_srams_clocked"
+build = "python3 tests/faults/idle_sram_power.py build/power/idle.json"
+command = "make built-power-ratios"
+says = "ratios: FAIL idle with SRAMs is"
+
 # surviving mutants of the sign-off draw, each caught by the clock gating test
 [[fault]]
 name = "mutant_15"

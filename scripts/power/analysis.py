@@ -398,6 +398,36 @@ def main():
         cells = sum(groups["typical", load][REPORT_GROUPS[kind]]["total"] for kind in CLASSES)
         lines.append(f"{LOAD_NAMES[load]} over full load, standard cells: {share(cells, full_cells)}")
 
+    # the block with its SRAMs, by view
+    views = collections.defaultdict(collections.Counter)
+    sram_counts = collections.Counter()
+    for load in LOADS:
+        for name, (master, kind, values) in power["typical", load].items():
+            if kind == "macro":
+                views[master][load] += sum(values)
+                if load == "workload":
+                    sram_counts[master] += 1
+    if not views:
+        fail("no SRAM power in the cell reports")
+    block = {}
+    rows = []
+    for view in sorted(views):
+        rows.append((f"{sram_counts[view]} x {view}", *(mw(views[view][load]) for load in LOADS)))
+    for load in LOADS:
+        srams = groups["typical", load][REPORT_GROUPS["macro"]]["total"]
+        cells = sum(groups["typical", load][REPORT_GROUPS[kind]]["total"] for kind in CLASSES)
+        block[load] = (srams, cells, srams + cells)
+    rows.append(("SRAMs", *(mw(block[load][0]) for load in LOADS)))
+    rows.append(("standard cells", *(mw(block[load][1]) for load in LOADS)))
+    rows.append(("block", *(mw(block[load][2]) for load in LOADS)))
+    rows.append(("block, share of full", *(share(block[load][2], block["workload"][2]) for load in LOADS)))
+    lines += table("Power with the SRAMs counted (mW)", ("group", "full", "partial", "idle"),
+                   rows, (26, 8, 8, 8))
+    for load in ("partial", "idle"):
+        lines.append(f"{LOAD_NAMES[load]} over full load, SRAMs counted: "
+                     f"{share(block[load][2], block['workload'][2])}")
+    lines.append("The SRAM views are typical only, so the figures with the SRAMs counted are estimates.")
+
     # power by unit
     by_row = {}
     for load in LOADS:
@@ -492,12 +522,16 @@ def main():
                   if root in ports and pins[name][pin][0] == ports[root][0]]
     enabled = [name for name in macros
                if any(pins[name][pin][1] > 0 for pin in SRAM_ENABLES if pin in pins[name])]
+    still = [(name, pin) for name, pin, root in clock_pins if pins[name][pin][0] == 0]
     roots = collections.Counter(f"{pin} on {root}" for name, pin, root in every_edge)
-    lines.append(f"At idle {len(every_edge)} of the {len(clock_pins)} SRAM clock pins see every edge of their "
-                 f"clock ({', '.join(f'{count} {text}' for text, count in sorted(roots.items()))}),")
-    lines.append(f"and {len(enabled)} of the {len(macros)} SRAMs have an enable high at any time. The views charge "
-                 f"the same energy on every clock")
-    lines.append(f"edge whatever the enables, so the SRAMs draw {mw(sram_totals[2])} mW at idle against "
+    lines.append(f"At idle {len(every_edge)} of the {len(clock_pins)} SRAM clock pins see every edge of their clock "
+                 f"and {len(still)} see none.")
+    if roots:
+        lines.append("Those that see every edge: "
+                     + ", ".join(f"{count} {text}" for text, count in sorted(roots.items())) + ".")
+    lines.append(f"{len(enabled)} of the {len(macros)} SRAMs have an enable high at any time. The views charge the "
+                 f"same energy on every")
+    lines.append(f"clock edge whatever the enables. The SRAMs draw {mw(sram_totals[2])} mW at idle against "
                  f"{mw(sram_totals[0])} mW at full load.")
     by_view = collections.defaultdict(lambda: [0.0] * len(LOADS))
     for name in macros:

@@ -100,5 +100,9 @@ done
 [ $verdict -eq 0 ] || exit 1
 progress "reports in $work"
 
+# Run both checks, so that a failed ratio still shows the SRAM clock pins.
 python3 scripts/power/ratios.py --full "$work/workload" --partial "$work/partial" --idle "$work/idle" \
-  --summary "$work/summary.txt" --label "$label"
+  --summary "$work/summary.txt" --label "$label" || verdict=1
+progress "SRAM clock pins in the idle window"
+python3 scripts/power/sram_clocks.py "$POWER_NETLIST" "$work/idle.saif" || verdict=1
+exit $verdict

@@ -7,7 +7,9 @@ import re
 import sys
 
 LIMITS = {"idle": 15.0, "partial": 25.0}
+BLOCK_LIMITS = {"idle": 15.0, "partial": None}
 CELL_GROUPS = ("Sequential", "Combinational", "Clock")
+MACRO_GROUP = "Macro"
 MAX_UNANNOTATED_PCT = 0.5
 
 
@@ -20,9 +22,17 @@ def read_run(prefix):
     if not counts:
         raise ValueError("no annotation counts")
     unannotated = 100.0 * counts.get("unannotated", 0) / sum(counts.values())
-    cells = {group: 1e3 * groups[group]["total"] for group in CELL_GROUPS}
+
+    # A group left out of the report fails rather than counting as zero.
+    power = {}
+    for group in CELL_GROUPS + (MACRO_GROUP,):
+        if not isinstance(groups.get(group), dict) or "total" not in groups[group]:
+            raise ValueError(f"no total of the {group} group in {prefix}.json")
+        power[group] = 1e3 * float(groups[group]["total"])
+    cells = {group: power[group] for group in CELL_GROUPS}
     cells["total"] = sum(cells.values())
-    cells["macros"] = 1e3 * groups["Macro"]["total"]
+    cells["macros"] = power[MACRO_GROUP]
+    cells["block"] = cells["total"] + cells["macros"]
     cells["unannotated"] = unannotated
     return cells
 
@@ -41,25 +51,35 @@ def main():
     for name, prefix in (("full", args.full), ("partial", args.partial), ("idle", args.idle)):
         try:
             runs[name] = read_run(prefix)
-        except (OSError, ValueError, KeyError) as error:
+        except (OSError, ValueError, KeyError, TypeError) as error:
             sys.exit(f"ratios: FAIL, no usable report for {name} at {prefix}: {error}")
         if runs[name]["unannotated"] > MAX_UNANNOTATED_PCT:
             failures.append(f"{name} has {runs[name]['unannotated']:.2f}% of its pins without activity")
 
-    # table of the three runs, standard cells in mW, SRAMs apart
+    # SRAM leakage alone is above zero, so no SRAM power means the views were not read.
+    for name, cells in runs.items():
+        if cells["macros"] <= 0:
+            sys.exit(f"ratios: FAIL, the {name} run shows no SRAM power")
+
+    # table of the three runs in mW, standard cells, SRAMs and the block
     lines = [args.label] if args.label else []
-    lines.append("power in mW at the typical corner, standard cells by group and the SRAMs apart")
-    lines += [f"{'run':8} {'sequential':>11} {'combinational':>14} {'clock':>8} {'cells':>8} {'share':>7} {'SRAMs':>8}"]
+    lines.append("power in mW at the typical corner, standard cells by group, the SRAMs, and the block with both")
+    lines += [f"{'run':8} {'sequential':>11} {'combinational':>14} {'clock':>8} {'cells':>8} {'share':>7} "
+              f"{'SRAMs':>8} {'block':>8} {'share':>7}"]
     full = runs["full"]["total"]
     if full <= 0:
         sys.exit("ratios: FAIL, the full-load run shows no standard-cell power")
+    full_block = runs["full"]["block"]
     for name, cells in runs.items():
         share = 100.0 * cells["total"] / full
+        block_share = 100.0 * cells["block"] / full_block
         lines.append(f"{name:8} {cells['Sequential']:11.3f} {cells['Combinational']:14.3f} {cells['Clock']:8.3f} "
-                     f"{cells['total']:8.3f} {share:6.1f}% {cells['macros']:8.3f}")
+                     f"{cells['total']:8.3f} {share:6.1f}% {cells['macros']:8.3f} {cells['block']:8.3f} "
+                     f"{block_share:6.1f}%")
     for line in lines:
         print(f"ratios: {line}")
 
+    # standard cells alone
     for name, limit in LIMITS.items():
         share = 100.0 * runs[name]["total"] / full
         verdict = "ok" if share <= limit else "FAIL"
@@ -67,6 +87,19 @@ def main():
         lines.append(f"{name} over full: {share:.1f}%, allowed {limit:g}%")
         if share > limit:
             failures.append(f"{name} is {share:.1f}% of full load")
+
+    # standard cells and SRAMs together
+    for name, limit in BLOCK_LIMITS.items():
+        share = 100.0 * runs[name]["block"] / full_block
+        if limit is None:
+            print(f"ratios: info {name} with SRAMs is {share:.1f}% of full load with SRAMs, no limit")
+            lines.append(f"{name} with SRAMs over full with SRAMs: {share:.1f}%, no limit")
+            continue
+        verdict = "ok" if share <= limit else "FAIL"
+        print(f"ratios: {verdict:4} {name} with SRAMs is {share:.1f}% of full load with SRAMs, allowed {limit:g}%")
+        lines.append(f"{name} with SRAMs over full with SRAMs: {share:.1f}%, allowed {limit:g}%")
+        if share > limit:
+            failures.append(f"{name} with SRAMs is {share:.1f}% of full load with SRAMs")
 
     if args.summary:
         with open(args.summary, "w") as handle:
