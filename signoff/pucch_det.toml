@@ -201,3 +201,10 @@ name = "mutant_111"
 patch = "tests/mutants/111.patch"
 command = "make gating"
 says = "cs_xform unit gate open with nothing in flight"
+
+# an SRAM clock gate held open, caught by the clock gating test
+[[fault]]
+name = "sram_gate_open"
+patch = "tests/faults/sram_gate_open.patch"
+command = "make gating"
+says = 'SRAM clock u_alloc_tab\.g_table\[0\]\.u_sram\.u_macro/wclk: edge with its enable low'

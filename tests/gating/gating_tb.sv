@@ -14,6 +14,9 @@ package gating_pkg;
   int  reports = 0;
   bit  reported [string];
 
+  // edges at each SRAM clock pin, by pin name
+  longint sram_edges [string];
+
   // Print each distinct failure once, the first few of them.
   function automatic void fail(input string message);
     failures++;
@@ -22,6 +25,16 @@ package gating_pkg;
       reports++;
       $display("[%0.1f ns] GATING FAIL %s", $realtime, message);
     end
+  endfunction
+
+  // Strip the bench's hierarchy above the design from an instance path.
+  function automatic string design_path(input string path);
+    for (int index = 0; index + 4 <= path.len(); index++) begin
+      if (path.substr(index, index + 3) == "dut.") begin
+        return path.substr(index + 4, path.len() - 1);
+      end
+    end
+    return path;
   endfunction
 
 endpackage
@@ -88,6 +101,105 @@ bind ICGx2_ASAP7_75t_L gate_monitor u_gating_monitor (
   .GCLK (GCLK)
 );
 
+// Watches one SRAM clock pin against the macro's enable at that pin. Bound
+// into the SRAM wrappers, where the free clock of the port is at hand.
+module sram_clock_monitor #(
+  parameter string PIN = "clk"
+) (
+  input logic free_clk,
+  input logic pin_clk,
+  input logic enable
+);
+
+  import gating_pkg::*;
+
+  string path;
+  int    stop;
+  string name;
+  int    cycle_edges = 0;
+  logic  enable_at_edge = 1'b0;
+  bit    rose = 1'b0;
+  bit    low_reported = 1'b0;
+  bit    high_reported = 1'b0;
+  bit    double_reported = 1'b0;
+  bit    idle_reported = 1'b0;
+
+  // Name the pin after the macro in this wrapper. The path is taken outside
+  // a named or unnamed block, so that it ends at this monitor.
+  initial begin
+    path = design_path($sformatf("%m"));
+    stop = path.len();
+    for (int index = 0; index < path.len(); index++) begin
+      if (path[index] == ".") begin
+        stop = index;
+      end
+    end
+    name = {path.substr(0, stop - 1), ".u_macro/", PIN};
+    sram_edges[name] = 0;
+  end
+
+  // count the edges at the pin
+  always @(posedge pin_clk) begin
+    cycle_edges++;
+    sram_edges[name]++;
+    if (idle_window && !idle_reported) begin
+      idle_reported = 1'b1;
+      fail($sformatf("SRAM clock %s: edge in the idle window", name));
+    end
+  end
+
+  // take the enable the macro sees at this edge
+  always @(posedge free_clk) begin
+    enable_at_edge = enable;
+    rose = 1'b1;
+  end
+
+  // A gated edge and its free edge fall in the same time step, in either
+  // order, so each cycle is judged at the falling edge of the free clock.
+  always @(negedge free_clk) begin
+    if (rose) begin
+      checks++;
+      if (cycle_edges > 1) begin
+        if (!double_reported) begin
+          double_reported = 1'b1;
+          fail($sformatf("SRAM clock %s: %0d edges in one cycle", name, cycle_edges));
+        end
+      end else if (cycle_edges == 1 && enable_at_edge !== 1'b1) begin
+        if (!low_reported) begin
+          low_reported = 1'b1;
+          fail($sformatf("SRAM clock %s: edge with its enable low", name));
+        end
+      end else if (cycle_edges == 0 && enable_at_edge === 1'b1) begin
+        if (!high_reported) begin
+          high_reported = 1'b1;
+          fail($sformatf("SRAM clock %s: no edge with its enable high", name));
+        end
+      end
+    end
+    rose = 1'b0;
+    cycle_edges = 0;
+  end
+
+endmodule
+
+bind sram_grid sram_clock_monitor #(.PIN("clk")) u_clock_monitor (
+  .free_clk (clk),
+  .pin_clk  (u_macro.clk),
+  .enable   (u_macro.ce_in)
+);
+
+bind sram_table sram_clock_monitor #(.PIN("wclk")) u_write_monitor (
+  .free_clk (wclk),
+  .pin_clk  (u_macro.wclk),
+  .enable   (u_macro.wen_in)
+);
+
+bind sram_table sram_clock_monitor #(.PIN("rclk")) u_read_monitor (
+  .free_clk (rclk),
+  .pin_clk  (u_macro.rclk),
+  .enable   (u_macro.ren_in)
+);
+
 module gating_tb;
 
   import pucch_pkg::*;
@@ -96,6 +208,7 @@ module gating_tb;
   localparam int TERMS = 16;
   localparam int SHIFT_0_EDGE = 5;
   localparam int SHIFT_11_EDGE = 16;
+  localparam int SRAM_PINS = 12;
 
   pucch_det_tb bench ();
 
@@ -447,9 +560,21 @@ module gating_tb;
     end
   end
 
+  // Look up the edges of one SRAM clock pin. A pin without a monitor fails.
+  function automatic longint sram_edge_count(input string pin);
+    if (!sram_edges.exists(pin)) begin
+      fail($sformatf("SRAM clock %s is not watched", pin));
+      return -1;
+    end
+    return sram_edges[pin];
+  endfunction
+
   // summary after the bench's last line
   final begin
-    int loaded_terms;
+    int    loaded_terms;
+    string pin;
+    string grid_line;
+    string table_line;
 
     loaded_terms = 0;
     foreach (term_loads[term]) begin
@@ -459,8 +584,31 @@ module gating_tb;
     end
     $display("gating: %0d checks, %0d vector timings, %0d chol reset cycles, idle window %0d cycles with %0d gated edges, %0d of %0d terms loaded",
              checks, xf_latency_checks, chol_reset_checks, window_cycles, idle_pulses, loaded_terms, TERMS);
+
+    // edges at the SRAM clock pins
+    grid_line = "";
+    for (int pair = 0; pair < 4; pair++) begin
+      pin = $sformatf("u_grid_buf.g_pair[%0d].g_half[%0d].u_sram.u_macro/clk", pair, 0);
+      grid_line = {grid_line, $sformatf(" %0d", sram_edge_count(pin))};
+      pin = $sformatf("u_grid_buf.g_pair[%0d].g_half[%0d].u_sram.u_macro/clk", pair, 1);
+      grid_line = {grid_line, $sformatf("/%0d", sram_edge_count(pin))};
+    end
+    table_line = "";
+    for (int half = 0; half < 2; half++) begin
+      pin = $sformatf("u_alloc_tab.g_table[%0d].u_sram.u_macro/", half);
+      table_line = {table_line, $sformatf(", table %0d wclk %0d rclk %0d", half,
+                                          sram_edge_count({pin, "wclk"}), sram_edge_count({pin, "rclk"}))};
+    end
+    $display("gating: SRAM clock edges, grid pairs%s%s", grid_line, table_line);
+    if (sram_edges.size() != SRAM_PINS) begin
+      fail($sformatf("%0d SRAM clock pins watched, expected %0d", sram_edges.size(), SRAM_PINS));
+    end
+
     if (!started) begin
       fail("the core reset was never seen");
+    end
+    if (bench.test_name == "idle" && window_cycles == 0) begin
+      fail("the idle run has no idle window");
     end
     if (failures == 0) begin
       $display("GATING PASS");

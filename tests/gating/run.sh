@@ -91,10 +91,12 @@ for run in "${runs[@]}"; do
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v '^- \|^\s*$' "$log" | tail -n 1)
   summary=$(grep '^gating: [0-9]* checks' "$log" | cut -d' ' -f2- || true)
+  edges=$(grep '^gating: SRAM clock edges' "$log" | cut -d' ' -f2- || true)
   if [ $status -eq 0 ] && [ "$last" = "GATING PASS" ] && grep -q '^BENCH PASS' "$log" \
-      && ! grep -q 'GATING FAIL\|BENCH FAIL' "$log"; then
+      && [ -n "$edges" ] && ! grep -q 'GATING FAIL\|BENCH FAIL' "$log"; then
     passed=$((passed + 1))
     printf '%-18s pass  %5.1f s  %s\n' "$name" "$seconds" "$summary"
+    printf '%-18s %s\n' "" "$edges"
   else
     failed=$((failed + 1))
     printf '%-18s FAIL  %5.1f s  exit %d, see %s\n' "$name" "$seconds" "$status" "$log"
