@@ -10,10 +10,6 @@ create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 27 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
 
-# Hold scan_en high so that every scan flop shifts, every clock gate is
-# open and the SRAMs are disabled.
-set_case_analysis 1 [get_ports scan_en]
-
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -52,6 +48,9 @@ set_output_delay {*}$cfg_edge -max 3000 $cfg_outputs
 set_output_delay {*}$cfg_edge -min 0 $cfg_outputs
 
 # scan enable on both clocks
+# scan_en is left free, so that its transition is timed to every scan flop,
+# clock gate and SRAM enable that it reaches, for the turn from shift to
+# capture and back.
 set_input_delay {*}$core_edge -max 3000 [get_ports scan_en]
 set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
 set_input_delay {*}$cfg_edge -max 3000 -add_delay [get_ports scan_en]

@@ -259,8 +259,10 @@ after the first global placement: eight chains on ``core_clk`` and one on
 ``cfg_clk``, none crossing a domain and none ending on a synchronizer's first
 stage. ``scan_en`` drives the test enable of every clock gate, the SRAM clock
 gates included, and forces the grid SRAMs' chip enables low and the table
-SRAMs' enables low. In the ``shift`` mode both clocks run at 10 ns with
-``scan_en`` held at 1, and in ``func`` at 0.
+SRAMs' enables low. In the ``shift`` mode both clocks run at 10 ns, and
+``scan_en`` is timed as an input with 30% of that period, so that its change
+between shift and capture is checked at every pin that it reaches. In
+``func`` it is held at 0.
 
 .. include:: units/front_end.rst
 
