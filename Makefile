@@ -30,7 +30,7 @@ export MIN_CLOCK_LAYER ROUTE_ADJUSTMENT ROUTE_ITERATIONS RCX_RULES FILL_CELLS
 
 .PHONY: FORCE synth floorplan pdn scan_swap place place-ci stitch detail_place image
 .PHONY: cts cts_repair global_route detail_route eco final gds views routed-image unit-image
-.PHONY: clock-report equivalence-final four-state scan-shift power vt-share utilization signoff-run signoff
+.PHONY: clock-report clock-report-shift equivalence-final four-state scan-shift power vt-share utilization signoff-run signoff
 .PHONY: bench early early-ci equivalence check-floorplan ci ci-function ci-flow clean-flow
 
 # Stage keys: each holds the hash of the stage's files, its settings and
@@ -261,6 +261,11 @@ clock-report: $(BUILD)/13_final.odb
 	CLOCK_STAGE=13_final CLOCK_SPEF=$(BUILD)/final.spef CLOCK_REPORT=$(BUILD)/reports/clock_report.txt \
 	  $(call run_layout,scripts/clock_report.tcl,clock_report)
 
+# the same in shift, where every SRAM clock pin must still be clocked
+clock-report-shift: $(BUILD)/13_final.odb
+	CLOCK_STAGE=13_final CLOCK_SPEF=$(BUILD)/final.spef CLOCK_SDC=$(SHIFT_SDC) CLOCK_REPORT=$(BUILD)/reports/clock_report_shift.txt \
+	  $(call run_layout,scripts/clock_report.tcl,clock_report_shift)
+
 equivalence-final: $(BUILD)/13_final.odb
 	$(run_equivalence) $(BUILD)/final.v
 
@@ -301,7 +306,7 @@ signoff-run: views
 # at the release bars. The own checks come first, because sign-off's faults
 # check plants its faults in their outputs. Every check runs even if one
 # before it fails, and the target fails if any did.
-OWN_CHECKS = power clock-report equivalence-final four-state scan-shift vt-share utilization gating
+OWN_CHECKS = power clock-report clock-report-shift equivalence-final four-state scan-shift vt-share utilization gating
 signoff: views
 	@status=0; \
 	for check in $(OWN_CHECKS); do \

@@ -2,7 +2,8 @@
 
 source flow/common_cts.tcl
 open_corners $::env(CLOCK_STAGE)
-read_tree_constraints
+set sdc [expr {[info exists ::env(CLOCK_SDC)] ? $::env(CLOCK_SDC) : $::env(FUNC_SDC)}]
+read_tree_constraints $sdc
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   read_spef $::env(CLOCK_SPEF)
 } else {
@@ -11,7 +12,7 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
 }
 set output $::env(CLOCK_REPORT)
 set corners [lmap scene [sta::scenes] {$scene name}]
-puts "clock_report: $::env(CLOCK_STAGE), corners $corners"
+puts "clock_report: $::env(CLOCK_STAGE), corners $corners, constraints $sdc"
 
 # Give the rising-edge latency of a clock pin at a corner, midway between
 # early and late, or nothing if the clock does not reach it.

@@ -165,6 +165,62 @@ if {$mode eq "func"} {
   }
 }
 
+# SRAM clock gates and the macros behind them
+set gate_enables {}
+set macro_inputs {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach term [$inst getITerms] {
+    set name "[$inst getName]/[[$term getMTerm] getName]"
+    if {[[$term getMTerm] getName] in {clk wclk rclk}} {
+      set driver [[$term getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        error "worst_paths: no clock gate drives $name"
+      }
+      lappend gate_enables [get_pins "[[$driver getInst] getName]/ENA"]
+    } elseif {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+      lappend macro_inputs [get_pins $name]
+    }
+  }
+}
+if {[llength $gate_enables] != 12} {
+  error "worst_paths: [llength $gate_enables] SRAM clock gates found, not 12"
+}
+
+# worst enable path of each SRAM clock gate
+lappend lines ""
+foreach enable $gate_enables {
+  set paths [report_paths -path_delay $delay -to $enable -group_path_count 1]
+  if {![llength $paths]} {
+    error "worst_paths: [get_full_name $enable] has no $check path"
+  }
+  lappend lines [path_line "sram gate" [lindex $paths 0]]
+}
+
+# worst paths into the SRAM inputs
+set paths [report_paths -path_delay $delay -to $macro_inputs -group_path_count 3 -endpoint_path_count 1]
+if {![llength $paths]} {
+  error "worst_paths: no $check path into the SRAM inputs"
+}
+foreach path [lrange [lsort -command by_slack $paths] 0 2] {
+  lappend lines [path_line "sram in" $path]
+}
+
+# In shift, scan_en is timed to every pin that it reaches. Its worst path
+# gives the time that it needs to settle before the next clock edge.
+if {$mode eq "shift"} {
+  set paths [report_paths -path_delay $delay -from [get_ports scan_en] -group_path_count 1]
+  if {![llength $paths]} {
+    error "worst_paths: scan_en has no $check path"
+  }
+  set path [lindex $paths 0]
+  lappend lines [path_line "scan_en" $path]
+  lappend lines [format "scan_en: %.1f ps from the port to the worst pin, %.1f ps of input budget and %.1f ps of slack" \
+    [dict get $path delay] [expr {abs([dict get $path external])}] [dict get $path slack]]
+}
+
 set file [open $output w]
 puts $file [join $lines "\n"]
 close $file
