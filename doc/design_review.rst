@@ -185,3 +185,63 @@ Changes after the reviews
        z = W y, 32 independent products per used vector, which keeps the
        plan's array budget.
      - chol unit test, back-end unit test, ``workload``
+
+Review of release 1.1
+---------------------
+
+Release 1.1 gates every SRAM clock pin in its memory wrapper (see the
+specification, section Power). The change was reviewed in the same way as the
+plan, by reading only, from the requirements, the plan and the released RTL,
+constraints and clock tree scripts. It found two more cases. The figures that
+cover them come from the routed layout of release 1.1 and are given in its run
+record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R12
+     - The SRAM branch steps of the clock tree can't take a gate in front of
+       the macro pin. The clock tree stage took every block pin named
+       ``clk``, ``rclk`` or ``wclk`` off its net as a root of its own. With
+       the gate, that net is the gate's output, which has no register
+       leaves, and the stage stops. The SRAM branch step looked for the macro
+       pin on the buffer's output net and found the gate instead. Without the
+       branch step, the tree treats the gate's clock pin as an ordinary sink
+       at the mean, so the macro pin lands one gate delay late. That is about
+       83 ps at SS, beyond the clock report's 44.5 ps, and about 40 ps of
+       hold lost at FF on the roughly 1,390 SRAM input pins, whose worst
+       hold slack was +5.7 ps in release 1.0.
+     - high
+     - Gate and macro are one sink. The clock tree stage takes each SRAM
+       clock gate off the tree, builds the tree and hangs the gate on a copy
+       of a tree buffer. The branch step finds the macro pin behind the gate,
+       and stops with a message if it can't. It picks the tap net, about one
+       gate delay earlier than the registers', and the buffer size so that
+       the macro pin, gate included, lies within 12 ps of its clock's mean
+       register latency.
+     - ``make clock-report`` with all twelve SRAM pins, and the SRAM input
+       hold in the worst paths report, on the routed layout (run record of
+       release 1.1)
+   * - R13
+     - A test enable tied low stops the SRAM clocks in shift, against the
+       rule that every clock gate is open in shift. ``scan_en`` forces the
+       gate enables low in shift, so static timing would find no clock at any
+       of the twelve SRAM pins there, and no sign-off check would flag it.
+     - low
+     - The test enable of each SRAM clock gate is ``scan_en``. The macros'
+       enables stay forced low in shift, as in release 1.0.
+     - ``make clock-report-shift``, which must list the twelve SRAM pins as
+       clocked (run record of release 1.1)
+
+Release 1.1 also closes an open point of release 1.0 (Release notes of
+pucch_det 1.0, section Open items). Both modes held ``scan_en`` by case
+analysis, so its tree of 671 buffers and inverters, 17 levels deep, to 30,492
+scan-enable pins, 484 clock gate test enables and the SRAM enables was timed
+in neither mode. The shift mode now times ``scan_en`` as an input, and the
+functional mode still holds it at 0.

@@ -259,6 +259,11 @@ Review findings
      - ``slot_latency_cycles`` of every run with ``res_ready`` held high
    * - R11
      - No bench run. It is a limit on size.
+   * - R12
+     - No bench run. It is covered on the routed layout by the clock report
+       and the SRAM input hold.
+   * - R13
+     - No bench run. It is covered by the clock report in shift.
 
 Case files
 ----------
@@ -466,7 +471,8 @@ unchanged inside a wrapper top, ``gating_tb`` in
 ``tests/gating/gating_tb.sv``, which reads the gate cells and the handshakes
 of the units in ``dut`` by their hierarchical names and checks the rules
 below in every ``core_clk`` cycle. A monitor is bound into every instance of
-the clock gate cell model.
+the clock gate cell model, and another into each SRAM wrapper for each clock
+pin of its macro, twelve in all.
 
 You run it from the top of the repository:
 
@@ -494,8 +500,8 @@ or no run.
      - Check
      - From the specification
    * - Test enable
-     - The test enable of every gate is low at every edge of its clock,
-       since the bench holds ``scan_en`` low.
+     - The test enable of every gate, the SRAM clock gates included, is low
+       at every edge of its clock, since the bench holds ``scan_en`` low.
      - Test
    * - Idle window
      - No gate passes a clock edge from the release of both resets to the
@@ -533,23 +539,112 @@ or no run.
        (``busy``, ``run``, ``live``, ``count``, ``ahead``, ``arm``,
        ``head``, ``tail``) is 0.
      - Factorization, Clock gating
+   * - SRAM clock pins
+     - Edges are counted at the macro pin (``clk`` of the eight grid SRAMs,
+       ``wclk`` and ``rclk`` of the two table SRAMs) in every cycle of the
+       pin's own clock, against the macro's enable at that pin (``ce_in``,
+       ``wen_in``, ``ren_in``). A cycle fails with an edge and the enable
+       low, with the enable high and no edge, or with more than one edge. Any
+       edge in the idle window fails. The run fails unless all twelve pins
+       are watched.
+     - Power, Memory wrappers and models
 
-On the current RTL all twelve runs pass, with 4.67 million checks and 1,030
-symbols timed (``tests/mutants/run.sh``, clean line). The build takes about
-50 s on three cores and the twelve runs about 15 s. Each of the five mutant
-patches makes the test fail, as the table of surviving mutants shows.
+On the current RTL all twelve runs pass, with 6.86 million checks and 1,030
+symbols timed (``tests/gating/run.sh``). Each run also prints the edges seen
+at the twelve SRAM clock pins, and a run without that line fails. The build
+takes about 50 s on three cores and the twelve runs about 15 s. Each of the five mutant patches makes
+the test fail, as the table of surviving mutants shows.
+
+The patch ``tests/faults/sram_gate_open.patch`` ties the enable of the write
+clock gate in ``sram_table`` to 1, so the write clocks of both tables run in
+every ``cfg_clk`` cycle. The macros still write only with their enable high,
+so the bench passes in all twelve runs. The gating test fails in all twelve,
+each with this line and the same for table 1:
+
+.. code-block:: text
+
+   GATING FAIL SRAM clock u_alloc_tab.g_table[0].u_sram.u_macro/wclk: edge with its enable low
+
+The eleven runs that have an idle window also report edges in it, at the
+SRAM pins and at both write gates.
 
 The test has these limits.
 
 - Outside the idle window, only the unit gates of ``cs_xform``, the back end
-  and ``chol`` and the gates of the covariance terms are checked. The gates
-  of the front end, the control units and the result port, and the other
-  fine gates, are checked only in the idle window and for their test
-  enable.
-- The rules name units, ports, gate instances and the ``chol`` control
-  registers of the RTL. A renamed one stops the build, and the test fails.
+  and ``chol``, the gates of the covariance terms and the twelve SRAM clock
+  pins are checked. The gates of the front end, the control units and the
+  result port, and the other fine gates, are checked only in the idle window
+  and for their test enable.
+- The rules name units, ports, gate instances, the ``chol`` control
+  registers, the SRAM wrappers and the macro pins of the RTL. A renamed one
+  stops the build or leaves a pin unwatched, and the test fails.
 - ``core_reset`` has no idle window, because it offers beats as soon as
   the resets are released.
+
+Faults planted by sign-off
+--------------------------
+
+Sign-off's faults check damages a copy of the design or of the last flow
+run's outputs, runs one of the project's own checks on it, and requires the
+check to fail with the given line. Checks on the flow's outputs run through
+Makefile targets that rebuild no stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 36 18 26
+
+   * - Fault
+     - Damage
+     - Check
+     - Must print
+   * - ``scan_link_skips_flop``
+     - Chain 3 of the routed netlist skips a flop
+     - scan shift
+     - ``scan shift: chain 3 FAILS``
+   * - ``slow_sram_clock``
+     - A slow wire in the SPEF to ``clk`` of
+       ``u_grid_buf.g_pair[0].g_half[0].u_sram.u_macro``
+     - clock report
+     - that pin with ``MISS``
+   * - ``res_valid_flop_held``
+     - The output flop of ``res_valid`` never leaves its start state
+     - four-state
+     - ``four state: res_valid is x``
+   * - ``cells_placed_twice``
+     - Every standard cell of the routed DEF listed twice
+     - utilization
+     - ``utilization: FAIL,``
+   * - ``all_cells_slvt``
+     - Every LVT cell of the routed netlist renamed to SLVT
+     - Vt mix
+     - ``vt_share: FAIL, SLVT is 100.0%``
+   * - ``idle_at_full_load``
+     - The full-load power reports given as the idle ones
+     - power ratios
+     - ``ratios: FAIL idle is 100.0% of full load``
+   * - ``idle_srams_clocked``
+     - The SRAM power of the idle report raised to 32.624 mW, what the ten
+       SRAMs drew at idle in release 1.0 with their clocks free
+     - power ratios
+     - ``ratios: FAIL idle with SRAMs is``
+   * - ``mutant_15``, ``mutant_93``, ``mutant_94``, ``mutant_95``,
+       ``mutant_111``
+     - The surviving mutants above
+     - clock gating test
+     - The lines in the table of surviving mutants
+   * - ``sram_gate_open``
+     - ``tests/faults/sram_gate_open.patch``, both table write clocks free
+     - clock gating test
+     - ``SRAM clock u_alloc_tab.g_table[0].u_sram.u_macro/wclk: edge with
+       its enable low``
+
+The power measurement checks two things about the SRAMs besides the
+standard-cell ratios (see the specification, section Power, Vt mix and
+utilization). The block's power with the SRAMs counted must be at idle at
+most 15% of the same at full load, and no SRAM clock pin may toggle in the
+idle window. On the activity of release 1.0, whose SRAM clocks were free, the
+ratio with the SRAMs read 64.9% and all twelve SRAM clock pins toggled, so
+both checks failed while the two standard-cell ratios passed.
 
 Limits
 ------
@@ -575,7 +670,12 @@ These points are not checked, or only loosely.
 - Scan chains are not exercised by the bench, because they are stitched
   after placement. The scan shift check in ``tests/scan_shift/`` shifts
   patterns through every chain of the stitched netlist (see the section on
-  test checks in the specification).
+  test checks in the specification). The change of ``scan_en`` between
+  shift and capture is not simulated. Sign-off's timing checks it in the
+  shift mode, where ``scan_en`` is an input with 3 ns of the 10 ns scan
+  clock (30%) to every pin that it reaches: the scan flops' ``SE`` pins,
+  the test enables of the clock gates and the SRAM enables. In the
+  functional mode ``scan_en`` is held at 0.
 - The clear of ``DROP`` in ``errors`` relies on two drops that leave the pins
   45 core cycles (40.005 ns) apart reaching ``ERROR`` eight ``cfg_clk``
   cycles apart. A drop that reached the register side within 5 ps of a

@@ -3,13 +3,16 @@ Power, Vt mix and utilization
 
 ``pucch_det`` gates its clocks in two levels and holds multiplier operands in
 their registers, so that its standard cells draw little power when there is
-little PUCCH traffic. The specification limits standard-cell power at idle
-(clocks running, no PUCCH) to 15% of full load, and at partial load (one RB
-per 1,280 cycles) to 25% of full load, at the typical corner with each
-testbench run's activity. Sign-off measures the power of its own workload but
-not these ratios, so ``scripts/power/measure.sh`` measures them. Two short
-scripts hold the Vt mix and the utilization of the placed core to their
-targets.
+little PUCCH traffic. Every SRAM clock pin is gated too, so that an SRAM sees
+a clock edge only when it is read or written. The specification limits
+standard-cell power at idle (clocks running, no PUCCH) to 15% of full load,
+and at partial load (one RB per 1,280 cycles) to 25% of full load, at the
+typical corner with each testbench run's activity. It also limits the
+block's power with the SRAMs counted at idle to 15% of the same at full load,
+and allows no SRAM clock pin to toggle at idle. Sign-off measures the power of
+its own workload but not these targets, so ``scripts/power/measure.sh``
+measures them. Two short scripts hold the Vt mix and the utilization of the
+placed core to their targets.
 
 Measuring the three loads
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -77,9 +80,23 @@ reports. Each power run takes five to eight minutes for the present netlist,
 almost all of it in the first ``report_power``.
 
 Last, ``scripts/power/ratios.py`` adds the sequential, combinational and
-clock groups of each window into its standard-cell power and lists the SRAMs
-(the macro group) apart. It fails when a ratio is above its limit, or when
-more than 0.5% of the pins in a window are left without activity.
+clock groups of each window into its standard-cell power, lists the SRAMs
+(the macro group) apart, and adds both into the block's power. It checks the
+two standard-cell ratios and the idle ratio of the block with the SRAMs
+counted, and prints the partial ratio of the block without a limit. The SRAM
+views are typical only, so the ratio with the SRAMs is an estimate. The
+script fails when a ratio is above its limit, when more than 0.5% of the
+pins in a window are left without activity, or when a report lacks a group
+or shows no SRAM power.
+
+``scripts/power/sram_clocks.py`` then reads the SRAMs of the netlist and the
+idle window's pin activity. Each of the twelve SRAM clock pins (``clk`` of
+the eight ``fakeram_256x128``, ``wclk`` and ``rclk`` of the two
+``fakeregfile_128x64``) must be listed in the activity with no toggle. The
+script also fails on an SRAM view whose clock pins it does not know, and
+when ``core_clk`` or ``cfg_clk`` does not toggle in the window. Both scripts
+run even if the first one fails, so a failed ratio still shows the SRAM
+clock pins.
 
 .. list-table:: Files in ``build/power/``
    :header-rows: 1
@@ -88,7 +105,8 @@ more than 0.5% of the pins in a window are left without activity.
    * - File
      - Contents
    * - ``summary.txt``
-     - The table of the three windows and both ratios
+     - The table of the three windows, the two standard-cell ratios and the
+       ratios with the SRAMs counted
    * - ``RUN.txt``, ``RUN.json``
      - Power of the window by group, in W
    * - ``RUN.macros``
@@ -117,7 +135,8 @@ Results
 
 The figures below come from the routed netlist of the flow's final stage
 (``build/flow/final.v``) with the parasitics that the final stage extracted
-(``final.spef``), at ``NUM_MULT`` = 4. The netlist has 140,541 standard cells
+(``final.spef``), at ``NUM_MULT`` = 4, in run r05, before the SRAM clocks
+were gated. The netlist has 140,541 standard cells
 without the taps, fillers and decaps, 30,491 scan flops, 484 clock gates and
 ten SRAMs. It passed the bench in all three runs. All but 35 of the 562,252
 pins had activity in each window.
@@ -172,10 +191,13 @@ idle floor, that gives the 21.6%. At eight multipliers full load is one RB per
 128 cycles and the same partial load is a smaller share. This was not
 measured.
 
-The SRAMs take about 32.6 mW in every window. Their clock pins toggle in every
-cycle, also at idle, and the kit's typical views charge the same energy for
-each clock edge whatever the chip enable, so this figure says nothing about
-the SRAMs' idle power.
+The SRAMs took about 32.6 mW in every window. Their clock pins toggled in
+every cycle, also at idle, and the kit's typical views charge the same energy
+for each clock edge whatever the chip enable. Release 1.0 (run r12) had the
+same SRAM power. Its activity fails both SRAM checks: the ratio with the
+SRAMs counted is 64.9% at idle against 15%, and all twelve SRAM clock pins
+toggle in the idle window. The gates on the SRAM clock pins were added for
+this.
 
 The placed netlist before the clock tree, measured with parasitics estimated
 from placement, shows what the tree costs. Its ideal clock nets carry no
@@ -267,6 +289,13 @@ Each script was given a bad input once and failed as follows.
    * - ``ratios.py``
      - The full-load reports given as the idle ones
      - Idle is 100% of full load, and the script fails.
+   * - ``ratios.py``
+     - The reports of release 1.0 (run r12), whose SRAM clocks were free
+     - Idle with the SRAMs counted is 64.9% of full load against 15%, and
+       the script fails. Both standard-cell ratios pass.
+   * - ``sram_clocks.py``
+     - The idle activity of release 1.0 (run r12)
+     - All twelve SRAM clock pins toggle, and the script fails.
    * - ``vt_share.py``
      - A copy of the netlist with every LVT cell renamed to SLVT
      - 100% SLVT against 35%, and the script fails.

@@ -26,8 +26,9 @@ be driven from the chain's clock port (``core_clk`` for chains 0 to 7,
 list every scan flop of the netlist exactly once.
 
 The netlist is then simulated with ``scan_en`` at 1, both clocks at 10 ns in
-phase, both resets high and the other inputs at 0. Every chain gets three
-patterns, each as long as the longest chain:
+phase, both resets high and the other inputs at 0. Every clock gate is then
+open, the SRAM clock gates included, and the SRAM enables are low. Every
+chain gets three patterns, each as long as the longest chain:
 
 #. a walking one, placed at shift 2 + k for chain k,
 #. an alternating pattern,
@@ -182,7 +183,9 @@ These points are not checked:
 - The simulations have no cell delays beyond the 10 ps on flop outputs, so
   timing in shift mode is left to the timing sign-off. The two clocks run in phase, so a chain that crosses
   domains is found only by the link check.
-- The capture cycle between shifts is not simulated.
+- The capture cycle between shifts is not simulated. The change of
+  ``scan_en`` into and out of capture is timed instead, in the shift mode of
+  the timing sign-off.
 - The RTL of the factorization unit and a netlist after the clock tree were
   not available, so neither was run.
 - Gate models can give unknowns that the circuit does not have. Look at the
