@@ -20,6 +20,9 @@ WIRING_HOOK = tools/wiring_hook.tcl
 # design repair also buffers ports that case analysis holds (scan_en)
 PORT_REPAIR_ARGS = -case_ports
 
+# hold repair of the scan_en paths: only the ends that miss the margin
+SCAN_ENABLE_REPAIR_ARGS = -hold_missed_only
+
 # equivalence: eqcheck on a job that tools/equivalence.sh writes
 run_equivalence = tools/equivalence.sh
 
