@@ -11,10 +11,12 @@ set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
 
-# Take the SRAM clock pins off the clock nets, so that the tree builder
-# does not give them a macro tree of their own, which would clock them well
-# before their channel registers.
-set macro_clocks {}
+# Take the SRAM clock gates off the clock nets. Each SRAM clock pin sits
+# behind a clock gate in its wrapper, and the gate and its macro form one
+# sink: the tree builder would otherwise balance the gate's clock pin as a
+# register, which puts the macro pin one gate delay late, or give the
+# macros a tree of their own, well before their channel registers.
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -23,15 +25,26 @@ foreach inst [$block getInsts] {
     if {[[$term getMTerm] getName] ni {clk wclk rclk}} {
       continue
     }
+    set pin_name "[$inst getName]/[[$term getMTerm] getName]"
     set net [$term getNet]
     if {$net eq "NULL"} {
-      continue
+      error "cts: $pin_name is not connected"
     }
-    lappend macro_clocks [list $term [$net getName]]
-    $term disconnect
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      error "cts: no clock gate drives $pin_name"
+    }
+    set gate [$driver getInst]
+    set gate_clock [$gate findITerm CLK]
+    set root [$gate_clock getNet]
+    if {$root eq "NULL"} {
+      error "cts: the clock gate of $pin_name has no clock"
+    }
+    lappend sram_gates [list $gate $term [$root getName]]
+    $gate_clock disconnect
   }
 }
-puts "cts: [llength $macro_clocks] SRAM clock pins taken off the clock nets"
+puts "cts: [llength $sram_gates] SRAM clock gates taken off the clock nets"
 
 # Build the trees. The tool's own limits on skew and slew come from the
 # tool settings.
@@ -77,15 +90,17 @@ proc leaf_nets {root} {
   return $leaves
 }
 
-# Hang each SRAM clock pin on the register tree: a copy of the buffer that
-# drives the nearest leaf buffer, driven from the same net, is placed at
-# the pin. Copies of the leaf buffers themselves clocked the SRAMs up to
-# 54 ps after the mean register after routing, because of the wire to the
-# pin, so the SRAMs start one level up.
+# Hang each SRAM clock gate on the register tree, one level further up
+# than a register would hang, since the gate delays the macro pin by about
+# a buffer's delay. A copy of the buffer two levels above the nearest leaf,
+# driven from the same net, is placed at the macro pin with the gate beside
+# it. The SRAM branch step behind the tree then picks the net and buffer
+# size that bring the macro pin to the mean register latency.
 set count 0
-foreach entry $macro_clocks {
-  lassign $entry term root_name
+foreach entry $sram_gates {
+  lassign $entry gate term root_name
   set root [$block findNet $root_name]
+  set pin_name "[[$term getInst] getName]/[[$term getMTerm] getName]"
   lassign [$term getAvgXY] found x y
   set leaf ""
   set best_distance 0
@@ -103,12 +118,15 @@ foreach entry $macro_clocks {
     }
   }
   if {$leaf eq ""} {
-    error "cts: $root_name has no register tree for [[$term getInst] getName]"
+    error "cts: $root_name has no register tree for $pin_name"
   }
-  foreach pin [[[$leaf findITerm A] getNet] getITerms] {
-    set parent [$pin getInst]
-    if {[$pin isOutputSignal] && [string match BUF* [[$leaf getMaster] getName]] && [string match BUF* [[$parent getMaster] getName]]} {
-      set leaf $parent
+  foreach level {1 2} {
+    foreach pin [[[$leaf findITerm A] getNet] getITerms] {
+      set parent [$pin getInst]
+      if {[$pin isOutputSignal] && [string match BUF* [[$leaf getMaster] getName]] && [string match BUF* [[$parent getMaster] getName]]} {
+        set leaf $parent
+        break
+      }
     }
   }
   set buffer [odb::dbInst_create $block [$leaf getMaster] "sram_clock_buffer_$count"]
@@ -122,10 +140,12 @@ foreach entry $macro_clocks {
       [$buffer findITerm $name] connect $net
     }
   }
-  $term connect $net
+  [$gate findITerm CLK] connect $net
+  $gate setLocation [expr {int($x)}] [expr {int($y)}]
+  $gate setPlacementStatus PLACED
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
-  puts "cts: [[$term getInst] getName]/[[$term getMTerm] getName] on a copy of [$leaf getName]"
+  puts "cts: $pin_name behind [$gate getName] on a copy of [$leaf getName]"
   incr count
 }
 detailed_placement

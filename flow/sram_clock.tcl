@@ -1,10 +1,11 @@
 # SRAM clock branches
 
-# Each SRAM clock pin hangs on a buffer of its own (see the clock tree
-# stage). Here that buffer is moved to the tree net and given the size that
-# brings the pin nearest its clock's mean register latency at both corners,
-# so that the SRAM's margin to its channel registers is set by design and
-# not by where placement left the nearest leaf.
+# Each SRAM clock pin sits behind a clock gate, which hangs on a buffer of
+# its own (see the clock tree stage). Here that buffer is moved to the tree
+# net and given the size that brings the macro pin, gate included, nearest
+# its clock's mean register latency at both corners, so that the SRAM's
+# margin to its channel registers is set by design and not by where
+# placement left the nearest leaf.
 
 # Give the rising-edge latency of a clock pin at a corner, midway between
 # early and late, or nothing if no clock reaches it.
@@ -98,6 +99,35 @@ proc sram_offset {pin clock corners means} {
   return $worst
 }
 
+# Find the macro clock pin behind the clock gate that an SRAM buffer
+# drives. Stop if the buffer drives anything else, since the offset would
+# then be measured at the wrong pin.
+proc gated_macro_pin {buffer} {
+  set loads {}
+  foreach term [[[$buffer findITerm Y] getNet] getITerms] {
+    if {![$term isOutputSignal]} {
+      lappend loads $term
+    }
+  }
+  set gate [[lindex $loads 0] getInst]
+  if {[llength $loads] != 1 || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "sram_clock: [$buffer getName] drives no single clock gate"
+  }
+  set macro_pins {}
+  set gated [[$gate findITerm GCLK] getNet]
+  if {$gated ne "NULL"} {
+    foreach term [$gated getITerms] {
+      if {[[[$term getInst] getMaster] isBlock]} {
+        lappend macro_pins $term
+      }
+    }
+  }
+  if {[llength $macro_pins] != 1} {
+    error "sram_clock: no single macro clock pin behind [$gate getName] on [$buffer getName]"
+  }
+  return [lindex $macro_pins 0]
+}
+
 # Try each tree net within reach of the pin with each buffer size, keep
 # the best, and stop the stage if a pin stays outside the tolerance.
 proc tune_sram_clocks {masters reach tolerance} {
@@ -114,12 +144,7 @@ proc tune_sram_clocks {masters reach tolerance} {
       continue
     }
     set input [$inst findITerm A]
-    set sram_term ""
-    foreach term [[[$inst findITerm Y] getNet] getITerms] {
-      if {[[[$term getInst] getMaster] isBlock]} {
-        set sram_term $term
-      }
-    }
+    set sram_term [gated_macro_pin $inst]
     set pin_name "[[$sram_term getInst] getName]/[[$sram_term getMTerm] getName]"
     set pin [get_pins $pin_name]
     lassign [clock_latency $pin [lindex $corners 0]] clock
