@@ -86,12 +86,17 @@ CTS_MAX_SKEW = 40
 CTS_MAX_SLEW = 60
 
 # SRAM clock branches
-# Each SRAM clock pin is moved to the tree net within reach (um) and given
-# the buffer size that brings it nearest its clock's mean register latency
-# at both corners. The tolerance (ps) stops the stage well inside the 44.5 ps
-# (5% of the period) that the clock report allows after routing.
+# Each SRAM clock gate hangs on a buffer of its own, which is moved to the
+# tree net within reach (um) and given the size that brings the macro pin
+# behind the gate nearest its clock's mean register latency at both corners.
+# The tolerance (ps) stops the stage well inside the 44.5 ps (5% of the
+# period) that the clock report allows after routing. The gate delays the
+# macro pin by about 83 ps at SS, so the tap lies higher in the tree than a
+# register's. Within 80 um the grid SRAMs, at the ends of the north row,
+# found no net closer than 19 ps to the mean; the nets that served lay 123
+# to 182 um away.
 SRAM_CLOCK_BUFFERS = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-SRAM_CLOCK_REACH = 80
+SRAM_CLOCK_REACH = 200
 SRAM_CLOCK_TOLERANCE = 12
 
 # repair margins (ps)

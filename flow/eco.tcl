@@ -22,6 +22,21 @@ proc cell_states {} {
 }
 set before [cell_states]
 
+# Buffer scan_en at its port. It switches in shift, where every switching
+# port needs a buffer in front of its logic, and the placement stage's port
+# buffering leaves it out, since the functional constraints hold it by case
+# analysis. Its sinks move behind the buffer, which repair must keep.
+set port_location [lrange [[$block findBTerm scan_en] getFirstPinLocation] 1 2]
+set units [$block getDbUnitsPerMicron]
+insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_L -buffer_name scan_enable_input \
+  -net_name scan_enable_port -location [lmap value $port_location {expr {$value / double($units)}}]
+set port_loads [lmap term [[$block findNet scan_en] getITerms] {$term getInst}]
+if {[llength $port_loads] != 1 || ![string match BUF* [[[lindex $port_loads 0] getMaster] getName]]} {
+  error "eco: scan_en drives [llength $port_loads] cells behind its port, not one buffer"
+}
+[lindex $port_loads 0] setDoNotTouch 1
+puts "eco: scan_en buffered at its port by [[lindex $port_loads 0] getName]"
+
 # Repair slew, capacitance and hold on the extracted wires. The timer
 # leaves the slew of a net that case analysis holds untimed, so scan_en is
 # released while the design is repaired: on run r11 four pins of its tree
@@ -33,6 +48,17 @@ repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 allow_hold_cells
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Repair hold from scan_en as the shift mode times it. Its input delay may
+# be 0, and with the case analysis released the functional constraints give
+# its paths the same hold checks as the shift mode. The SRAM enables and the
+# scan enables on short branches of its tree missed hold by up to 105 ps at
+# FF on run r13. Only the ends that miss the margin are repaired, because
+# with scan_en released every functional end is timed too, and padding them
+# all took 19,899 buffers and 13 ps of setup on run r14.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(SCAN_ENABLE_REPAIR_ARGS)
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 
