@@ -44,7 +44,7 @@ stages are listed in ``tools/README.rst``, and all settings are in
        ``build/flow/reports/7_detail_place_timing.txt`` and the worst path
        of each unit in ``build/flow/reports/7_timing_by_unit.txt``
    * - ``make cts``
-     - Clock trees of both clocks, SRAM clock pins on the register tree
+     - Clock trees of both clocks, SRAM clock gates on the register tree
    * - ``make cts_repair``
      - SRAM clock branches set to the mean register latency, port budgets
        against the built tree, setup and hold repair at the slow and fast
@@ -84,7 +84,7 @@ stages are listed in ``tools/README.rst``, and all settings are in
    * - ``make power-analysis``
      - Power by unit and group at idle, partial and full load (see the power
        analysis document)
-   * - ``make clock-report``, ``four-state``, ``scan-shift``
+   * - ``make clock-report``, ``clock-report-shift``, ``four-state``, ``scan-shift``
      - The project's own checks on the final layout (see Checks)
    * - ``make signoff-run``
      - The whole sign-off run on the final layout, into
@@ -203,19 +203,19 @@ clock buffers there (run r07). The north pins stay centred on the core.
 The placer puts the units where their connections pull them. The regions
 above are what the pins and SRAMs lead to, and no fence holds a unit. The
 placed layout differs from them in three places. ``grid_wr`` sits in the
-north centre between grid SRAM pair 1 and the table SRAMs, and ``glrt`` and
+north centre between the table SRAMs and the east grid SRAMs, and ``glrt`` and
 ``res_port`` sit north of the centre rather than under the result pins,
 because their wires to the SRAMs and to ``cfg_regs`` outweigh the few
 result pins. The south band holds ``cs_xform``, ``cov_acc`` and ``chol``
 from west to east, with ``whiten`` at the east end, and ``smp_port`` is
 spread along the sample pins. Every port is registered at the edge and the
-port budgets are met with over 130 ps to spare (see Timing budget), so
+port budgets are met with over 120 ps to spare (see Timing budget), so
 no unit was fenced.
 
 .. figure:: placed_units.png
    :width: 100%
 
-   Placed layout of run r12 coloured by unit, SRAMs at the top, south edge
+   Placed layout of run r15 coloured by unit, SRAMs at the top, south edge
    at the bottom. ``scripts/unit_image.py`` counts a logic cell in the unit
    whose registers it drives, because synthesis keeps unit names on
    registers, clock gates and SRAMs only.
@@ -362,9 +362,13 @@ Clock tree
 the roots of both trees stay there. The tree is built after detailed
 placement as follows:
 
-#. The SRAM clock pins are taken off the clock nets, so that the tree builder
-   does not give the SRAMs a macro tree of their own. Such a tree clocks them
-   well before their channel registers.
+#. Each SRAM clock pin sits behind a clock gate in its memory wrapper, and
+   the gate and its macro are treated as one sink. The gates' clock pins are
+   taken off the clock nets, so that the tree builder neither balances a gate
+   as a register, which puts the macro pin one gate delay late, nor gives the
+   SRAMs a macro tree of their own, which clocks them well before their
+   channel registers. The stage stops if a macro clock pin has no gate in
+   front of it.
 #. Both trees are built with a ``BUFx16f`` root and ``BUFx4``, ``BUFx8`` and
    ``BUFx12`` buffers, which the builder sizes by load, with a skew target of
    40 ps and a slew target of 60 ps at the registers. Clock wires are
@@ -373,21 +377,27 @@ placement as follows:
 #. The unit gates are sinks of the free tree near the root, and the fine
    gates are sinks of the unit gates' branches next to their register groups,
    so the gated branches are balanced against the free tree.
-#. Each SRAM clock pin is hung back on the register tree by a buffer of its
-   own, placed at the pin.
+#. Each SRAM clock gate is hung back on the register tree by a buffer of its
+   own, a copy of the buffer two levels above the nearest register leaf,
+   placed at the macro pin with the gate beside it.
 #. In the next stage, on placement parasitics with both corners loaded,
    ``flow/sram_clock.tcl`` takes the mean latency of each clock's
-   registers and moves each SRAM buffer to the tree net within 80 um, and
-   to the one of four buffer sizes, that brings the pin nearest that mean
-   at the worse corner. The stage stops if a pin stays more than 12 ps from
-   the mean. Left where placement put the nearest leaf, the table SRAMs'
-   ``rclk`` arrived 45.7 ps early in run r07, beyond the 44.5 ps that the
-   clock report allows (run r10 has the details).
+   registers, finds the macro pin behind each gate, and moves each SRAM
+   buffer to the tree net within 200 um, and to the one of four buffer
+   sizes, that brings the macro pin, gate included, nearest that mean at the
+   worse corner. The stage stops if it finds no macro pin behind a gate, or
+   if a pin stays more than 12 ps from the mean. The gate adds about 83 ps
+   at SS and 40 ps at FF, so the tap lies higher in the tree than a
+   register's. Within 80 um the grid SRAMs at the ends of the north row found
+   no net early enough and stayed 19 to 35 ps late, and the taps that serve
+   them lie 123 to 182 um away (run r13). Left where placement put the
+   nearest leaf, the table SRAMs' ``rclk`` arrived 45.7 ps early in run r07,
+   beyond the 44.5 ps that the clock report allows (run r10).
 #. The constraints are read again with the tree in place, so that the port
    budgets count from the mean clock arrival at the registers, and setup and
    hold are repaired.
 
-.. list-table:: Clock tree of run r12 (final layout, extracted)
+.. list-table:: Clock tree of run r15 (final layout, extracted)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -398,17 +408,25 @@ placement as follows:
      - 30,125
      - 377
    * - mean latency, slow / fast (ps)
-     - 349.3 / 203.9
-     - 121.1 / 71.3
+     - 325.2 / 191.8
+     - 142.8 / 82.9
    * - latency range, slow (ps)
-     - 320.6 to 368.4
-     - 115.6 to 136.4
+     - 298.6 to 347.5
+     - 134.4 to 149.2
    * - port registers from the mean, slow / fast (ps)
-     - -25.7 to +10.5 / -20.7 to +2.6
-     - -5.5 to +0.9 / -4.6 to 0.0
+     - -17.0 to +17.2 / -12.7 to +13.7
+     - -8.3 to +1.9 / -5.3 to +0.2
    * - SRAM clock pins from the mean, slow / fast (ps)
-     - -11.8 to -0.6 / -10.8 to -4.8
-     - -4.2 to -2.1 / -3.3 to -2.7
+     - -21.5 to +11.7 / -16.1 to +3.5
+     - +4.8 to +4.9 / -4.3 to -4.1
+
+The branch step aims every SRAM pin within 12 ps of the mean on placement
+parasitics, and all twelve were within 8.3 ps there. After routing, the
+seven grid SRAMs on taps of 120 um and more arrive 15.5 to 21.5 ps early at
+SS, because the router lays those long branches faster than the M5
+estimate, and the table read clocks 11.5 ps late. All stay well inside the
+44.5 ps that the clock report allows, and the same pins are listed, all
+clocked, in the shift mode (``make clock-report-shift``).
 
 Most hold repair falls on the scan inputs, where a chain joins flops of
 different gated branches. The HB delay cells, which the platform bars with
@@ -443,7 +461,15 @@ the last hold, slew and capacitance fixes, with 10% in hand on slew and
 capacitance. The timer leaves a net that case analysis holds untimed, so
 ``scan_en`` is released from it while the design is repaired. Otherwise its
 tree stays at the slew that the placement repair left, which sign-off
-found 2 ps over the limit at four pins in run r11. It notes every cell before the
+found 2 ps over the limit at four pins in run r11. Before the repair the
+stage buffers ``scan_en`` at its port, because the port switches in the
+shift mode and the placement stage's port buffering leaves out a port that
+case analysis holds. After the usual hold repair it repairs hold a second
+time with ``scan_en`` released, only at the ends that miss the margin. The
+functional constraints then time the ``scan_en`` paths as the shift mode
+does, with the change allowed right at the clock edge, which the SRAM
+enables and the short branches of its tree missed by up to 105 ps at FF
+(run r13). It notes every cell before the
 repair, takes the wires off every net of a cell that was added, resized or
 moved, and routes these nets again. The final stage then fills the rows with
 decap and filler cells of both thresholds, extracts the parasitics again and
@@ -452,7 +478,7 @@ writes the final layout.
 .. figure:: routed.png
    :width: 100%
 
-   Routed layout of run r12 with its signal wires on M2 to M7, supply left
+   Routed layout of run r15 with its signal wires on M2 to M7, supply left
    out.
 
 GDS and views
