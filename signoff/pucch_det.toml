@@ -207,4 +207,4 @@ says = "cs_xform unit gate open with nothing in flight"
 name = "sram_gate_open"
 patch = "tests/faults/sram_gate_open.patch"
 command = "make gating"
-says = 'SRAM clock u_alloc_tab\.g_table\[0\]\.u_sram\.u_macro/wclk: edge with its enable low'
+says = "SRAM clock u_alloc_tab.g_table[0].u_sram.u_macro/wclk: edge with its enable low"
