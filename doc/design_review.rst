@@ -193,8 +193,7 @@ Release 1.1 gates every SRAM clock pin in its memory wrapper (see the
 specification, section Power). The change was reviewed in the same way as the
 plan, by reading only, from the requirements, the plan and the released RTL,
 constraints and clock tree scripts. It found two more cases. The figures that
-cover them come from the routed layout of release 1.1 and are given in its run
-record.
+cover them come from the routed layout of release 1.1, run r15.
 
 .. list-table::
    :header-rows: 1
@@ -225,9 +224,9 @@ record.
        gate delay earlier than the registers', and the buffer size so that
        the macro pin, gate included, lies within 12 ps of its clock's mean
        register latency.
-     - ``make clock-report`` with all twelve SRAM pins, and the SRAM input
-       hold in the worst paths report, on the routed layout (run record of
-       release 1.1)
+     - ``make clock-report`` with all twelve SRAM pins (-21.5 to +11.7 ps
+       at SS against 44.5 ps), and the SRAM input hold in the worst paths
+       report (+11.8 ps at FF), on the routed layout of run r15
    * - R13
      - A test enable tied low stops the SRAM clocks in shift, against the
        rule that every clock gate is open in shift. ``scan_en`` forces the
@@ -236,8 +235,8 @@ record.
      - low
      - The test enable of each SRAM clock gate is ``scan_en``. The macros'
        enables stay forced low in shift, as in release 1.0.
-     - ``make clock-report-shift``, which must list the twelve SRAM pins as
-       clocked (run record of release 1.1)
+     - ``make clock-report-shift``, which lists the twelve SRAM pins as
+       clocked (run r15)
 
 Release 1.1 also closes an open point of release 1.0 (Release notes of
 pucch_det 1.0, section Open items). Both modes held ``scan_en`` by case

@@ -12,13 +12,13 @@ its netlist.
 
 This page gives what you need to place, route, time, power and test the two
 instances. Each figure names the run that made it. The figures are from
-run r12 on the frozen RTL, the layout of release 1.0 that the hand-off views
-describe, unless a table names another run.
+run r15, the layout of release 1.1 that the hand-off views describe, unless
+a table names another run.
 
 Outline and orientation
 -----------------------
 
-.. list-table:: Outline (run r12)
+.. list-table:: Outline (run r15)
    :header-rows: 1
    :widths: 35 65
 
@@ -31,7 +31,7 @@ Outline and orientation
    * - origin
      - lower-left corner of the die
    * - contents
-     - 143,769 cells and ten SRAMs, 56.6% of the core
+     - 144,163 cells and ten SRAMs, 56.6% of the core
    * - signal routing inside
      - M2 to M7
    * - supply pins
@@ -81,7 +81,7 @@ All 440 signal pins are on M5 at the die edge, 0.024 um wide and 0.084 um
 deep. The east and west edges have no pins. Positions below are those of R0,
 from the die's west edge to the pin centre.
 
-.. list-table:: Pin rows (run r12)
+.. list-table:: Pin rows (run r15)
    :header-rows: 1
    :widths: 14 10 18 20 38
 
@@ -175,7 +175,7 @@ have. These straps are the block's supply pins. Your M8 and M9 straps must lie
 exactly over them. The chip's grid pitch is not fixed yet, and a pitch other
 than 40 um needs a new block grid.
 
-.. list-table:: Supply straps, R0 (run r12)
+.. list-table:: Supply straps, R0 (run r15)
    :header-rows: 1
    :widths: 16 18 66
 
@@ -208,7 +208,7 @@ crossings (12.16 + 40i, 22.16 + 40j) and the VDD crossings
 in ``signoff/pucch_det.toml``. The figures below hold only if your grid feeds
 every one of them.
 
-.. list-table:: Static drop at the typical corner, 0.7 V (run r12)
+.. list-table:: Static drop at the typical corner, 0.7 V (run r15)
    :header-rows: 1
    :widths: 16 20 20 44
 
@@ -217,21 +217,22 @@ every one of them.
      - Share of the supply
      - Left to the chip of the 3% limit
    * - VSS
-     - 14.7 mV
-     - 2.10%
-     - 0.90% (6.3 mV)
+     - 6.72 mV
+     - 0.96%
+     - 2.04% (14.3 mV)
    * - VDD
-     - 13.4 mV
-     - 1.92%
-     - 1.08% (7.6 mV)
+     - 6.73 mV
+     - 0.96%
+     - 2.04% (14.3 mV)
 
 The limit of 3% per rail holds from the chip's supply to each cell, and the
 drop in the chip grid adds to the drop inside the block. The block used the
 share above, so the chip grid may lose at most the rest between its supply and
-the block's feed points. The worst point on VSS is at the SRAM clock buffers
-in the table SRAMs' channel in the north centre. The analysis counted 4 mW for
-each active grid SRAM and 1 mW for each table SRAM on top of the SRAMs'
-Liberty power.
+the block's feed points. The worst point of both nets is at grid SRAM pair 3,
+half 0, in the east of the north row. The analysis counted 4 mW for each
+active grid SRAM and 1 mW for each table SRAM on top of the SRAMs' Liberty
+power, and sign-off's own workload, on which the block draws 53.0 mW with its
+SRAM clocks gated against 84.2 mW in release 1.0 (run r12, 2.10% on VSS).
 
 Clocks
 ------
@@ -239,7 +240,7 @@ Clocks
 Both clock pins are in the north centre, and both trees have their roots
 there. The two clocks are asynchronous to each other.
 
-.. list-table:: Clocks (run r12, final layout, extracted)
+.. list-table:: Clocks (run r15, final layout, extracted)
    :header-rows: 1
    :widths: 44 28 28
 
@@ -259,23 +260,23 @@ there. The two clocks are asynchronous to each other.
      - 30,125
      - 377
    * - mean insertion delay, SS and FF
-     - 349.3 ps and 203.9 ps
-     - 121.1 ps and 71.3 ps
+     - 325.2 ps and 191.8 ps
+     - 142.8 ps and 82.9 ps
    * - insertion delay, all registers, SS
-     - 320.6 to 368.4 ps
-     - 115.6 to 136.4 ps
+     - 298.6 to 347.5 ps
+     - 134.4 to 149.2 ps
    * - port registers from the mean, SS
-     - -25.7 to +10.5 ps (430 registers)
-     - -5.5 to +0.9 ps (92 registers)
+     - -17.0 to +17.2 ps (431 registers)
+     - -8.3 to +1.9 ps (93 registers)
    * - port registers from the mean, FF
-     - -20.7 to +2.6 ps
-     - -4.6 to 0.0 ps
+     - -12.7 to +13.7 ps
+     - -5.3 to +0.2 ps
    * - allowed spread at the port registers
      - 44.5 ps
      - 250 ps
    * - SRAM clock pins from the mean, SS
-     - -11.8 to -0.6 ps
-     - -4.2 and -2.1 ps
+     - -21.5 to +11.7 ps
+     - +4.8 and +4.9 ps
    * - pin capacitance, SS and FF
      - 10.05 fF and 10.51 fF
      - 5.20 fF and 5.65 fF
@@ -298,7 +299,7 @@ tree builder, so that the neighbor's flops are clocked together with the
 block's port registers at both corners.
 
 The sample edge registers' clock gate takes ``smp_valid`` in its own cycle.
-The gate is clocked 146.0 ps ahead of the mean register at SS (run r12), and
+The gate is clocked 115.6 ps ahead of the mean register at SS (run r15), and
 the clock report lists it without holding it to the spread. Its timing is in
 the views and is met within the budget below.
 
@@ -344,17 +345,17 @@ Port budgets and timing views
    * - ``scan_en``
      - both
      - 267 ps and 1.5 ns, 0
-     - held constant, see Scan
+     - held at 0, see Scan
 
 In scan shift (``constraints/shift.sdc``) every port is timed to 3 ns, 30%
 of the 10 ns period, on the clock of its port or chain. A minimum delay of 0
 means that the block's hold checks expect a signal to change no earlier than
 the mean clock arrival at the block's registers. A neighbor whose flops are
 clocked with the block's registers meets that with any clock-to-output delay.
-The layout met every budget at both corners in both modes. Setup is +28.8 ps
-at SS (shift +6.4 ns) and hold +5.7 ps at FF, both modes (sign-off, run
-r12). Every south port keeps over 139 ps of its budget at SS (run r12,
-``runs/r12_release.rst``).
+The layout met every budget at both corners in both modes. Setup is +21.8 ps
+at SS (shift +5.48 ns) and hold +2.9 ps at FF, both modes (sign-off, run
+r15). Every south port keeps over 126 ps of its budget at SS (run r15,
+``runs/r15_release.rst``).
 
 The hand-off views (``make views``) hold a timing view at SS,
 ``pucch_det_slow.lib``, and one at FF, ``pucch_det_fast.lib``, each written
@@ -371,7 +372,7 @@ the views when your tree is balanced as described under Clocks.
 
 ``make view-timing`` times every port from its clock's edge at the port,
 on the flat layout and on the view alone. The views lie within 0.8 ps of
-the block's flat timing at SS and 0.6 ps at FF (run r12). Their delay arcs
+the block's flat timing at SS and 0.7 ps at FF (run r15). Their delay arcs
 carry no derate, so apply your own 5% on-chip variation to the block as to
 your cells; without it the clock-to-output arcs are up to 32 ps (SS) and
 18 ps (FF) optimistic against the block's sign-off (run r09). With an ideal
@@ -382,7 +383,7 @@ The block is flat, so its sign-off timing is the flat timing of this layout.
 If you time the chip flat, read the block's constraints of each mode as they
 were applied to the final layout (``pucch_det_func.sdc`` and
 ``pucch_det_shift.sdc`` among the views). They hold the crossing exceptions
-(sign-off counts 30 exceptions on 540 endpoints, run r12), which a flat run
+(sign-off counts 29 exceptions on 540 endpoints, run r15), which a flat run
 of the chip needs and the Liberty views do not show.
 
 Resets
@@ -427,7 +428,7 @@ Every flop is a scan flop, and the flops are stitched into nine chains by
 placement. Each chain stays on one clock and ends on a flop with a reset, so
 ``scan_out`` is known after reset in functional mode.
 
-.. list-table:: Scan chains (``build/flow/reports/scan_chains.txt``, run r12)
+.. list-table:: Scan chains (``build/flow/reports/scan_chains.txt``, run r15)
    :header-rows: 1
    :widths: 30 30 40
 
@@ -451,19 +452,28 @@ netlist.
 
 Shift with ``scan_en`` at 1 and both clocks at 10 ns (100 MHz). A load of
 the longest chain then takes 3,765 shifts, 37.65 us. ``scan_en`` at 1 opens
-every clock gate and holds the chip enables of all ten SRAMs low, so the
-SRAMs are not written or read during shift. In functional mode ``scan_en``
-must be 0.
+every clock gate, the SRAM clock gates included, and holds the enables of all
+ten SRAMs low, so the SRAMs are clocked but not written or read during shift.
+In functional mode ``scan_en`` must be 0.
 
-``scan_en`` drives the ``SE`` pins of the flops through a buffer of its own
+``scan_en`` enters through a buffer at its pin (``scan_enable_input``) and
+drives the ``SE`` pins of the flops through a buffer of its own
 (``scan_enable_buffer``) and a tree apart from the clock gates' test enables
-and the SRAM controls. The final netlist has a tree of 671 buffers and
-inverters behind ``scan_en``, up to 17 levels deep, that feeds 30,492 flops,
-484 clock gates and the SRAM enables (run r09). Each mode holds ``scan_en``
-constant by case analysis, so a change of ``scan_en`` is timed in neither
-mode. Change it only with both clocks stopped, and give the tree time to
-settle before the next edge. Capture with ``scan_en`` at 0 is timed by the
-functional constraints.
+and the SRAM enables. The final netlist has 785 buffers and inverters behind
+``scan_en``, up to 21 levels deep, that feed 30,492 flops, 496 clock gates
+and the twelve SRAM enable gates (run r15).
+
+The shift constraints time a change of ``scan_en`` at every pin that it
+reaches, so both turns between shift and capture are checked, on the 10 ns
+scan clock with 30% of it (3 ns) as the input budget. Change ``scan_en`` no
+earlier than the mean clock arrival at the block's registers, as any other
+input, and let it settle before the next edge: its slowest path takes
+1,236 ps at SS from the pin to a flop's ``SE``, and the setup slack of
+5,470 ps over the 3 ns budget lets a change reach the pin up to 8.4 ns after
+the mean clock arrival of one edge and still be taken at the next (flow's
+timer, run r15).
+Both clocks may keep running through the change. Capture with ``scan_en`` at
+0 is timed by the functional constraints, where ``scan_en`` is held at 0.
 
 Registers
 ---------
@@ -481,8 +491,8 @@ Clock-domain crossings
 
 Every crossing between ``core_clk`` and ``cfg_clk`` goes through a wrapper
 or is qualified by one. Sign-off's crossing check holds the block to the
-schemes below (``signoff/pucch_det.toml``) and passed all 9 of its items
-(run r12). It does not see the crossing inside the two-clock table SRAM,
+schemes below (``signoff/pucch_det.toml``) and passed all 11 of its items
+(run r15). It does not see the crossing inside the two-clock table SRAM,
 which ownership keeps safe.
 
 .. list-table:: Crossings
@@ -526,7 +536,7 @@ latency and has no hold check. The reasons are given in the specification
 Power
 -----
 
-.. list-table:: Power at the typical corner, one instance (run r12)
+.. list-table:: Power at the typical corner, one instance (run r15)
    :header-rows: 1
    :widths: 46 24 30
 
@@ -535,25 +545,31 @@ Power
      - Measured
    * - standard cells, full load
      -
-     - 20.2 mW
+     - 19.6 mW
    * - standard cells, idle (clocks running, no PUCCH)
      - at most 15% of full load
-     - 8.1%
+     - 7.2%
    * - standard cells, one RB per 1,280 cycles
      - at most 25% of full load
-     - 21.4%
-   * - SRAMs, every load
+     - 20.8%
+   * - SRAMs, full load, partial load and idle
      -
-     - 32.6 mW, an estimate
+     - 2.00, 1.40 and 1.29 mW, estimates
+   * - block with the SRAMs, idle against full load
+     - at most 15%
+     - 12.5% (2.71 of 21.59 mW), an estimate
+   * - SRAM clock edges in the idle window
+     - none
+     - none at any of the twelve pins
    * - sign-off's power figure, its own workload
      -
-     - 84.2 mW, an estimate
+     - 53.0 mW, an estimate
    * - standard-cell leakage at SS, idle
      -
-     - 4.2 mW (0.57 mW at the typical corner)
+     - 3.9 mW (0.52 mW at the typical corner)
    * - static drop, VSS and VDD
      - at most 3% per rail
-     - 2.10% and 1.92%
+     - 0.96% and 0.96%
 
 The two instances draw twice these figures. The power analysis document
 (Power analysis of pucch_det) gives the figures by unit and group, the
@@ -564,9 +580,10 @@ Power grid above.
 Known limitations and open items
 --------------------------------
 
-The block is signed off: sign-off's whole run on run r12 ends SIGNOFF PASS,
-recorded and at the release bars, and the project's own checks pass. These
-points are open or limited, each with its reason.
+The block is signed off: sign-off's whole run on run r15 ends SIGNOFF PASS
+with its figures recorded, and the project's own checks pass (Release notes
+of pucch_det, release 1.1). These points are open or limited, each with its
+reason.
 
 .. list-table::
    :header-rows: 1
@@ -590,12 +607,12 @@ points are open or limited, each with its reason.
        pucch_det, section Known misses). A block exponent on the samples
        would remove it, at the price of a change to the specified
        arithmetic and the frozen RTL.
-   * - SRAM clocks at idle
-     - The SRAM clock pins toggle in every cycle, also at idle. The kit's
-       views charge the same energy for each edge whatever the chip enable,
-       so the SRAMs take 32.6 mW in every window, idle included (run r12),
-       about 20 times the standard cells' idle power. Their real idle power
-       is not known from these views.
+   * - SRAM clock branches
+     - The SRAM branch step holds every SRAM clock pin within 12 ps of its
+       clock's mean register latency on placement parasitics. After routing,
+       seven grid SRAMs on long taps arrive 15.5 to 21.5 ps early at SS and
+       the table read clocks 11.5 to 11.7 ps late (run r15), inside the
+       44.5 ps of the clock report but outside the step's 12 ps.
    * - Typical-only SRAM views
      - The kit has SRAM views at the typical corner only. SRAM timing at SS
        and FF uses them with a 10% derate, and SRAM power and the drop
@@ -604,18 +621,18 @@ points are open or limited, each with its reason.
      - The kit has no layout for either SRAM, so both are empty cells in
        the block's GDS. Your merge, DRC and LVS must supply them.
    * - Cell count
-     - 143,769 cells in the final layout against about 50,000 planned,
-       almost three times the plan (run r12). Most of the registers are in
+     - 144,163 cells in the final layout against about 50,000 planned,
+       almost three times the plan (run r15). Most of the registers are in
        the covariance unit's vector store and the transform's accumulators.
        The outline grew with them.
    * - Hold margin
-     - Hold is +5.7 ps at FF in sign-off, after the 8 ps hold uncertainty
-       (run r12). The flow repairs hold to 10 ps on its own extraction,
-       which is at most 6.8 ps optimistic against sign-off's near the limit,
-       so a rebuild keeps at least 3 ps. The worst hold endpoints are the
-       grid SRAMs' write-data pins.
-   * - ``scan_en``
-     - Held constant in both modes, so the delay of its tree is not timed.
+     - Hold is +2.9 ps at FF in sign-off, after the 8 ps hold uncertainty
+       (run r15), against +5.7 ps in release 1.0. The flow repairs hold to
+       10 ps on its own extraction, which at FF is up to 11.4 ps
+       optimistic against sign-off at the ends that it puts within 30 ps
+       (9.6 ps at the 50 worst). The worst hold endpoints are the grid
+       SRAMs' write-data pins, whose long clock taps the flow's extraction
+       makes faster than sign-off's.
    * - DRC
      - Sign-off's DRC judges each draw of 131 of the die's 651 windows;
        five draws passed (release notes), and markers in 13 rules that stock

@@ -1,5 +1,339 @@
-Release notes of pucch_det 1.0
-==============================
+Release notes of pucch_det
+==========================
+
+Release 1.1
+-----------
+
+Release 1.1 of ``pucch_det`` is the routed layout of run r15: the RTL of
+commit ``4eda16e``, laid out by the flow of commit ``3200220``. It gates
+every SRAM clock pin and times ``scan_en`` in the shift mode. Sign-off's whole
+run on it ends SIGNOFF PASS with its figures recorded, and the project's own
+checks pass. The release commit is the one that carries these notes.
+Release 1.0 stays buildable from its commit, ``1459509``, and its notes
+follow unchanged below.
+
+Changes from release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- **SRAM clock gates.** Each SRAM clock pin has a clock gate in its memory
+  wrapper (``clk`` of ``sram_grid``, ``rclk`` and ``wclk`` of
+  ``sram_table``), enabled by the term that enables the macro in that cycle
+  (``ce``, ``ren`` or ``wen``, each with ``scan_en`` low), with ``scan_en``
+  as its test enable. The power analysis of release 1.0 (run r12) found the
+  ten SRAMs drawing 32.6 mW at every load, idle included, because every
+  SRAM clock pin saw every edge and the typical views charge 1.345 pJ for
+  each, against 20.2 mW for all standard cells at full load. They now draw
+  2.0 mW at full load and 1.29 mW, their leakage, at idle. Nothing changes
+  at the ports, and the testbench passes bit for bit in all twelve runs.
+- **SRAM clock branches.** The clock tree stage and the SRAM branch step
+  treat each gate and its macro as one sink. The gate hangs on a tree net
+  tapped about one gate delay (83 ps at SS) ahead of the registers, and the
+  macro pin, gate included, is tuned to its clock's mean register latency
+  (review findings R12 and R13, Design review of pucch_det).
+- **scan_en timed in shift.** Release 1.0 held ``scan_en`` by case analysis
+  in both modes, so its tree was timed in neither, and the integration
+  notes asked the chip to stop both clocks around every change of it. The
+  shift constraints now leave it free with 30% of the 10 ns scan clock as
+  its input budget. That showed hold at FF missed by up to 105 ps at the
+  SRAM enables and at 1,429 scan enables on short branches of its tree
+  (run r13). The ECO stage now buffers ``scan_en`` at its pin and repairs
+  hold on those paths, and both turns between shift and capture are signed
+  off. A change of ``scan_en`` may reach the pin up to 8.4 ns after the
+  mean clock arrival of one edge and still be taken at the next
+  (Integration of pucch_det, section Scan).
+- **Checks.** The clock gating test holds the edges at every SRAM clock
+  pin to the cycles in which that macro is enabled, and to none in the idle
+  window. The power check adds the block's power with the SRAMs counted, at
+  idle against full load, and the idle SRAM clock pins. The clock report
+  runs in both modes. Sign-off's faults check plants two more faults: an
+  open SRAM gate and idle SRAM power at its release 1.0 level.
+
+Views
+~~~~~
+
+The views in ``views/`` are committed and are rebuilt bit for bit by
+``make views`` from the committed sources. The abstract and the pin tables
+are those of release 1.0, since the outline, the pins and the supply straps
+did not move.
+
+.. list-table:: Committed views (run r15)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - SHA-256
+   * - ``pucch_det.lef``
+     - ``0f3b21231866e05b60de433cd64a900c42b5232effa8fa2aab20ad286aa8ce96``
+   * - ``pucch_det_slow.lib``
+     - ``03bf18126c0d8fef61f329e90a534585703980724503cc5c2389fb3a7a256e26``
+   * - ``pucch_det_fast.lib``
+     - ``83bdd3230cc34c360b48d6223a4343cde93ba95c3c91aac6578f1c54e0dedd5a``
+   * - ``pucch_det_func.sdc``
+     - ``43146e66d169028a7daa56638e09be533e4c354ba5ad2340817a420c12093a0f``
+   * - ``pucch_det_shift.sdc``
+     - ``fb2511777fd722e39a21dceb31d1b5b35f9130ffd86b38a10c6f89e5a8012535``
+   * - ``south_pins.csv``
+     - ``611864ba20cbf9ca71a4746b6720cbaccac0f20fdcb9b35e79505154452b9dfd``
+   * - ``north_pins.csv``
+     - ``261dda816564d17bf4b834f314439122d89cf00e2115dd9cf5ccda171a685743``
+
+``make view-timing`` puts the Liberty views within 0.8 ps of the flat timing
+at SS and 0.7 ps at FF. The shift SDC no longer holds ``scan_en``.
+
+.. list-table:: Rebuilt files (run r15)
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``build/flow/final.v``
+     - 26,257,885
+     - ``676b15c2e40a5339acd6c609e5c1552afbd4ab3ea02adb83b33584d383782bd7``
+   * - ``build/flow/final.spef``
+     - 171,905,805
+     - ``74c3243aa511888fefae29a7e2b9495e5f1d200a29794f2513480769b232435a``
+   * - ``build/flow/final.def``
+     - 171,623,450
+     - ``d9662539430c4de18fc8d6191182a5c05d09a00c4269cd84a81b9161e6d4747e``
+   * - ``build/flow/final.gds``
+     - 187,844,374
+     - ``e629d3fbbf227526f283d9272c2426d8eac7fd2752619740a6e76636f0b19b7d``
+   * - ``build/flow/synth/synth.v``
+     - 15,592,879
+     - ``5c95aca6cc59457c8a5858b67e55a92c6961a3437470cee96d562bee479b6f98``
+
+The GDS carries the time at which it was written, so a rebuild gives
+another checksum for it alone. ``make views`` in a fresh clone of commit
+``915d120`` with an empty build folder ran every stage from synthesis in 26
+minutes on eight threads beside other runs, and gave the synthesized
+netlist, the final netlist, the SPEF, the DEF and all seven views equal byte
+for byte to those above.
+
+Sign-off
+~~~~~~~~
+
+Whole runs of ``signoff run signoff/pucch_det.toml`` were made on this
+layout, in ``func`` and ``shift`` at the SS, TT and FF corners.
+
+- The first ``make signoff-run SIGNOFF_FLAGS=--record`` (73 minutes on six
+  cores beside two DRC draws) passed 29 checks and failed one item: the
+  faults check's ``sram_gate_open`` entry, whose expected line was written
+  as a pattern while the check matches text. The gating test had failed on
+  the fault as it should, in all twelve runs. With the line written as text
+  the faults check passed 13 of 13 alone (commit ``a7b6c05``).
+- The second ``make signoff-run SIGNOFF_FLAGS=--record``, on the same
+  layout, ended SIGNOFF PASS: 30 checks passed, and frozen, antenna, levels
+  and record had nothing to judge. Its figures are in ``runs/signoff.csv``.
+- ``make signoff`` in a fresh clone of the release commit, with an empty
+  build folder, rebuilds the block from synthesis, runs the project's own
+  checks and then sign-off with ``--release``. Its result is recorded in
+  ``runs/r15_release.rst``.
+
+.. code-block:: text
+
+   PASS  crossings    11 of 11 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     4 of 4 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  goals        4 of 4 items passed
+   PASS  faults       13 of 13 items passed
+
+At the release bars nothing may stand in ``signoff/pending``, which is
+empty. The faults check plants thirteen faults: one for each of the
+project's own checks, the new power target and the open SRAM gate, and the
+five mutants that the bench does not catch, each caught by the clock gating
+test.
+
+
+Figures against the specification
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 26 30 12
+
+   * - Target
+     - Specification
+     - Release 1.1
+     - Source
+   * - ``core_clk`` at SS (0.63 V, 100 C)
+     - 889 ps, setup uncertainty 27 ps
+     - setup WNS +21.8 ps, TNS 0
+     - sign-off
+   * - Hold at SS and FF
+     - met with 8 ps uncertainty
+     - +15.6 ps at SS, +2.9 ps at FF, both modes
+     - sign-off
+   * - ``cfg_clk``
+     - 200 MHz, asynchronous
+     - setup +1.97 ns, hold +10.2 ps (flow)
+     - worst paths
+   * - Scan shift mode
+     - 100 MHz, both clocks, ``scan_en`` timed
+     - setup +5.48 ns at SS (``scan_en`` to a scan enable), hold +2.9 ps
+       at FF
+     - sign-off
+   * - South inputs
+     - 355 ps outside
+     - at least 126.8 ps of slack (``res_ready``)
+     - worst paths
+   * - South outputs
+     - 400 ps outside
+     - at least 129.4 ps of slack (``res_data``)
+     - worst paths
+   * - North register port
+     - 2.5 ns outside
+     - at least 1.97 ns of slack
+     - worst paths
+   * - Layers
+     - M1 to M7 for signals, M8 and M9 power
+     - signals on M2 to M7, 0 router violations
+     - sign-off
+   * - Outline
+     - 3:2, long edge south, fixed at RTL freeze, die at most 64,050 um2
+     - die 308.880 x 207.360 um, 64,049 um2
+     - sign-off
+   * - Utilization
+     - 53% at the start
+     - 51.8% at the start, 56.6% routed
+     - own check
+   * - Static IR drop, counting 4 mW per grid SRAM and 1 mW per table SRAM
+     - 3% per rail
+     - 0.96% VDD, 0.96% VSS
+     - sign-off
+   * - SLVT share
+     - at most 35% of cells
+     - 14.3% of 144,163
+     - own check
+   * - Idle standard-cell power
+     - at most 15% of full load
+     - 7.2% of 19.594 mW
+     - own check
+   * - Partial-load standard-cell power
+     - at most 25% of full load
+     - 20.8%
+     - own check
+   * - Idle power with the SRAMs counted (estimate)
+     - at most 15% of the same at full load
+     - 12.5% (2.708 of 21.590 mW)
+     - own check
+   * - SRAM clock edges in the idle window
+     - none
+     - none at any of the twelve pins, in the netlist's activity and in
+       the RTL's
+     - own checks
+   * - RB interval at 4 lanes
+     - one RB every 256 cycles
+     - 222 cycles
+     - testbench
+   * - Slot latency at 4 lanes
+     - 12,000 cycles
+     - 10,257 cycles, worst slot of any run
+     - testbench
+   * - Synthesized cells
+     - at most 1.5 times the planned 100,000
+     - 111,747
+     - sign-off
+   * - Clock at port registers and SRAMs
+     - within 44.5 ps of the mean register
+     - port registers -17.0 to +17.2 ps, SRAMs -21.5 to +11.7 ps
+     - own check
+   * - Function
+     - bit-exact with the reference model
+     - 12 bench runs pass on the RTL and on the synthesized and the final
+       netlist. The equivalence checker proves the final netlist equal to
+       the RTL (own check). Sign-off's rtl check proves 91,786 of 92,991
+       compare points and holds the other 1,205 over 20,000 random cycles
+     - sign-off, own check
+   * - Coverage
+     - 90% of lines and branches
+     - 99.2% and 98.5%
+     - sign-off
+   * - Mutants
+     - 26 of 30, 14 of 20 in control
+     - 29 of 30, 16 of 20; the five left caught by the clock gating test
+     - sign-off, own check
+   * - DRC
+     - no class of error beyond a stock block's
+     - none, in the draws listed below
+     - sign-off
+   * - LVS
+     - every pin on its net
+     - pass (metal traced to the cells' pins; the kit has no LVS deck)
+     - sign-off
+
+The hold margin at FF is thinner than in release 1.0 (+5.7 ps). Its worst
+end is again a grid SRAM's write data (``wd_in[41]`` of pair 0, half 0),
+which the flow puts at +12.5 ps: the gap between the flow's extraction and
+sign-off's on the SRAM clock branches grew with the longer taps (run r15).
+
+DRC with other windows
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's DRC runs the kit's deck on a draw of 131 of the die's 651
+windows, and ``--seed`` draws others. Besides the draw of the whole run
+(seed 0), more draws ran on the layout of release 1.1, each with ``signoff
+run signoff/pucch_det.toml --only drc --seed N`` into its own folder, and
+``scripts/drc_windows.py`` counts the distinct windows from the window files
+that each run leaves. Draws 3 and 4 were still running at the release
+commit and are recorded in ``runs/r15_release.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 18 18 36
+
+   * - Seed
+     - Result
+     - New windows
+     - Windows so far
+     - Markers in stock rules, not judged
+   * - 0
+     - pass
+     - 131
+     - 131
+     - 84,268 in 13 rules
+   * - 1
+     - pass
+     - 85
+     - 216
+     - 85,239 in 12 rules
+   * - 2
+     - pass
+     - 61
+     - 277
+     - 88,277 in 12 rules
+
+No draw found a marker in a rule beyond those that stock blocks break.
+Each extra draw took about 70 minutes on two cores beside other runs, and
+about 5 GB.
+
+Open items
+~~~~~~~~~~
+
+- The back-end unit test keeps one listed miss (the scale check, 1 of 266
+  decisions), as in release 1.0.
+- Mutant 93 is caught by the clock gating test only after a power-up at all
+  ones, as in release 1.0.
+- The block is almost three times the planned 50,000 cells.
+- After routing, seven grid SRAM clock pins on long taps arrive 15.5 to
+  21.5 ps early at SS and the table read clocks 11.5 to 11.7 ps late. The
+  branch step holds them within 12 ps on placement parasitics only, because
+  it estimates clock wires on M5 and the router lays the long taps faster.
+  All stay inside the clock report's 44.5 ps. Tuning the branches again on
+  the routed wires, in the ECO stage, would close the gap.
+- SRAM timing, SRAM power, the idle ratio with the SRAMs counted and the
+  drop analysis rest on typical-only SRAM views and are estimates. The SRAMs
+  have no layout in the GDS.
+
+Release 1.0
+-----------
 
 Release 1.0 of ``pucch_det`` is the routed layout of run r12: the RTL
 frozen at commit ``b2ba919``, laid out by the flow of commit ``f3f455a``.
@@ -9,7 +343,7 @@ project's own checks pass. The release commit is the one that carries these
 notes.
 
 Views
------
+~~~~~
 
 The views in ``views/`` are committed and are rebuilt bit for bit by
 ``make views`` from the committed sources. Sign-off's rebuilt check held
@@ -73,7 +407,7 @@ views equal byte for byte to those below.
      - ``39302e53191175566fa0f3d6124e7876a38a8b5b5dbd929f10f0afb79c6a194c``
 
 Sign-off
---------
+~~~~~~~~
 
 Two whole runs of ``signoff run signoff/pucch_det.toml`` were made on this
 layout, in ``func`` and ``shift`` at the SS, TT and FF corners.
@@ -123,7 +457,7 @@ nothing to judge: nothing is frozen, the kit has no antenna rules, and no
 macro is a hardened block.
 
 Figures against the specification
----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -231,7 +565,7 @@ Figures against the specification
      - sign-off
 
 DRC with other windows
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off's DRC runs the kit's deck on a draw of 131 of the die's 651
 windows, and ``--seed`` draws others. Besides the draw of the whole runs
@@ -281,7 +615,7 @@ No draw found a marker in a rule beyond those that stock blocks break, so
 or three cores beside other runs, and about 5 GB.
 
 Open items
-----------
+~~~~~~~~~~
 
 - The back-end unit test keeps one listed miss (the scale check, 1 of 266
   decisions). The two scaled runs are equal through the factorization and

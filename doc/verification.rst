@@ -299,8 +299,8 @@ Coverage and mutants
 --------------------
 
 Sign-off measures line and branch coverage over the twelve runs and injects
-mutants into the RTL. The figures below come from this command on the
-current cases:
+mutants into the RTL. The figures below come from the whole sign-off run of
+run r15 on the RTL of release 1.1. The same checks alone run as:
 
 .. code-block:: sh
 
@@ -314,10 +314,10 @@ current cases:
      - Result
      - Bar
    * - Lines
-     - 99.2% (2,332 of 2,350)
+     - 99.2% (2,341 of 2,359)
      - 90%
    * - Branches
-     - 98.5% (930 of 944)
+     - 98.5% (932 of 946)
      - 90%
    * - Mutants over all modules
      - 29 of 30 caught (96.7%)
@@ -365,7 +365,7 @@ the run. One is excluded in ``signoff/pucch_det.toml``.
        runs do not reach.
 
 Five mutants survive the bench in the last whole sign-off run, on the
-layout of run r09. None of them changes a result word, so the bench cannot see them at the
+layout of run r15, the same five as on run r09. None of them changes a result word, so the bench cannot see them at the
 ports. The clock gating test below catches each of them. Every mutant is
 also kept as a patch of the RTL in ``tests/mutants/NUMBER.patch``, which
 plants it in a copy for ``patch -p1``.

@@ -160,6 +160,39 @@ run is that of its final layout.
      - +9.6
      - 0
      - 0 by the router, 0 by sign-off in five draws of windows
+   * - r13_
+     - SRAM clock gates, commit 4eda16e
+     - final layout, shift hold missed at FF
+     - 111,747
+     - 144,036
+     - 18,090
+     - +15.8
+     - 0
+     - +9.8 (shift -105.1)
+     - 0
+     - 0 by the router
+   * - r14_
+     - commit 4eda16e
+     - final layout, sign-off's timing checks
+     - 111,747
+     - 144,246
+     - 18,090
+     - +15.8
+     - 0
+     - +10.0 (shift +5.5)
+     - 0
+     - 0 by the router
+   * - r15_
+     - commit 4eda16e, flow of 3200220
+     - final layout, SIGNOFF PASS recorded, release 1.1
+     - 111,747
+     - 144,163
+     - 18,090
+     - +15.8
+     - 0
+     - +10.0 (shift +7.4)
+     - 0
+     - 0 by the router, 0 by sign-off in the draws of the release notes
 
 .. _r01: r01_first_flow.rst
 .. _r02: r02_setup_repair.rst
@@ -173,6 +206,9 @@ run is that of its final layout.
 .. _r10: r10_sram_clock.rst
 .. _r11: r11_hold_margin.rst
 .. _r12: r12_release.rst
+.. _r13: r13_sram_gates.rst
+.. _r14: r14_scan_enable_hold.rst
+.. _r15: r15_release.rst
 
 Std-cell area is what the floorplan stage measures on the synthesized netlist,
 before the scan swap. Overflow is that of global routing beyond the real

@@ -5,16 +5,16 @@ pucch_det,bench_load_end_ns,37791
 pucch_det,bench_load_start_ns,10984
 pucch_det,bench_rb_interval_cycles,222
 pucch_det,bench_slot_latency_cycles,10257
-pucch_det,cell_area_um2,22985
+pucch_det,cell_area_um2,23008.1
 pucch_det,core_area_um2,61837.9
 pucch_det,die_area_um2,64049.4
 pucch_det,excepted_endpoints,540
-pucch_det,exceptions,30
-pucch_det,hold_slack_ns,0.005716
+pucch_det,exceptions,29
+pucch_det,hold_slack_ns,0.002921
 pucch_det,max_delays_ns,10.889
 pucch_det,period_ns,0.889
-pucch_det,power_mw,84.1826
-pucch_det,setup_slack_ns,0.028831
-pucch_det,synth_cells,112393
-pucch_det,timed_endpoints,125898
-pucch_det,wire_length_um,1.01209e+06
+pucch_det,power_mw,53.0042
+pucch_det,setup_slack_ns,0.021849
+pucch_det,synth_cells,111747
+pucch_det,timed_endpoints,156922
+pucch_det,wire_length_um,1.02199e+06
