@@ -639,10 +639,9 @@ Makefile targets that rebuild no stage.
        its enable low``
 
 The power measurement checks two things about the SRAMs besides the
-standard-cell ratios (see the specification, section Power, Vt mix and
-utilization). The block's power with the SRAMs counted must be at idle at
-most 15% of the same at full load, and no SRAM clock pin may toggle in the
-idle window. On the activity of release 1.0, whose SRAM clocks were free, the
+standard-cell ratios (see the specification, section Power). The block's
+power with the SRAMs counted must be at idle at most 15% of the same at full
+load, and no SRAM clock pin may toggle in the idle window. On the activity of release 1.0, whose SRAM clocks were free, the
 ratio with the SRAMs read 64.9% and all twelve SRAM clock pins toggled, so
 both checks failed while the two standard-cell ratios passed.
 

@@ -132,8 +132,8 @@ check fail. The simulation is stopped after 600 s (``FOUR_STATE_SECONDS``).
 Results
 ~~~~~~~
 
-The checks were run on the RTL of this revision with a stand-in for
-``rtl/chol.sv``, which was not yet written (a registered pass-through of the
+When the checks were written, they were run on an early RTL with a stand-in
+for ``rtl/chol.sv``, which was not yet written (a registered pass-through of the
 covariance with a reset valid). The netlist was the placed and stitched
 netlist of a flow run with a stand-in factorization unit: 108,938 cells, of
 which 7,253 are tap cells, and 28,625 scan flops in eight chains of 3,531 on
@@ -187,6 +187,19 @@ These points are not checked:
   ``scan_en`` into and out of capture is timed instead, in the shift mode of
   the timing sign-off.
 - The RTL of the factorization unit and a netlist after the clock tree were
-  not available, so neither was run.
+  not yet available, so neither was run then (see the runs on the final
+  netlist below).
 - Gate models can give unknowns that the circuit does not have. Look at the
   reported flop before you change the design.
+
+Runs on the final netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The results above are those of the early RTL. ``make signoff`` runs both
+checks on every final netlist. In the fresh-clone ``make signoff`` of
+release 1.1 (run r15), the scan shift passed on all nine chains of the
+final netlist (eight of 3,764 or 3,765 flops on ``core_clk`` and one of 377
+on ``cfg_clk``, 30,492 scan flops, 11,311 shifts at 10 ns, 22 s). The
+four-state check passed on the RTL and on the final netlist, with 5,399
+samples known from reset on in each; on the netlist ``scan_out`` reads
+``111111101`` at the end, every bit known.
