@@ -296,10 +296,13 @@ utilization: $(BUILD)/13_final.odb
 
 # Sign-off runs every check on the routed layout. Six cores keep it near
 # 31 GB. Give SIGNOFF_FLAGS=--record to write its figures to runs/.
+# Sign-off's faults check plants its power faults in the power measurement's
+# outputs, so a build without them measures power first.
 SIGNOFF_OUT = build/signoff_run
 SIGNOFF_JOBS = 6
 SIGNOFF_FLAGS =
 signoff-run: views
+	@test -f $(POWER_WORK)/idle.json || $(MAKE) power
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # The block from its sources to GDS, the project's own checks, and sign-off
