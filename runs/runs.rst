@@ -193,6 +193,17 @@ run is that of its final layout.
      - +10.0 (shift +7.4)
      - 0
      - 0 by the router, 0 by sign-off in the draws of the release notes
+   * - r16_
+     - commit 4eda16e, SRAM branches tuned on the routed wires (not released)
+     - final layout, sign-off's hold missed by 1.6 ps in shift at FF
+     - 111,747
+     - 144,718
+     - 18,090
+     - +9.6
+     - 0
+     - +9.7 (func)
+     - 0
+     - 0 by the router
 
 .. _r01: r01_first_flow.rst
 .. _r02: r02_setup_repair.rst
@@ -209,6 +220,7 @@ run is that of its final layout.
 .. _r13: r13_sram_gates.rst
 .. _r14: r14_scan_enable_hold.rst
 .. _r15: r15_release.rst
+.. _r16: r16_sram_branch_retune.rst
 
 Std-cell area is what the floorplan stage measures on the synthesized netlist,
 before the scan swap. Overflow is that of global routing beyond the real
