@@ -635,8 +635,9 @@ reason.
        makes faster than sign-off's.
    * - DRC
      - Sign-off's DRC judges each draw of 131 of the die's 651 windows;
-       five draws passed (release notes), and markers in 13 rules that stock
-       blocks also break are not judged. The kit has no LVS deck and no
+       five draws passed, covering 350 of the 651 windows (release notes),
+       and markers in the 12 to 14 rules that stock blocks also break are
+       not judged. The kit has no LVS deck and no
        antenna rules, so the abstract has no antenna data.
    * - Power corners
      - Power is measured at the typical corner only, without glitches, and

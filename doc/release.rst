@@ -122,13 +122,19 @@ layout, in ``func`` and ``shift`` at the SS, TT and FF corners.
   as a pattern while the check matches text. The gating test had failed on
   the fault as it should, in all twelve runs. With the line written as text
   the faults check passed 13 of 13 alone (commit ``a7b6c05``).
-- The second ``make signoff-run SIGNOFF_FLAGS=--record``, on the same
-  layout, ended SIGNOFF PASS: 30 checks passed, and frozen, antenna, levels
-  and record had nothing to judge. Its figures are in ``runs/signoff.csv``.
-- ``make signoff`` in a fresh clone of the release commit, with an empty
-  build folder, rebuilds the block from synthesis, runs the project's own
-  checks and then sign-off with ``--release``. Its result is recorded in
-  ``runs/r15_release.rst``.
+- ``make signoff`` in a fresh clone of commit ``4aac7e2`` under
+  ``/var/cache``, with an empty build folder, rebuilt the block from
+  synthesis, ran every own check with a pass, and ended sign-off with
+  ``--release`` in SIGNOFF PASS: 30 checks passed, and lock, frozen,
+  antenna and levels were not applicable (a clone there has no locked copy
+  beside it). It took 96 minutes; the excerpt below is from this run.
+- A second ``make signoff-run SIGNOFF_FLAGS=--record``, on a build made by
+  ``make views`` alone, failed the faults check's two power entries,
+  because their clean runs read the power measurement's outputs, which that
+  build did not have; every other check passed. ``make signoff-run`` now
+  measures power first on such a build (commit ``bff9be0``).
+- The later whole runs are recorded in ``runs/r15_release.rst``, section
+  Release runs.
 
 .. code-block:: text
 
@@ -144,6 +150,8 @@ layout, in ``func`` and ``shift`` at the SS, TT and FF corners.
    PASS  clocks       16 of 16 items passed
    PASS  goals        4 of 4 items passed
    PASS  faults       13 of 13 items passed
+   PASS  record       21 of 21 items passed
+   SIGNOFF PASS pucch_det: 30 passed; not applicable: lock, frozen, antenna, levels
 
 At the release bars nothing may stand in ``signoff/pending``, which is
 empty. The faults check plants thirteen faults: one for each of the
@@ -262,7 +270,7 @@ Figures against the specification
      - sign-off, own check
    * - DRC
      - no class of error beyond a stock block's
-     - none, in the draws listed below
+     - none, in five draws covering 350 of 651 windows
      - sign-off
    * - LVS
      - every pin on its net
@@ -282,8 +290,10 @@ windows, and ``--seed`` draws others. Besides the draw of the whole run
 (seed 0), more draws ran on the layout of release 1.1, each with ``signoff
 run signoff/pucch_det.toml --only drc --seed N`` into its own folder, and
 ``scripts/drc_windows.py`` counts the distinct windows from the window files
-that each run leaves. Draws 3 and 4 were still running at the release
-commit and are recorded in ``runs/r15_release.rst``.
+that each run leaves. The folders of draws 1 and 2 did not survive a change
+of machine, so their windows were drawn again for the count (the same seeds
+drew the same 85 and 61 new windows) and those runs were stopped once their
+windows were written; their results are those of their first, whole runs.
 
 .. list-table::
    :header-rows: 1
@@ -309,10 +319,20 @@ commit and are recorded in ``runs/r15_release.rst``.
      - 61
      - 277
      - 88,277 in 12 rules
+   * - 3
+     - pass
+     - 38
+     - 315
+     - 87,453 in 13 rules
+   * - 4
+     - pass
+     - 35
+     - 350
+     - 87,319 in 14 rules
 
-No draw found a marker in a rule beyond those that stock blocks break.
-Each extra draw took about 70 minutes on two cores beside other runs, and
-about 5 GB.
+No draw found a marker in a rule beyond those that stock blocks break, so
+350 of the die's 651 windows are checked and 301 are not. Each extra draw
+took 55 to 70 minutes on two cores beside other runs, and about 5 GB.
 
 Open items
 ~~~~~~~~~~
@@ -327,7 +347,10 @@ Open items
   branch step holds them within 12 ps on placement parasitics only, because
   it estimates clock wires on M5 and the router lays the long taps faster.
   All stay inside the clock report's 44.5 ps. Tuning the branches again on
-  the routed wires, in the ECO stage, would close the gap.
+  the routed wires, in the ECO stage (run r16, not released), brought all
+  twelve within 10.5 ps, but cost 5 ps of sign-off setup and left three
+  ``scan_en`` ends in shift 1.6 ps under sign-off's hold limit at FF, so
+  the release keeps run r15 (``runs/r16_sram_branch_retune.rst``).
 - SRAM timing, SRAM power, the idle ratio with the SRAMs counted and the
   drop analysis rest on typical-only SRAM views and are estimates. The SRAMs
   have no layout in the GDS.

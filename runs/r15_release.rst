@@ -39,10 +39,9 @@ The gating test had failed on the open SRAM gate in all twelve runs and
 printed the line, but the fault's expected line was written as a pattern
 with escapes, and the check looks for it as text. Written as text, the
 faults check passed alone (``--only faults``, 13 of 13, commit
-``a7b6c05``), and a second whole run with ``--record`` on the same layout
-ended SIGNOFF PASS, with 30 checks passed, faults 13 of 13 among them, and
-frozen, antenna, levels and record not applicable. Its figures are those of
-the first run, and they are in ``runs/signoff.csv``.
+``a7b6c05``). The figures of the first run are in ``runs/signoff.csv``; the
+later whole runs on this layout are under Release runs at the end of this
+record.
 
 .. list-table:: Sign-off figures, r12 against r15
    :header-rows: 1
@@ -368,3 +367,37 @@ Figures
      - 0 violations
      - 0 violations
      - 0 violations
+
+Release runs
+------------
+
+These runs were made on a new machine of the same kind, whose build folder
+started empty.
+
+- ``make views`` in the working checkout (commit ``4aac7e2``) rebuilt the
+  block from synthesis in 16 minutes beside a fresh-clone run, and its
+  netlists, SPEF, DEF and views were equal byte for byte to those of the
+  fresh clone below and to the release notes.
+- ``make signoff`` in a fresh clone of commit ``4aac7e2`` under
+  ``/var/cache``, with an empty build folder, ran in 96 minutes: the flow,
+  every own check passing (power with the new SRAM target, both clock
+  reports, equivalence, four-state, scan shift, SLVT share, utilization,
+  clock gating), then sign-off with ``--release``, which ended ``SIGNOFF
+  PASS pucch_det: 30 passed; not applicable: lock, frozen, antenna,
+  levels``. The lock was not applicable because a clone there has no
+  locked copy beside it to compare with; the record check compared all 21
+  recorded items and passed. The synthesized and final netlists, the SPEF,
+  the DEF and the seven views were equal byte for byte to the release
+  notes (the GDS carries its write time).
+- ``.ci/run`` in a fresh clone of commit ``4aac7e2``, with an empty HOME,
+  passed in 12 minutes.
+- DRC draws 3 and 4 on this layout passed (release notes, DRC with other
+  windows).
+- A second ``make signoff-run SIGNOFF_FLAGS=--record``, on a build made by
+  ``make views`` alone, ran every check and passed all but faults, which
+  stopped on two entries: ``idle_at_full_load`` and ``idle_srams_clocked``
+  run the power ratio script on the power measurement's outputs, and that
+  build had none, so their clean runs failed (``ERROR faults 11 of 13
+  items passed``; ``SIGNOFF FAIL``, 29 passed). Its 19 figures were equal to
+  those in ``runs/signoff.csv``. ``make signoff-run`` now measures power
+  first when the build has no power results (commit ``bff9be0``).
