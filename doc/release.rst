@@ -127,17 +127,28 @@ layout, in ``func`` and ``shift`` at the SS, TT and FF corners.
   synthesis, ran every own check with a pass, and ended sign-off with
   ``--release`` in SIGNOFF PASS: 30 checks passed, and lock, frozen,
   antenna and levels were not applicable (a clone there has no locked copy
-  beside it). It took 96 minutes; the excerpt below is from this run.
+  beside it). It took 96 minutes.
 - A second ``make signoff-run SIGNOFF_FLAGS=--record``, on a build made by
   ``make views`` alone, failed the faults check's two power entries,
   because their clean runs read the power measurement's outputs, which that
   build did not have; every other check passed. ``make signoff-run`` now
   measures power first on such a build (commit ``bff9be0``).
-- The later whole runs are recorded in ``runs/r15_release.rst``, section
-  Release runs.
+- A third ``make signoff-run SIGNOFF_FLAGS=--record``, at commit
+  ``bff9be0``, measured power and ended SIGNOFF PASS: 30 checks passed,
+  lock and faults among them, and frozen, antenna, levels and record were
+  not applicable. Its figures left ``runs/signoff.csv`` unchanged.
+- ``make signoff`` in a fresh clone of commit ``78ba4ec``, beside the
+  locked copy, with an empty build folder, ended SIGNOFF PASS at the
+  release bars in 91 minutes, with every own check passing: 31
+  checks passed, and frozen, antenna and levels were not applicable. This
+  is the release run of 1.1. Its rebuilt files equal those above, and
+  ``.ci/run`` passed on the same commit.
+
+The excerpt is from the release run of commit ``78ba4ec``:
 
 .. code-block:: text
 
+   PASS  lock         3 of 3 items passed
    PASS  crossings    11 of 11 items passed
    PASS  bench        16 of 16 items passed
    PASS  coverage     4 of 4 items passed
@@ -151,7 +162,7 @@ layout, in ``func`` and ``shift`` at the SS, TT and FF corners.
    PASS  goals        4 of 4 items passed
    PASS  faults       13 of 13 items passed
    PASS  record       21 of 21 items passed
-   SIGNOFF PASS pucch_det: 30 passed; not applicable: lock, frozen, antenna, levels
+   SIGNOFF PASS pucch_det: 31 passed; not applicable: frozen, antenna, levels
 
 At the release bars nothing may stand in ``signoff/pending``, which is
 empty. The faults check plants thirteen faults: one for each of the

@@ -401,3 +401,17 @@ started empty.
   items passed``; ``SIGNOFF FAIL``, 29 passed). Its 19 figures were equal to
   those in ``runs/signoff.csv``. ``make signoff-run`` now measures power
   first when the build has no power results (commit ``bff9be0``).
+- A third ``make signoff-run SIGNOFF_FLAGS=--record``, at commit
+  ``bff9be0`` on the same build, measured power first and then ran the
+  whole sign-off, in 71 minutes together: ``SIGNOFF PASS pucch_det: 30
+  passed; not applicable: frozen, antenna, levels, record``, with lock 3 of
+  3 and faults 13 of 13 among the passes. The 19 figures that it wrote
+  left ``runs/signoff.csv`` unchanged.
+- ``.ci/run`` in a fresh clone of commit ``78ba4ec``, with an empty HOME,
+  passed in 8 minutes.
+- ``make signoff`` in a fresh clone of commit ``78ba4ec`` beside the locked
+  copy, with an empty build folder, ran in 91 minutes: the flow, every
+  own check passing, and sign-off with ``--release``, which ended
+  ``SIGNOFF PASS pucch_det: 31 passed; not applicable: frozen, antenna,
+  levels``. Its rebuilt netlists, SPEF, DEF and seven views were equal byte
+  for byte to the release notes. This is the release run of 1.1.
