@@ -8,6 +8,9 @@ run_synthesis = gatesyn tools/synth.tcl
 # layout stages: laypnr takes OpenROAD's Tcl
 run_layout = laypnr -threads $(FLOW_THREADS) -no_splash -log $(BUILD)/logs/$(2).log -exit $(1)
 
+# the same with the log in another build folder, the third argument
+run_layout_at = laypnr -threads $(FLOW_THREADS) -no_splash -log $(3)/logs/$(2).log -exit $(1)
+
 # Clock tree: laypnr's tree builder spends skew on timing unless -max_skew
 # bounds it, and its repair_clock_tree evens the tree out once the SRAM
 # clock pins hang on it.
