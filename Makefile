@@ -30,8 +30,8 @@ export MIN_CLOCK_LAYER ROUTE_ADJUSTMENT ROUTE_ITERATIONS RCX_RULES FILL_CELLS
 
 .PHONY: FORCE synth floorplan pdn scan_swap place place-ci stitch detail_place image
 .PHONY: cts cts_repair global_route detail_route eco final gds views routed-image unit-image
-.PHONY: clock-report clock-report-shift equivalence-final four-state scan-shift power vt-share utilization signoff-run signoff
-.PHONY: bench early early-ci equivalence check-floorplan ci ci-function ci-flow clean-flow
+.PHONY: clock-report clock-report-shift equivalence-final four-state scan-shift power vt-share utilization signoff-run signoff signoff-frozen
+.PHONY: bench early early-ci equivalence check-floorplan ci ci-function ci-eco-function ci-flow clean-flow
 
 # Stage keys: each holds the hash of the stage's files, its settings and
 # the key of the stage before, so that a stage reruns only when one of its
@@ -176,10 +176,11 @@ $(VIEWS)/%_pins.csv: $(KEYS)/physical_views.key | $(BUILD)/13_final.odb
 	@mkdir -p $(VIEWS)
 	python3 scripts/pin_tables.py --edge $* --order $(PIN_ORDER_$*) $(BUILD)/final.def $@
 
-# Copy the built views into views/, where they are committed. Sign-off's
-# rebuilt check compares the two.
+# Copy the built views into views/release_1.1/, where they are committed.
+# Sign-off's rebuilt check compares the two. The hand-off views in views/
+# are those of the ECO's layout.
 views-commit: views
-	cp $(addprefix $(VIEWS)/,$(VIEW_FILES)) views/
+	cp $(addprefix $(VIEWS)/,$(VIEW_FILES)) views/release_1.1/
 
 # Liberty views against flat timing at the ports: the flat layout in the
 # router's timer, the view alone in OpenSTA, one corner at a time
@@ -305,12 +306,12 @@ signoff-run: views
 	@test -f $(POWER_WORK)/idle.json || $(MAKE) power
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
-# The block from its sources to GDS, the project's own checks, and sign-off
-# at the release bars. The own checks come first, because sign-off's faults
-# check plants its faults in their outputs. Every check runs even if one
-# before it fails, and the target fails if any did.
+# Release 1.1, the frozen layout, from its sources to GDS, the project's
+# own checks, and sign-off at the release bars. The own checks come first,
+# because sign-off's faults check plants its faults in their outputs. Every
+# check runs even if one before it fails, and the target fails if any did.
 OWN_CHECKS = power clock-report clock-report-shift equivalence-final four-state scan-shift vt-share utilization gating
-signoff: views
+signoff-frozen: views
 	@status=0; \
 	for check in $(OWN_CHECKS); do \
 	  echo "signoff: $$check"; \
@@ -318,6 +319,16 @@ signoff: views
 	done; \
 	echo "signoff: sign-off release run"; \
 	$(MAKE) signoff-run SIGNOFF_FLAGS=--release || { echo "signoff: sign-off release run failed"; status=1; }; \
+	exit $$status
+
+# Release 1.2: the frozen layout rebuilt, the functional ECO laid onto it,
+# the own checks on the ECO's layout, and its sign-off at the release bars.
+signoff: functional-eco-views
+	@status=0; \
+	echo "signoff: own checks on the ECO's layout"; \
+	$(MAKE) functional-eco-checks || status=1; \
+	echo "signoff: sign-off release run of the ECO"; \
+	$(MAKE) functional-eco-signoff-run FECO_SIGNOFF_FLAGS=--release || { echo "signoff: sign-off release run failed"; status=1; }; \
 	exit $$status
 
 # clock gating test on the bench's traffic; it names no stage, so that
@@ -344,13 +355,19 @@ timing-gap: worst-paths
 	python3 scripts/timing_gap.py $(BUILD) $(SIGNOFF_OUT)
 
 # continuous integration
-# The sign-off function checks and the flow run side by side, six cores and
-# eight, so that CI stays near its time budget.
+# The sign-off function checks of release 1.1 and of the ECO of release 1.2
+# and the flow run side by side, four cores, four and eight, so that CI
+# stays near its time budget.
+CI_SIGNOFF_JOBS = 4
 ci:
-	$(MAKE) -j 2 ci-function ci-flow
+	$(MAKE) -j 3 ci-function ci-eco-function ci-flow
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 6 --out $(BUILD)/signoff_ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(CI_SIGNOFF_JOBS) --out $(BUILD)/signoff_ci
+
+ci-eco-function:
+	$(MAKE) functional-eco-source
+	signoff run $(FECO_CONFIG) --only lock,design,bench,mutants,coverage -j $(CI_SIGNOFF_JOBS) --out $(FECO_DIR)/signoff_ci
 
 ci-flow:
 	$(MAKE) place-ci
@@ -388,3 +405,7 @@ built-scan-shift:
 
 built-four-state:
 	tests/four_state/run.sh --netlist $(BUILD)/final.v
+
+# functional ECO of release 1.2
+include eco/functional_eco.mk
+include eco/function.mk

@@ -288,6 +288,8 @@ def main():
     parser.add_argument("png_file")
     parser.add_argument("lef_files", nargs="+")
     parser.add_argument("--pitch", type=float, default=0.5, help="microns per pixel")
+    parser.add_argument("--mark-new", metavar="START_DEF",
+                        help="draw every cell in grey, and those that START_DEF lacks or holds with another master in colour")
     options = parser.parse_args()
 
     # read the views and the layout
@@ -314,6 +316,20 @@ def main():
         fail(f"no cell of {', '.join(missing)} in the layout")
     colours = dict(UNIT_COLOURS, **OTHER_COLOURS)
 
+    # Against a start, new cells take red and cells of another master blue,
+    # drawn over the grey of the rest so that none hides under another.
+    marks = {}
+    if options.mark_new:
+        start, _, _, _ = read_def(options.mark_new)
+        for name, (master, _, _, _) in cells.items():
+            if name not in start:
+                marks[name] = (220, 0, 0)
+            elif start[name][0] != master:
+                marks[name] = (0, 70, 230)
+        counts = collections.Counter(marks.values())
+        print(f"unit_image: against {options.mark_new}, {counts[(220, 0, 0)]} new cells in red and "
+              f"{counts[(0, 70, 230)]} cells of another master in blue")
+
     # draw the cells, then the macros over them
     canvas = Canvas(die, options.pitch)
     macros = []
@@ -321,8 +337,15 @@ def main():
         box = footprint(master, x, y, orient, sizes)
         if master in blocks:
             macros.append((box, drawn[name]))
+        elif options.mark_new:
+            if name not in marks:
+                canvas.cover(box, (200, 200, 200))
         else:
             canvas.cover(box, colours[drawn[name]])
+    for name, colour in marks.items():
+        master, x, y, orient = cells[name]
+        box = footprint(master, x, y, orient, sizes)
+        canvas.cover(tuple(box), colour)
     for box, unit in macros:
         colour = colours[unit]
         canvas.fill(box, tuple((value + 255) // 2 for value in colour), tuple(value // 2 for value in colour))

@@ -10,6 +10,7 @@ def=$flow/7_detail_place.def
 spef=""
 work=build/power
 activity_only=0
+prefix=""
 while [ $# -gt 0 ]; do
   case $1 in
     --netlist) netlist=$2; shift 2 ;;
@@ -17,7 +18,8 @@ while [ $# -gt 0 ]; do
     --spef) spef=$2; shift 2 ;;
     --work) work=$2; shift 2 ;;
     --activity-only) activity_only=1; shift ;;
-    *) echo "usage: $0 [--netlist FILE] [--def FILE] [--spef FILE] [--work DIR] [--activity-only]"; exit 1 ;;
+    --case-prefix) prefix=$2; shift 2 ;;
+    *) echo "usage: $0 [--netlist FILE] [--def FILE] [--spef FILE] [--work DIR] [--activity-only] [--case-prefix PREFIX]"; exit 1 ;;
   esac
 done
 
@@ -58,9 +60,9 @@ printf '%s\n' "$work/cells.sv" tb/cells/*.sv tb/macros/*.sv "$POWER_NETLIST" tb/
 # record the nets over that window and turn them into pin activity.
 declare -A window=([workload]=load [partial]=load [idle]=idle)
 for test in workload partial idle; do
-  progress "$test: whole run on the netlist"
+  progress "$test: whole run on the netlist, cases tests/cases/$prefix$test"
   log=$work/$test.log
-  tools/activity.sh "$work/files.f" "$work" "$test" "$log"
+  tools/activity.sh "$work/files.f" "$work" "$prefix$test" "$log"
   if [ "$(grep '^BENCH ' "$log" | tail -n 1)" != "BENCH PASS" ]; then
     echo "power: FAIL, the netlist fails the bench in $test, see $log"
     exit 1
@@ -72,7 +74,7 @@ for test in workload partial idle; do
     exit 1
   fi
   progress "$test: window $start to $end ns, $(( (end - start) * 1000 / 889 )) cycles"
-  tools/activity.sh "$work/files.f" "$work" "$test" "$work/$test.window.log" "$work/$test.nets.saif" "$start" "$end"
+  tools/activity.sh "$work/files.f" "$work" "$prefix$test" "$work/$test.window.log" "$work/$test.nets.saif" "$start" "$end"
   python3 scripts/power/saif_pins.py "$POWER_NETLIST" "$work/$test.nets.saif" "$work/$test.saif"
 done
 

@@ -1,0 +1,224 @@
+# Functional ECO of release 1.2: the sample exponent
+#
+# The frozen design keeps its sources and stages, so that the flow still
+# rebuilds the routed database of release 1.1. The change stands as a
+# patch, which these targets apply to a copy of the sources, synthesize,
+# and lay onto that database.
+
+FECO_DIR = build/functional_eco
+FECO_SRC = $(FECO_DIR)/src
+FECO_PATCH = eco/sample_exponent.patch
+FECO_DESIGN_JSON = eco/design.json
+FECO_CONFIG = signoff/pucch_det_eco.toml
+FECO_KEYS = $(FECO_DIR)/keys
+FECO_SYNTH = $(FECO_DIR)/synth
+FECO_RTL_FILES = $(shell python3 scripts/design_files.py $(FECO_DESIGN_JSON))
+FECO_COPIED = rtl model tests tb scripts design.json
+FECO_CASE_RUNS = workload one_symbol partial idle core_reset cfg_reset backpressure hopping all_shifts errors ports random
+
+.PHONY: functional-eco-source functional-eco-cases functional-eco-synth
+
+# patched copy of the sources
+$(FECO_KEYS)/source.key: FORCE
+	@$(call stage_key,) $@ $(FECO_PATCH) $(shell git ls-files $(FECO_COPIED) | grep -v '^tests/cases/')
+
+$(FECO_SRC)/applied: $(FECO_KEYS)/source.key
+	rm -rf $(FECO_SRC)
+	mkdir -p $(FECO_SRC)
+	git ls-files $(FECO_COPIED) | grep -v '^tests/cases/' | tar -cf - -T - | tar -xf - -C $(FECO_SRC)
+	patch -p1 --no-backup-if-mismatch -d $(FECO_SRC) < $(FECO_PATCH)
+	@echo "functional eco: $(FECO_PATCH) applied to a copy in $(FECO_SRC)"
+	touch $@
+
+functional-eco-source: $(FECO_SRC)/applied
+
+# Cases of the testbench from the patched model. They are committed under
+# tests/cases/eco_RUN, beside the locked cases of release 1.1.
+functional-eco-cases: $(FECO_SRC)/applied
+	rm -rf $(FECO_SRC)/tests/cases
+	mkdir -p $(FECO_SRC)/tests/cases
+	cd $(FECO_SRC) && python3 model/gen_cases.py $(FECO_CASE_RUNS)
+	for run in $(FECO_CASE_RUNS); do \
+	  rm -rf tests/cases/eco_$$run; \
+	  cp -r $(FECO_SRC)/tests/cases/$$run tests/cases/eco_$$run; \
+	done
+	@echo "functional eco: wrote tests/cases/eco_* from the patched model"
+
+# synthesis of the patched RTL, with the flow's script and settings
+$(FECO_KEYS)/synth.key: $(FECO_SRC)/applied FORCE
+	@$(call stage_key,$(SYNTH_VARS)) $@ $(FECO_RTL_FILES) $(FUNC_SDC) tools/synth.tcl
+
+$(FECO_SYNTH)/synth.v: $(FECO_KEYS)/synth.key
+	@mkdir -p $(FECO_DIR)/logs
+	RTL_FILES='$(FECO_RTL_FILES)' SYNTH_RESULTS=$(FECO_SYNTH) SYNTH_REPORTS=$(FECO_DIR)/reports \
+	  $(run_synthesis) 2>&1 | tee $(FECO_DIR)/logs/synth.log
+	python3 scripts/cell_count.py $@ | tee $(FECO_DIR)/reports/synth_count.txt
+
+functional-eco-synth: $(FECO_SYNTH)/synth.v
+
+# The patch: the fan-in cones of the registers whose next state changed,
+# from the patched RTL's netlist, cut where a net of the routed database
+# carries the same function
+FECO_BUILD = $(FECO_DIR)/flow
+FECO_PATCH_TCL = $(FECO_BUILD)/patch.tcl
+FECO_SETUP_MARGIN = 20
+ECO_LIBS = $(SLOW_LIBS) $(MACRO_LIBS)
+export ECO_SOURCE_BUILD = $(BUILD)
+
+$(FECO_KEYS)/patch.key: $(FECO_KEYS)/synth.key $(KEYS)/eco.key FORCE
+	@$(call stage_key,$(LAYOUT_VARS)) $@ $(FECO_KEYS)/synth.key $(KEYS)/eco.key flow/common.tcl flow/functional_eco_netlist.tcl scripts/eco_patch.py
+
+$(FECO_PATCH_TCL): $(FECO_KEYS)/patch.key | $(FECO_SYNTH)/synth.v $(BUILD)/12_eco.odb
+	@mkdir -p $(FECO_BUILD)/logs $(FECO_BUILD)/reports
+	ECO_OLD_NETLIST=$(FECO_BUILD)/12_eco_source.v ECO_START_DEF=$(FECO_BUILD)/start.def $(call run_layout_at,flow/functional_eco_netlist.tcl,functional_eco_netlist,$(FECO_BUILD))
+	python3 scripts/eco_patch.py --old $(FECO_BUILD)/12_eco_source.v --new $(FECO_SYNTH)/synth.v \
+	  --liberty $(ECO_LIBS) --tcl $@ --report $(FECO_BUILD)/reports/patch.txt 2>&1 | tee $(FECO_BUILD)/logs/patch.log
+
+# the patch laid onto the routed database, placed, stitched, clocked and routed
+$(FECO_KEYS)/layout.key: $(FECO_KEYS)/patch.key FORCE
+	@$(call stage_key,$(ROUTE_VARS) FECO_SETUP_MARGIN) $@ $< $(TREE_SCRIPTS) flow/functional_eco.tcl
+
+$(FECO_BUILD)/12_patch.odb: $(FECO_KEYS)/layout.key | $(FECO_PATCH_TCL)
+	BUILD=$(FECO_BUILD) ECO_PATCH_TCL=$(FECO_PATCH_TCL) ECO_SETUP_MARGIN=$(FECO_SETUP_MARGIN) $(call run_layout_at,flow/functional_eco.tcl,functional_eco,$(FECO_BUILD))
+
+# Repair rounds on sign-off's parasitics. Each round has sign-off extract
+# and time the layout before it, then repairs hold and setup on those
+# wires with every cell of release 1.1 held, and routes what it changed.
+# The flow's extraction read up to 11.4 ps more hold than sign-off at the
+# grid SRAM write-data pins of release 1.1.
+FECO_ROUNDS = round1 round2
+FECO_SIGNOFF_JOBS = 6
+FECO_HOLD_MARGIN = 10
+FECO_ROUND_START_round1 = 12_patch
+FECO_ROUND_START_round2 = 12_round1
+
+$(FECO_KEYS)/round1.key: $(FECO_KEYS)/layout.key FORCE
+	@$(call stage_key,$(ROUTE_VARS) SCAN_ENABLE_REPAIR_ARGS FECO_HOLD_MARGIN FECO_SETUP_MARGIN) $@ $< $(TREE_SCRIPTS) \
+	  flow/functional_eco_repair.tcl
+
+$(FECO_KEYS)/round2.key: $(FECO_KEYS)/round1.key FORCE
+	@$(call stage_key,$(ROUTE_VARS) SCAN_ENABLE_REPAIR_ARGS FECO_HOLD_MARGIN FECO_SETUP_MARGIN) $@ $< $(TREE_SCRIPTS) \
+	  flow/functional_eco_repair.tcl
+
+$(FECO_BUILD)/12_round1.odb: $(FECO_KEYS)/round1.key | $(FECO_BUILD)/12_patch.odb
+$(FECO_BUILD)/12_round2.odb: $(FECO_KEYS)/round2.key | $(FECO_BUILD)/12_round1.odb
+$(addprefix $(FECO_BUILD)/12_,$(addsuffix .odb,$(FECO_ROUNDS))): $(FECO_BUILD)/12_%.odb:
+	@echo "functional eco: $*, sign-off's parasitics and slack of $(FECO_ROUND_START_$*)"
+	signoff run $(FECO_CONFIG) --only slack -D layout=$(FECO_ROUND_START_$*) -j $(FECO_SIGNOFF_JOBS) \
+	  --out $(FECO_DIR)/signoff_$* > $(FECO_BUILD)/logs/signoff_$*.log 2>&1 || true
+	tail -n 3 $(FECO_BUILD)/logs/signoff_$*.log
+	@test -s $(FECO_DIR)/signoff_$*/parasitics/SS.spef || { echo "functional eco: $*, sign-off wrote no parasitics"; exit 1; }
+	BUILD=$(FECO_BUILD) ECO_ROUND=$* ECO_ROUND_START=$(FECO_ROUND_START_$*) \
+	  ECO_ROUND_SPEF=$(FECO_DIR)/signoff_$*/parasitics/SS.spef ECO_OLD_CELLS=$(FECO_BUILD)/old_cells.txt \
+	  ECO_HOLD_MARGIN=$(FECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(FECO_SETUP_MARGIN) \
+	  $(call run_layout_at,flow/functional_eco_repair.tcl,functional_eco_$*,$(FECO_BUILD))
+
+# The last round is the ECO's routed database before fill, under the name
+# that the fill stage opens.
+FECO_LAST = $(lastword $(FECO_ROUNDS))
+$(FECO_BUILD)/12_eco.odb: $(FECO_BUILD)/12_$(FECO_LAST).odb
+	cp $< $@
+	cp $(FECO_BUILD)/12_$(FECO_LAST).spef $(FECO_BUILD)/12_eco.spef
+
+# fill, extraction and the final files, with the flow's own stage
+$(FECO_KEYS)/final.key: $(FECO_KEYS)/$(FECO_LAST).key FORCE
+	@$(call stage_key,$(FINAL_VARS)) $@ $< $(TREE_SCRIPTS) flow/final.tcl
+
+$(FECO_BUILD)/13_final.odb: $(FECO_KEYS)/final.key | $(FECO_BUILD)/12_eco.odb
+	BUILD=$(FECO_BUILD) $(call run_layout_at,flow/final.tcl,final,$(FECO_BUILD))
+
+$(FECO_KEYS)/gds.key: $(FECO_KEYS)/final.key FORCE
+	@$(call stage_key,$(GDS_VARS)) $@ $< scripts/def_to_gds.py
+
+$(FECO_BUILD)/final.gds: $(FECO_KEYS)/gds.key | $(FECO_BUILD)/13_final.odb
+	$(GDS_PYTHON) scripts/def_to_gds.py --def $(FECO_BUILD)/final.def --tech $(KLAYOUT_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	  --top $(DESIGN_TOP) $@ 2>&1 | tee $(FECO_BUILD)/logs/gds.log
+
+# hand-off views of the ECO's layout, one session for each corner and mode
+FECO_VIEWS = $(FECO_BUILD)/views
+$(FECO_KEYS)/views.key: $(FECO_KEYS)/final.key FORCE
+	@$(call stage_key,$(TREE_VARS)) $@ $< $(TREE_SCRIPTS) $(SHIFT_SDC) flow/liberty.tcl flow/mode_sdc.tcl
+
+$(FECO_KEYS)/physical_views.key: $(FECO_KEYS)/final.key FORCE
+	@$(call stage_key,$(LAYOUT_VARS) MAX_SIGNAL_LAYER) $@ $< flow/common.tcl flow/abstract.tcl scripts/pin_tables.py \
+	  $(SOUTH_PIN_ORDER) $(NORTH_PIN_ORDER)
+
+$(FECO_VIEWS)/$(DESIGN_TOP).lef: $(FECO_KEYS)/physical_views.key | $(FECO_BUILD)/13_final.odb
+	@mkdir -p $(FECO_VIEWS)
+	BUILD=$(FECO_BUILD) $(call run_layout_at,flow/abstract.tcl,abstract,$(FECO_BUILD))
+
+$(FECO_VIEWS)/$(DESIGN_TOP)_%.lib: $(FECO_KEYS)/views.key | $(FECO_BUILD)/13_final.odb
+	@mkdir -p $(FECO_VIEWS)
+	BUILD=$(FECO_BUILD) VIEW_CORNER=$* $(call run_layout_at,flow/liberty.tcl,liberty_$*,$(FECO_BUILD))
+
+$(FECO_VIEWS)/$(DESIGN_TOP)_%.sdc: $(FECO_KEYS)/views.key | $(FECO_BUILD)/13_final.odb
+	@mkdir -p $(FECO_VIEWS)
+	BUILD=$(FECO_BUILD) VIEW_MODE=$* $(call run_layout_at,flow/mode_sdc.tcl,sdc_$*,$(FECO_BUILD))
+
+$(FECO_VIEWS)/%_pins.csv: $(FECO_KEYS)/physical_views.key | $(FECO_BUILD)/13_final.odb
+	@mkdir -p $(FECO_VIEWS)
+	python3 scripts/pin_tables.py --edge $* --order $(PIN_ORDER_$*) $(FECO_BUILD)/final.def $@
+
+.PHONY: functional-eco-patch functional-eco-layout functional-eco-final functional-eco-views functional-eco-views-commit
+functional-eco-patch: $(FECO_PATCH_TCL)
+functional-eco-layout: $(FECO_BUILD)/12_patch.odb
+functional-eco-final: $(FECO_BUILD)/13_final.odb
+functional-eco-views: $(FECO_BUILD)/final.gds $(addprefix $(FECO_VIEWS)/,$(VIEW_FILES))
+functional-eco-views-commit: functional-eco-views
+	cp $(addprefix $(FECO_VIEWS)/,$(VIEW_FILES)) views/
+
+# the project's own checks on the ECO's layout
+FECO_POWER_WORK = build/functional_eco/power
+FECO_OWN_CHECKS = power clock-report clock-report-shift equivalence-final four-state scan-shift vt-share utilization gating
+.PHONY: $(addprefix functional-eco-,$(FECO_OWN_CHECKS)) functional-eco-checks functional-eco-signoff-run
+
+functional-eco-power: $(FECO_BUILD)/13_final.odb
+	scripts/power/measure.sh --netlist $(FECO_BUILD)/final.v --spef $(FECO_BUILD)/final.spef \
+	  --work $(FECO_POWER_WORK) --case-prefix eco_
+
+functional-eco-clock-report: $(FECO_BUILD)/13_final.odb
+	$(MAKE) built-clock-report BUILD=$(FECO_BUILD)
+
+functional-eco-clock-report-shift: $(FECO_BUILD)/13_final.odb
+	BUILD=$(FECO_BUILD) CLOCK_STAGE=13_final CLOCK_SPEF=$(FECO_BUILD)/final.spef CLOCK_SDC=$(SHIFT_SDC) \
+	  CLOCK_REPORT=$(FECO_BUILD)/reports/clock_report_shift.txt \
+	  $(call run_layout_at,scripts/clock_report.tcl,clock_report_shift,$(FECO_BUILD))
+
+# the final netlist against the patched RTL
+functional-eco-equivalence-final: $(FECO_BUILD)/13_final.odb
+	BUILD=$(FECO_BUILD) RTL_FILES='$(FECO_RTL_FILES)' SYNTH_RESULTS=$(FECO_SYNTH) \
+	  $(run_equivalence) $(FECO_BUILD)/final.v
+
+functional-eco-four-state: $(FECO_BUILD)/13_final.odb
+	$(MAKE) functional-eco-built-four-state
+
+# the same without a stage as a prerequisite, for sign-off's faults check
+.PHONY: functional-eco-built-four-state
+functional-eco-built-four-state:
+	tests/four_state/run.sh --netlist $(FECO_BUILD)/final.v \
+	  $(foreach file,$(RTL_FILES),--replace $(file)=$(FECO_SRC)/$(file))
+
+functional-eco-scan-shift: $(FECO_BUILD)/13_final.odb
+	tests/scan_shift/run.sh --netlist $(FECO_BUILD)/final.v --report $(FECO_BUILD)/reports/scan_chains.txt
+
+functional-eco-vt-share: $(FECO_BUILD)/13_final.odb
+	python3 scripts/vt_share.py $(FECO_BUILD)/final.v
+
+functional-eco-utilization: $(FECO_BUILD)/13_final.odb
+	python3 scripts/utilization.py $(FECO_BUILD)/final.def
+
+functional-eco-checks:
+	@status=0; \
+	for check in $(FECO_OWN_CHECKS); do \
+	  echo "functional eco: $$check"; \
+	  $(MAKE) functional-eco-$$check || { echo "functional eco: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# sign-off of the ECO's layout; give FECO_SIGNOFF_FLAGS=--release at the bars
+FECO_SIGNOFF_OUT = build/functional_eco/signoff_run
+FECO_SIGNOFF_FLAGS =
+functional-eco-signoff-run: functional-eco-views
+	@test -f $(FECO_POWER_WORK)/idle.json || $(MAKE) functional-eco-power
+	signoff run $(FECO_CONFIG) -j $(SIGNOFF_JOBS) --out $(FECO_SIGNOFF_OUT) $(FECO_SIGNOFF_FLAGS)
