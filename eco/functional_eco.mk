@@ -87,17 +87,18 @@ $(FECO_BUILD)/12_patch.odb: $(FECO_KEYS)/layout.key | $(FECO_PATCH_TCL)
 # The flow's extraction read up to 11.4 ps more hold than sign-off at the
 # grid SRAM write-data pins of release 1.1.
 FECO_ROUNDS = round1 round2
-FECO_SIGNOFF_JOBS = 6
+FECO_SIGNOFF_JOBS = 8
 FECO_HOLD_MARGIN = 10
+FECO_ROUND_SETUP_MARGIN = 30
 FECO_ROUND_START_round1 = 12_patch
 FECO_ROUND_START_round2 = 12_round1
 
 $(FECO_KEYS)/round1.key: $(FECO_KEYS)/layout.key FORCE
-	@$(call stage_key,$(ROUTE_VARS) SCAN_ENABLE_REPAIR_ARGS FECO_HOLD_MARGIN FECO_SETUP_MARGIN) $@ $< $(TREE_SCRIPTS) \
+	@$(call stage_key,$(ROUTE_VARS) SCAN_ENABLE_REPAIR_ARGS FECO_HOLD_MARGIN FECO_ROUND_SETUP_MARGIN HOLD_CELLS) $@ $< $(TREE_SCRIPTS) \
 	  flow/functional_eco_repair.tcl
 
 $(FECO_KEYS)/round2.key: $(FECO_KEYS)/round1.key FORCE
-	@$(call stage_key,$(ROUTE_VARS) SCAN_ENABLE_REPAIR_ARGS FECO_HOLD_MARGIN FECO_SETUP_MARGIN) $@ $< $(TREE_SCRIPTS) \
+	@$(call stage_key,$(ROUTE_VARS) SCAN_ENABLE_REPAIR_ARGS FECO_HOLD_MARGIN FECO_ROUND_SETUP_MARGIN HOLD_CELLS) $@ $< $(TREE_SCRIPTS) \
 	  flow/functional_eco_repair.tcl
 
 $(FECO_BUILD)/12_round1.odb: $(FECO_KEYS)/round1.key | $(FECO_BUILD)/12_patch.odb
@@ -110,7 +111,7 @@ $(addprefix $(FECO_BUILD)/12_,$(addsuffix .odb,$(FECO_ROUNDS))): $(FECO_BUILD)/1
 	@test -s $(FECO_DIR)/signoff_$*/parasitics/SS.spef || { echo "functional eco: $*, sign-off wrote no parasitics"; exit 1; }
 	BUILD=$(FECO_BUILD) ECO_ROUND=$* ECO_ROUND_START=$(FECO_ROUND_START_$*) \
 	  ECO_ROUND_SPEF=$(FECO_DIR)/signoff_$*/parasitics/SS.spef ECO_OLD_CELLS=$(FECO_BUILD)/old_cells.txt \
-	  ECO_HOLD_MARGIN=$(FECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(FECO_SETUP_MARGIN) \
+	  ECO_HOLD_MARGIN=$(FECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(FECO_ROUND_SETUP_MARGIN) \
 	  $(call run_layout_at,flow/functional_eco_repair.tcl,functional_eco_$*,$(FECO_BUILD))
 
 # The last round is the ECO's routed database before fill, under the name
@@ -222,3 +223,17 @@ FECO_SIGNOFF_FLAGS =
 functional-eco-signoff-run: functional-eco-views
 	@test -f $(FECO_POWER_WORK)/idle.json || $(MAKE) functional-eco-power
 	signoff run $(FECO_CONFIG) -j $(SIGNOFF_JOBS) --out $(FECO_SIGNOFF_OUT) $(FECO_SIGNOFF_FLAGS)
+
+# the ECO's new and changed paths on the final layout, one session for each
+# corner and mode, on sign-off's parasitics where a sign-off run left them
+FECO_PATHS = $(FECO_BUILD)/reports/eco_paths
+.PHONY: functional-eco-paths
+functional-eco-paths: $(FECO_BUILD)/13_final.odb
+	@mkdir -p $(FECO_PATHS)
+	@spef=$(FECO_SIGNOFF_OUT)/parasitics/SS.spef; [ -s $$spef ] || spef=$(FECO_BUILD)/final.spef; \
+	for run in func_slow func_fast shift_slow shift_fast; do \
+	  BUILD=$(FECO_BUILD) PATHS_MODE=$${run%_*} PATHS_CORNER=$${run#*_} PATHS_SPEF=$$spef \
+	    PATHS_REPORT=$(FECO_PATHS)/$$run.txt \
+	    $(call run_layout_at,scripts/eco_paths.tcl,eco_paths_$$run,$(FECO_BUILD)) > /dev/null || exit 1; \
+	  head -n 6 $(FECO_PATHS)/$$run.txt; \
+	done

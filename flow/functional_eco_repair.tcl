@@ -52,6 +52,28 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves -skip_
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(SCAN_ENABLE_REPAIR_ARGS) \
   -skip_cell_moves -skip_placing_again
+
+# That repair leaves the scan enables that meet hold under the margin as
+# they are, and three of them stood at +2.9 ps at FF in release 1.1. Give
+# each scan enable pin under the margin one delay cell of its own.
+set hold_cell [lindex [lsort -unique [lmap cell [get_lib_cells $::env(HOLD_CELLS)] {get_name $cell}]] 0]
+with_output_to_variable ends {
+  report_checks -path_delay min -from [get_ports scan_en] -group_path_count 2000 -format end
+}
+set padded 0
+foreach line [split $ends "\n"] {
+  if {![regexp {^(\S+/SE) \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+) \(} $line -> pin slack]} {
+    continue
+  }
+  if {$slack >= $::env(ECO_HOLD_MARGIN)} {
+    continue
+  }
+  set load [get_pins [string map {[ \[ ] \]} [string map {\\ {}} $pin]]]
+  insert_buffer -load_pins $load -buffer_cell [lindex [split $hold_cell /] end] \
+    -buffer_name scan_enable_hold -net_name scan_enable_hold
+  incr padded
+}
+puts "functional eco: round $round padded $padded scan enable pins under the hold margin"
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning \
   -skip_buffer_removal -skip_cell_moves -skip_placing_again
