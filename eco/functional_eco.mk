@@ -207,7 +207,11 @@ functional-eco-built-four-state:
 	tests/four_state/run.sh --netlist $(FECO_BUILD)/final.v \
 	  $(foreach file,$(RTL_FILES),--replace $(file)=$(FECO_SRC)/$(file))
 
-functional-eco-scan-shift: $(FECO_BUILD)/13_final.odb
+# Release 1.1's chain report, with each new flop where the ECO stitched it
+$(FECO_BUILD)/reports/scan_chains.txt: $(FECO_BUILD)/13_final.odb scripts/eco_scan_chains.py
+	python3 scripts/eco_scan_chains.py $(FECO_BUILD)/final.v $(BUILD)/reports/scan_chains.txt $@
+
+functional-eco-scan-shift: $(FECO_BUILD)/reports/scan_chains.txt
 	tests/scan_shift/run.sh --netlist $(FECO_BUILD)/final.v --report $(FECO_BUILD)/reports/scan_chains.txt
 
 functional-eco-vt-share: $(FECO_BUILD)/13_final.odb
@@ -243,6 +247,9 @@ functional-eco-paths: $(FECO_BUILD)/13_final.odb
 	    PATHS_REPORT=$(FECO_PATHS)/$$run.txt \
 	    $(call run_layout_at,scripts/eco_paths.tcl,eco_paths_$$run,$(FECO_BUILD)) > /dev/null || exit 1; \
 	  head -n 6 $(FECO_PATHS)/$$run.txt; \
+	  BUILD=$(FECO_BUILD) PATHS_MODE=$${run%_*} PATHS_CORNER=$${run#*_} PATHS_SPEF=$$spef \
+	    PATHS_REPORT=$(FECO_PATHS)/worst_$$run.txt PATHS_ENDPOINTS=$(FECO_PATHS)/endpoints \
+	    $(call run_layout_at,scripts/worst_paths.tcl,worst_paths_$$run,$(FECO_BUILD)) > /dev/null || exit 1; \
 	done
 
 # power by unit, group and corner on the ECO's layout, from the activity of
@@ -252,3 +259,11 @@ functional-eco-power-analysis: $(FECO_BUILD)/13_final.odb
 	scripts/power/analysis.sh --netlist $(FECO_BUILD)/final.v --spef $(FECO_BUILD)/final.spef \
 	  --work build/functional_eco/power_analysis --report $(FECO_BUILD)/reports/power_analysis.txt \
 	  --activity $(FECO_POWER_WORK)
+
+# picture of the ECO's layout with the cells that release 1.1 lacks in red
+# and its cells of another master in blue
+.PHONY: functional-eco-image
+functional-eco-image: $(FECO_BUILD)/eco_cells.png
+$(FECO_BUILD)/eco_cells.png: $(FECO_BUILD)/13_final.odb scripts/unit_image.py
+	python3 scripts/unit_image.py $(FECO_BUILD)/final.def $@ $(CELL_LEFS) $(MACRO_LEFS) \
+	  --mark-new $(FECO_BUILD)/start.def 2>&1 | tee $(FECO_BUILD)/logs/eco_image.log
