@@ -44,8 +44,17 @@ proc find_net {name} {
   return $net
 }
 
+# The database keeps the brackets of a register's name escaped, as the
+# netlist gave them, so new cells are named the same way.
+proc layout_name {name} {
+  return [string map {[ \[ ] \]} $name]
+}
+
 proc find_inst {name} {
-  set inst [[ord::get_db_block] findInst $name]
+  set inst [[ord::get_db_block] findInst [layout_name $name]]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst $name]
+  }
   if {$inst eq "NULL"} {
     error "functional eco: cell $name is not in the database"
   }
@@ -74,7 +83,7 @@ foreach item $eco_nets {
 set new_cells {}
 foreach item $eco_cells {
   lassign $item name master_name
-  set inst [odb::dbInst_create $block [layout_master $master_name] $name]
+  set inst [odb::dbInst_create $block [layout_master $master_name] [layout_name $name]]
   lappend new_cells $inst
 }
 foreach item $eco_inverters {

@@ -10,7 +10,7 @@ def tcl_list(text, name):
     match = re.search(r"^set %s \{\n(.*?)^\}" % name, text, re.S | re.M)
     if not match:
         sys.exit("eco_frozen_except: the patch has no list %s" % name)
-    return [re.match(r"\s*\{(\S+)", line).group(1) for line in match.group(1).splitlines() if line.strip()]
+    return [re.match(r"\s*\{([^\s{}]+)", line).group(1) for line in match.group(1).splitlines() if line.strip()]
 
 
 def main():

@@ -120,51 +120,51 @@ except = [
   "u_mac_array.read_shift[0]$_DFFE_PP_",
   "u_mac_array.read_shift[1]$_DFFE_PP_",
   "u_mac_array.read_shift[2]$_DFFE_PP_",
-  "_122130_}", "_122131_}", "_122138_}", "_122146_}", "_122147_}", "_122148_}", "_122149_}", "_122150_}",
-  "_122151_}", "_122152_}", "_122153_}", "_143042_}", "_143043_}", "_146465_}", "_146466_}", "_146467_}",
-  "_146468_}", "_146469_}", "_146470_}", "_146471_}", "_146472_}", "_146473_}", "_146474_}", "_146475_}",
-  "_146476_}", "_146477_}", "_146478_}", "_146479_}", "_146480_}", "_146481_}", "_146482_}", "_146483_}",
-  "_146484_}", "_146485_}", "_146486_}", "_146487_}", "_146488_}", "_146489_}", "_146490_}", "_146491_}",
-  "_146492_}", "_146798_}", "_146799_}", "_146800_}", "_146801_}", "_146802_}", "_146803_}", "_146804_}",
-  "_146805_}", "_146806_}", "_146807_}", "_146808_}", "_146809_}", "_146810_}", "_146811_}", "_146812_}",
-  "_146813_}", "_146814_}", "_146815_}", "_146816_}", "_146817_}", "_146818_}", "_146819_}", "_146820_}",
-  "_146821_}", "_146822_}", "_146823_}", "_146824_}", "_146825_}", "_146826_}", "_146827_}", "_146828_}",
-  "_147160_}", "_147161_}", "_147168_}", "_147169_}", "_147170_}", "_147171_}", "_147172_}", "_147173_}",
-  "_147174_}", "_147175_}", "_147176_}", "_147177_}", "_147178_}", "_147179_}", "_147180_}", "_147181_}",
-  "_147182_}", "_147183_}", "_147184_}", "_147185_}", "_147186_}", "_147187_}", "_147188_}", "_147189_}",
-  "_147190_}", "_147191_}", "_147192_}", "_147250_}", "_147251_}", "_147270_}", "_147271_}", "_147578_}",
-  "_147579_}", "_147580_}", "_147581_}", "_147582_}", "_147583_}", "_147584_}", "_147585_}", "_147586_}",
-  "_147587_}", "_147588_}", "_147589_}", "_147590_}", "_147591_}", "_147592_}", "_147593_}", "_147594_}",
-  "_147595_}", "_147596_}", "_147597_}", "_147598_}", "_147599_}", "_147600_}", "_147601_}", "_147602_}",
-  "_147603_}", "_147604_}", "_147605_}", "_147606_}", "_147905_}", "_147906_}", "_147907_}", "_147908_}",
-  "_147909_}", "_147910_}", "_147911_}", "_147912_}", "_147913_}", "_147914_}", "_147915_}", "_147916_}",
-  "_147917_}", "_147918_}", "_147919_}", "_147920_}", "_147921_}", "_147922_}", "_147923_}", "_147924_}",
-  "_147925_}", "_147926_}", "_147927_}", "_147928_}", "_147929_}", "_147930_}", "_147931_}", "_147932_}",
-  "_147933_}", "_148118_}", "_148119_}", "_148137_}", "_148138_}", "_148173_}", "_148174_}", "_148596_}",
-  "_148597_}", "_148598_}", "_148599_}", "_148600_}", "_148601_}", "_148602_}", "_148603_}", "_148604_}",
-  "_148605_}", "_148606_}", "_148607_}", "_148608_}", "_148609_}", "_148610_}", "_148611_}", "_148612_}",
-  "_148613_}", "_148614_}", "_148615_}", "_148616_}", "_148617_}", "_148618_}", "_148619_}", "_148620_}",
-  "_148895_}", "_148896_}", "_148897_}", "_148898_}", "_148899_}", "_148900_}", "_148901_}", "_148902_}",
-  "_148903_}", "_148904_}", "_148905_}", "_148906_}", "_148907_}", "_148908_}", "_148909_}", "_148910_}",
-  "_148911_}", "_148912_}", "_148913_}", "_148914_}", "_148915_}", "_148916_}", "_148917_}", "_148918_}",
-  "_148919_}", "_148920_}", "_149178_}", "_149179_}", "_149180_}", "_149181_}", "_149182_}", "_149183_}",
-  "_149184_}", "_149185_}", "_149186_}", "_149187_}", "_149188_}", "_149189_}", "_149190_}", "_149191_}",
-  "_149192_}", "_149193_}", "_149194_}", "_149195_}", "_149196_}", "_149197_}", "_149198_}", "_149199_}",
-  "_149200_}", "_149201_}", "_149202_}", "_168558_}", "_168559_}", "_168560_}", "_168561_}", "_168612_}",
-  "_168667_}", "_168668_}", "_168669_}", "_168670_}", "_168671_}", "_168727_}", "_168760_}", "_168812_}",
-  "_168813_}", "_168814_}", "_168815_}", "_168816_}", "_168863_}", "_168864_}", "_168865_}", "_168866_}",
-  "_168922_}", "_168923_}", "_168924_}", "_168925_}", "_168926_}", "_175195_}", "_175196_}", "_175197_}",
-  "_175198_}", "_175199_}", "_175206_}", "_176575_}", "_176576_}", "_176577_}", "_176578_}", "_176579_}",
-  "_176580_}", "_176581_}", "_176582_}", "_176583_}", "_176584_}", "_176602_}", "_176689_}", "_176690_}",
-  "_176691_}", "_176692_}", "_176693_}", "_176694_}", "_176695_}", "_176696_}", "_176697_}", "_176698_}",
-  "_176912_}", "_176913_}", "_176914_}", "_176915_}", "_176916_}", "_176917_}", "_176918_}", "_176919_}",
-  "_176920_}", "_176921_}", "_177047_}", "_177048_}", "_177049_}", "_177050_}", "_177051_}", "_177052_}",
-  "_177053_}", "_177054_}", "_177055_}", "_177056_}", "_177167_}", "_177168_}", "_177169_}", "_177170_}",
-  "_177171_}", "_177172_}", "_177173_}", "_177174_}", "_177175_}", "_177176_}", "_177288_}", "_177289_}",
-  "_177290_}", "_177291_}", "_177292_}", "_177293_}", "_177294_}", "_177295_}", "_177296_}", "_177297_}",
-  "_177416_}", "_177417_}", "_177418_}", "_177419_}", "_177420_}", "_177421_}", "_177422_}", "_177423_}",
-  "_177424_}", "_177425_}", "_177435_}", "_177453_}", "_177536_}", "_177537_}", "_177538_}", "_177539_}",
-  "_177540_}", "_177541_}", "_177542_}", "_177543_}", "_181724_}", "_181727_}", "_181747_}", "_181748_}",
+  "_122130_", "_122131_", "_122138_", "_122146_", "_122147_", "_122148_", "_122149_", "_122150_",
+  "_122151_", "_122152_", "_122153_", "_143042_", "_143043_", "_146465_", "_146466_", "_146467_",
+  "_146468_", "_146469_", "_146470_", "_146471_", "_146472_", "_146473_", "_146474_", "_146475_",
+  "_146476_", "_146477_", "_146478_", "_146479_", "_146480_", "_146481_", "_146482_", "_146483_",
+  "_146484_", "_146485_", "_146486_", "_146487_", "_146488_", "_146489_", "_146490_", "_146491_",
+  "_146492_", "_146798_", "_146799_", "_146800_", "_146801_", "_146802_", "_146803_", "_146804_",
+  "_146805_", "_146806_", "_146807_", "_146808_", "_146809_", "_146810_", "_146811_", "_146812_",
+  "_146813_", "_146814_", "_146815_", "_146816_", "_146817_", "_146818_", "_146819_", "_146820_",
+  "_146821_", "_146822_", "_146823_", "_146824_", "_146825_", "_146826_", "_146827_", "_146828_",
+  "_147160_", "_147161_", "_147168_", "_147169_", "_147170_", "_147171_", "_147172_", "_147173_",
+  "_147174_", "_147175_", "_147176_", "_147177_", "_147178_", "_147179_", "_147180_", "_147181_",
+  "_147182_", "_147183_", "_147184_", "_147185_", "_147186_", "_147187_", "_147188_", "_147189_",
+  "_147190_", "_147191_", "_147192_", "_147250_", "_147251_", "_147270_", "_147271_", "_147578_",
+  "_147579_", "_147580_", "_147581_", "_147582_", "_147583_", "_147584_", "_147585_", "_147586_",
+  "_147587_", "_147588_", "_147589_", "_147590_", "_147591_", "_147592_", "_147593_", "_147594_",
+  "_147595_", "_147596_", "_147597_", "_147598_", "_147599_", "_147600_", "_147601_", "_147602_",
+  "_147603_", "_147604_", "_147605_", "_147606_", "_147905_", "_147906_", "_147907_", "_147908_",
+  "_147909_", "_147910_", "_147911_", "_147912_", "_147913_", "_147914_", "_147915_", "_147916_",
+  "_147917_", "_147918_", "_147919_", "_147920_", "_147921_", "_147922_", "_147923_", "_147924_",
+  "_147925_", "_147926_", "_147927_", "_147928_", "_147929_", "_147930_", "_147931_", "_147932_",
+  "_147933_", "_148118_", "_148119_", "_148137_", "_148138_", "_148173_", "_148174_", "_148596_",
+  "_148597_", "_148598_", "_148599_", "_148600_", "_148601_", "_148602_", "_148603_", "_148604_",
+  "_148605_", "_148606_", "_148607_", "_148608_", "_148609_", "_148610_", "_148611_", "_148612_",
+  "_148613_", "_148614_", "_148615_", "_148616_", "_148617_", "_148618_", "_148619_", "_148620_",
+  "_148895_", "_148896_", "_148897_", "_148898_", "_148899_", "_148900_", "_148901_", "_148902_",
+  "_148903_", "_148904_", "_148905_", "_148906_", "_148907_", "_148908_", "_148909_", "_148910_",
+  "_148911_", "_148912_", "_148913_", "_148914_", "_148915_", "_148916_", "_148917_", "_148918_",
+  "_148919_", "_148920_", "_149178_", "_149179_", "_149180_", "_149181_", "_149182_", "_149183_",
+  "_149184_", "_149185_", "_149186_", "_149187_", "_149188_", "_149189_", "_149190_", "_149191_",
+  "_149192_", "_149193_", "_149194_", "_149195_", "_149196_", "_149197_", "_149198_", "_149199_",
+  "_149200_", "_149201_", "_149202_", "_168558_", "_168559_", "_168560_", "_168561_", "_168612_",
+  "_168667_", "_168668_", "_168669_", "_168670_", "_168671_", "_168727_", "_168760_", "_168812_",
+  "_168813_", "_168814_", "_168815_", "_168816_", "_168863_", "_168864_", "_168865_", "_168866_",
+  "_168922_", "_168923_", "_168924_", "_168925_", "_168926_", "_175195_", "_175196_", "_175197_",
+  "_175198_", "_175199_", "_175206_", "_176575_", "_176576_", "_176577_", "_176578_", "_176579_",
+  "_176580_", "_176581_", "_176582_", "_176583_", "_176584_", "_176602_", "_176689_", "_176690_",
+  "_176691_", "_176692_", "_176693_", "_176694_", "_176695_", "_176696_", "_176697_", "_176698_",
+  "_176912_", "_176913_", "_176914_", "_176915_", "_176916_", "_176917_", "_176918_", "_176919_",
+  "_176920_", "_176921_", "_177047_", "_177048_", "_177049_", "_177050_", "_177051_", "_177052_",
+  "_177053_", "_177054_", "_177055_", "_177056_", "_177167_", "_177168_", "_177169_", "_177170_",
+  "_177171_", "_177172_", "_177173_", "_177174_", "_177175_", "_177176_", "_177288_", "_177289_",
+  "_177290_", "_177291_", "_177292_", "_177293_", "_177294_", "_177295_", "_177296_", "_177297_",
+  "_177416_", "_177417_", "_177418_", "_177419_", "_177420_", "_177421_", "_177422_", "_177423_",
+  "_177424_", "_177425_", "_177435_", "_177453_", "_177536_", "_177537_", "_177538_", "_177539_",
+  "_177540_", "_177541_", "_177542_", "_177543_", "_181724_", "_181727_", "_181747_", "_181748_",
 ]
 
 # Power at the typical corner, fed where the M8 and M9 straps of each net
