@@ -47,7 +47,7 @@ proc find_net {name} {
 # The database keeps the brackets of a register's name escaped, as the
 # netlist gave them, so new cells are named the same way.
 proc layout_name {name} {
-  return [string map {[ \[ ] \]} $name]
+  return [string map [list {[} {\[} {]} {\]}] $name]
 }
 
 proc find_inst {name} {

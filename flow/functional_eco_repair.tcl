@@ -68,9 +68,12 @@ foreach line [split $ends "\n"] {
   if {$slack >= $::env(ECO_HOLD_MARGIN)} {
     continue
   }
-  set load [get_pins [string map {[ \[ ] \]} [string map {\\ {}} $pin]]]
+  set load [get_pins [string map {\\ {}} $pin]]
+  set flop [$block findInst [get_full_name [get_cells -of_objects $load]]]
+  $flop setDoNotTouch 0
   insert_buffer -load_pins $load -buffer_cell [lindex [split $hold_cell /] end] \
     -buffer_name scan_enable_hold -net_name scan_enable_hold
+  $flop setDoNotTouch 1
   incr padded
 }
 puts "functional eco: round $round padded $padded scan enable pins under the hold margin"

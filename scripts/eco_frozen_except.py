@@ -23,8 +23,11 @@ def main():
     removed = tcl_list(text, "eco_removed")
     print("# %d new flops, new sinks of the clock tree, and %d swept cells," % (len(flops), len(removed)))
     print("# written by scripts/eco_frozen_except.py from the ECO's patch")
+    # The database may escape a register's brackets, so the new flops go in
+    # by their register's name with each index as a wildcard.
+    patterns = sorted({re.sub(r"\[\d+\]", "*", name) for name in flops})
     print("except = [")
-    for name in flops:
+    for name in patterns:
         print('  "%s",' % name)
     for start in range(0, len(removed), 8):
         print("  " + " ".join('"%s",' % name for name in removed[start:start + 8]))

@@ -98,28 +98,9 @@ reason = "the patched RTL adds 22 registers, which join the clock tree as new si
 # 22 new flops, new sinks of the clock tree, and 360 swept cells,
 # written by scripts/eco_frozen_except.py from the ECO's patch
 except = [
-  "u_cov_acc.g_slot[0].held_sample_exponent[0]$_DFFE_PP_",
-  "u_cov_acc.g_slot[0].held_sample_exponent[1]$_DFFE_PP_",
-  "u_cov_acc.g_slot[0].held_sample_exponent[2]$_DFFE_PP_",
-  "u_cov_acc.g_slot[1].held_sample_exponent[0]$_DFFE_PP_",
-  "u_cov_acc.g_slot[1].held_sample_exponent[1]$_DFFE_PP_",
-  "u_cov_acc.g_slot[1].held_sample_exponent[2]$_DFFE_PP_",
-  "u_cov_acc.g_slot[2].held_sample_exponent[0]$_DFFE_PP_",
-  "u_cov_acc.g_slot[2].held_sample_exponent[1]$_DFFE_PP_",
-  "u_cov_acc.g_slot[2].held_sample_exponent[2]$_DFFE_PP_",
-  "u_cov_acc.g_slot[3].held_sample_exponent[0]$_DFFE_PP_",
-  "u_cov_acc.g_slot[3].held_sample_exponent[1]$_DFFE_PP_",
-  "u_cov_acc.g_slot[3].held_sample_exponent[2]$_DFFE_PP_",
-  "u_cov_acc.rb_value_bits[0]$_DFFE_PP_",
-  "u_cov_acc.rb_value_bits[1]$_DFFE_PP_",
-  "u_cov_acc.rb_value_bits[2]$_DFFE_PP_",
-  "u_cov_acc.rb_value_bits[3]$_DFFE_PP_",
-  "u_cov_acc.rb_value_bits[4]$_DFFE_PP_",
-  "u_cov_acc.rb_value_bits[5]$_DFFE_PP_",
-  "u_cov_acc.rb_value_bits[6]$_DFFE_PP_",
-  "u_mac_array.read_shift[0]$_DFFE_PP_",
-  "u_mac_array.read_shift[1]$_DFFE_PP_",
-  "u_mac_array.read_shift[2]$_DFFE_PP_",
+  "u_cov_acc.g_slot*.held_sample_exponent*$_DFFE_PP_",
+  "u_cov_acc.rb_value_bits*$_DFFE_PP_",
+  "u_mac_array.read_shift*$_DFFE_PP_",
   "_122130_", "_122131_", "_122138_", "_122146_", "_122147_", "_122148_", "_122149_", "_122150_",
   "_122151_", "_122152_", "_122153_", "_143042_", "_143043_", "_146465_", "_146466_", "_146467_",
   "_146468_", "_146469_", "_146470_", "_146471_", "_146472_", "_146473_", "_146474_", "_146475_",
