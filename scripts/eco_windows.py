@@ -83,13 +83,19 @@ def main():
 
     # cells that are new or have another master, by their origin
     cell_windows = set()
+    patch_windows = set()
     changed_cells = 0
+    patch_cells = 0
     for name, (master, x, y) in final_cells.items():
         if re.match(r"(FILLER|DECAP)", master):
             continue
         if name not in start_cells or start_cells[name][0] != master:
             changed_cells += 1
             cell_windows.add(window(x / scale, y / scale))
+            # the patch's own cells: its logic, its inverters and its flops
+            if name.startswith("eco_") or (name not in start_cells and master.startswith("SDFH")):
+                patch_cells += 1
+                patch_windows.add(window(x / scale, y / scale))
 
     # nets whose wiring differs, by every point of their new wiring
     wire_windows = set()
@@ -103,6 +109,7 @@ def main():
     eco = cell_windows | wire_windows
     print(f"eco_windows: {changed_cells} new or changed cells in {len(cell_windows)} windows, "
           f"{changed_nets} new or rerouted nets in {len(wire_windows)} windows, {len(eco)} windows in all")
+    print(f"eco_windows: the patch's own {patch_cells} cells lie in {len(patch_windows)} windows")
 
     # windows that each DRC run drew, by the centre of its window GDS
     if arguments.runs:
@@ -111,8 +118,10 @@ def main():
         for folder in arguments.runs:
             drawn = {window(2 * x, 2 * y) for x, y in drc_windows.window_boxes(folder)}
             union |= drawn
-            print(f"eco_windows: {folder}: {len(drawn)} windows drawn, {len(drawn & eco)} of them hold the ECO")
-        print(f"eco_windows: all runs: {len(union)} windows drawn, {len(union & eco)} of the ECO's {len(eco)}")
+            print(f"eco_windows: {folder}: {len(drawn)} windows drawn, {len(drawn & eco)} of them hold the ECO, "
+                  f"{len(drawn & patch_windows)} the patch's own cells")
+        print(f"eco_windows: all runs: {len(union)} windows drawn, {len(union & eco)} of the ECO's {len(eco)}, "
+              f"{len(union & patch_windows)} of the {len(patch_windows)} with the patch's own cells")
     return 0
 
 
