@@ -244,3 +244,66 @@ analysis, so its tree of 671 buffers and inverters, 17 levels deep, to 30,492
 scan-enable pins, 484 clock gate test enables and the SRAM enables was timed
 in neither mode. The shift mode now times ``scan_en`` as an input, and the
 functional mode still holds it at 0.
+
+Review of release 1.2
+---------------------
+
+Release 1.2 adds a sample exponent to the back end (see the specification,
+section Arithmetic), made as a functional ECO on the routed database of
+release 1.1. The change was reviewed in the same way, by reading only, from
+the requirements, the plan and the released RTL, model, back-end unit test,
+the flow's ECO stage and the run record of release 1.1. The model's proposal
+was run, and no flow. The review found three more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14
+     - The patched RTL fails every locked testbench run. The testbench reads
+       its cases from ``tests/cases/`` under the project root, where sign-off
+       runs it, so cases changed in a patched copy never reach it. The
+       sample exponent changes the metric of 1,286 of the 1,480 decision
+       words of the twelve runs (``workload`` 300 of 328, ``ports`` 18 of
+       66) and the hypothesis of three DTX words, so all twelve runs fail at
+       their first changed word, with the gate-level runs and mutants after
+       them.
+     - high
+     - The patched model generates the ECO's cases into new folders
+       ``tests/cases/eco_*`` beside the locked ones, and the ECO's design
+       file runs the unchanged testbench on them with the patched RTL. The
+       cases and testbench of release 1.1 stay locked.
+     - the twelve ``eco_*`` runs of the unchanged testbench on the patched
+       RTL, with the release 1.1 runs still passing
+   * - R15
+     - ``h`` kept per slot is read after ``whiten`` has moved to the next RB.
+       At ``NUM_MULT`` = 4 a task takes 8 cycles, and the last three tasks
+       of an RB reach the rounding 5 to 20 cycles after the slot index has
+       moved on. With an RB at h = 7 (largest sample 15) followed by one at
+       h = 0, a one-bit UE's ACK hypothesis loses 7 bits and is reported as
+       NACK or DTX. Keeping ``h`` beside the factor fails the same way.
+     - medium
+     - ``h`` is captured as a tag when a whitening task is taken from the
+       store, as the store's read slot is, and the shift at the store's read
+       port uses the tag. Covariance reads on the same port take a tag of 0
+       and are never shifted.
+     - back-end unit test, back-to-back RBs alternating h = 7 and h = 0
+       under sustained load at 4, 8 and 12 multipliers
+   * - R16
+     - The final stage places filler and decap cells after the ECO stage, so
+       every row site of the final database that logic does not use holds
+       fill. With every unchanged cell locked, the new cells have nowhere to
+       go, and removing fill makes the ``[frozen]`` placement check report
+       each removed filler.
+     - low
+     - The ECO starts from the routed database before fill (the ECO stage's
+       output) and places fill again after it. The ``[frozen]`` comparison
+       starts from that same database.
+     - the ECO's run from the database before fill, and the ``[frozen]``
+       placement item of its sign-off configuration with only the swept
+       cells named as exceptions

@@ -512,8 +512,10 @@ a layout stops the script.
    * - ``views/south_pins.csv``, ``views/north_pins.csv``
      - Pin order of each edge with direction, layer and position
 
-The files in ``views/`` are committed, and sign-off's rebuilt check holds
-each to the one that ``make views`` builds. The abstract is written by
+The files in ``views/`` are those of the ECO's layout of release 1.2, and
+``views/release_1.1/`` holds those of release 1.1. Both are committed, and
+sign-off's rebuilt check holds each to the one that ``make
+functional-eco-views`` or ``make views`` builds. The abstract is written by
 ``flow/abstract.tcl``, which keeps the obstructions on the signal layers
 only, so that the chip grid can reach the straps on M8 and M9. The netlist,
 SPEF and GDS are rebuilt by make and not committed; the release notes give
@@ -525,6 +527,84 @@ times from the wrong corner. The views are written from a copy of
 ``constraints/func.sdc`` without ``set_driving_cell``, to avoid the driving
 cell being counted into every arc from a port.
 
+Functional ECO of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 changes the RTL after closure was paid for, so its change is
+laid onto the routed database of release 1.1 instead of a new flow run. The
+frozen sources and stages still build release 1.1, and
+``eco/functional_eco.mk`` builds the ECO in ``build/functional_eco``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - What you get
+   * - ``make functional-eco-source``
+     - The sources with ``eco/sample_exponent.patch`` applied, in
+       ``build/functional_eco/src``
+   * - ``make functional-eco-synth``
+     - The patched RTL synthesized with the flow's own script and settings
+   * - ``make functional-eco-patch``
+     - The patch: the cells that the database lacks, in
+       ``build/functional_eco/flow/patch.tcl``, with its counts in
+       ``reports/patch.txt``
+   * - ``make functional-eco-layout``
+     - The patch laid onto ``12_eco.odb`` of release 1.1, placed, repaired
+       and routed, as ``12_patch.odb``
+   * - ``make functional-eco-final``
+     - The repair rounds on sign-off's parasitics, then fill and the final
+       files, under the flow's own names
+   * - ``make functional-eco-views``
+     - The GDS and the hand-off views of the ECO's layout;
+       ``make functional-eco-views-commit`` copies the views into ``views/``
+
+No tool computes a functional patch, so ``scripts/eco_patch.py`` finds it.
+It reads the routed netlist before fill and the patched RTL's netlist, gives
+every register, input and macro output the same random values in both
+(4,096 patterns, ``scan_en`` held low), and compares the next state of every
+register, every clock gate enable, every macro input and every output. The
+registers whose next state changed and the new registers are the patch's
+ends. From each end it walks back through the new netlist and stops at the
+first net whose values an old net shares, in either polarity, so that the
+patch reuses the routed logic and holds only what the change needs. Old
+cells that nothing reads once the ends take their new nets are swept. A
+match by simulation is not a proof: sign-off's equivalence check proves the
+final netlist against the patched RTL's synthesis, and ``make
+functional-eco-equivalence-final`` proves it against the patched RTL.
+
+``flow/functional_eco.tcl`` starts from ``12_eco.odb`` before fill, because
+after fill no row has a free site (Design review of pucch_det, R16). It creates the
+patch's cells and nets, moves the changed pins onto their new nets, sweeps
+the dead cells and places every new cell at the mean of the cells that it
+connects to. A new flop becomes a scan flop of its size and threshold, is
+clocked from the nearest leaf net of the clock that the patched RTL gives it
+(the tree below the same clock gate), and is stitched into the chain ahead
+of its nearest scan flop behind that gate. The new cells are legalized with
+every old cell locked. Timing repair on estimated wires then sizes the new
+cells and buffers their nets with every old cell held as it is (dont_touch),
+since on estimated wires every path of the block looks late; old cells
+change only in the rounds on sign-off's parasitics. The touched nets are
+routed again incrementally.
+
+``flow/functional_eco_repair.tcl`` runs the repair rounds. Each round has
+sign-off extract and time the layout before it (``signoff run
+signoff/pucch_det_eco.toml --only slack -D layout=NAME``), reads sign-off's
+parasitics and repairs hold, the ``scan_en`` ends in shift and setup on
+them, under the same footprint rule, then routes what it changed. Release
+1.1's own stages read up to 11.4 ps more hold than sign-off at the grid
+SRAM write-data pins, which these rounds avoid. A round that finds nothing
+to change says so. The last round is saved as ``12_eco.odb`` in the ECO's
+folder, and the flow's own fill stage, GDS and view scripts run on it
+unchanged.
+
+The ECO's sign-off configuration, ``signoff/pucch_det_eco.toml``, includes
+the same locked limits and adds a ``[frozen]`` table that starts from the
+DEF of release 1.1's database before fill and keeps the ports, pins, pin
+order, outline, clock tree and placement. Its own targets, the cells added,
+removed and rerouted and the slack against release 1.1, are goals there.
+
 Sign-off
 ~~~~~~~~
 
@@ -533,9 +613,11 @@ layout, and no partition views enter it. ``make signoff-run`` runs every check
 of ``signoff/pucch_det.toml`` on ``final.def`` and ``final.gds``, in both
 modes and at every corner. On six cores it takes up to about 31 GB and
 about 90 minutes, on eight about 37 GB and an hour. Its DRC checks the GDS
-in a draw of windows that ``--seed`` changes. ``make signoff`` runs the
-project's own checks and then sign-off at the release bars, where nothing
-may stand in ``signoff/pending``.
+in a draw of windows that ``--seed`` changes. ``make signoff`` builds
+release 1.1 and its ECO, runs the project's own checks on the ECO's layout
+and then ``signoff/pucch_det_eco.toml`` at the release bars, where nothing
+may stand in ``signoff/pending``. ``make signoff-frozen`` does the same for
+the layout of release 1.1.
 
 Timing budget
 ~~~~~~~~~~~~~

@@ -13,7 +13,8 @@ The block is one flat level on ASAP7. Its core clock runs at 1.125 GHz
 (889 ps) at the slow corner (SS, 0.63 V, 100 C). Everything that you see at
 the ports and registers is in the interface description, which a testbench can
 be built from alone. This document covers how the block is built and why its
-sizes are what they are.
+sizes are what they are. It describes release 1.2, and where release 1.1
+differs, the section says so.
 
 Data flow
 ---------
@@ -56,8 +57,8 @@ Data flow
      - ``NUM_MULT`` shared real multipliers
    * - Covariance
      - ``cov_acc``
-     - Interference covariance from the unused shifts, loading and block
-       exponent
+     - Interference covariance from the unused shifts, loading, block
+       exponent and sample exponent
    * - Factorization
      - ``chol``
      - Cholesky factor and its inverse, two RBs interleaved
@@ -191,6 +192,43 @@ both slot cases (42 two-symbol RBs and one one-symbol RB, and 85 one-symbol
 RBs) at 4, 8 and 12 multipliers against the bound of 6,000 cycles, which
 scales with the array.
 
+Arithmetic
+----------
+
+Samples are 12 bits signed from the cyclic-shift transform on. The
+covariance R is scaled by the block exponent ``b`` before the factorization,
+which returns W = W_int 2^-wexp, and the array computes z = W y and rounds it
+to 16 bits. The statistic of a hypothesis, sum y^H (R / nvec)^-1 y, does not
+change when the samples and the noise floor are scaled together, and the
+metric carries it with four fraction bits.
+
+The LSB of z follows the sample LSB and not the level of the RB, so an RB
+with small samples keeps few bits of z, and its metric moves by a few percent
+with the rounding. Release 1.2 therefore shifts the samples of each RB up by
+its sample exponent ``h``, the sign bits that every sample of the RB has to
+spare, at most 7. The array whitens y 2^h, which still fits in 12 bits, so z
+keeps up to seven more bits of the RB's level, and ``glrt`` takes the 2h
+back out of the metric (see Decision in the back end's section). The metric
+keeps its units, so the DTX thresholds, the decision word and the ports are
+the same in both releases. Release 1.1 has no sample exponent, which is
+h = 0 for every RB, and its metrics can differ from those of release 1.2 in
+the low bits and, near a DTX limit, in the decision.
+
+The shift sits at the store's read port, ahead of the array's vector
+buffers, so no path through the multipliers gets longer. The model shifts y
+ahead of the whitening, which gives the same sums. The shift must use the
+``h`` of the RB whose vector is read, which is not always the RB of
+``whiten``'s slot. ``whiten`` moves to the next RB's slot as soon as the last
+task of an RB enters the array's prefetch, while that task is still being
+loaded and the tasks before it are still in the array. At four multipliers
+the last three tasks of an RB reach the rounding 5 to 20 cycles after the
+move. The array therefore captures ``h`` as a 3-bit tag when it takes a
+whitening task from the store, in the cycle that captures the store's read
+slot, and the shift uses the tag (Design review of pucch_det, R15). Covariance reads share
+the port and take a tag of 0, because the covariance is built from the
+unshifted samples. Neither the shift nor the tag adds a cycle, so the
+throughput and latency figures above hold for both releases.
+
 RTL freeze
 ----------
 
@@ -200,6 +238,11 @@ reads inside their arrays, with ``NUM_MULT`` at 4. Its synthesis gives
 gives from it is fixed: a core of 304.560 x 203.040 um in a die of
 308.880 x 207.360 um (see Floorplan below). Later changes to the RTL or its
 tests are made as ECOs, with the frozen RTL and scripts left as they are.
+
+The sample exponent of release 1.2 changes ``cov_acc``, ``mac_array`` and
+``glrt`` in this way. The frozen sources still build release 1.1, and the
+changes of release 1.2 are a patch that make applies to a copy of them
+(Specification of pucch_det, section Functional ECO of release 1.2).
 
 Power
 -----

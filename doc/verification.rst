@@ -681,11 +681,65 @@ These points are not checked, or only loosely.
   ``cfg_clk`` edge would break this, and the run could then fail without a
   design fault.
 
+Release 1.2
+-----------
+
+Release 1.2 adds the sample exponent as a patch to a copy of the sources
+(Specification of pucch_det, section Functional ECO of release 1.2). The testbench is the same file, and its
+cases come from the patched model, so that each run of release 1.2 reads
+``tests/cases/eco_RUN`` where release 1.1 reads ``tests/cases/RUN``. The
+design description ``eco/design.json`` runs the unchanged testbench on
+those folders with the patched RTL, in the same twelve runs, and
+``signoff/pucch_det_eco.toml`` judges them. ``make functional-eco-cases``
+writes the folders from the patched model. 1,286 of the 1,480 decision words
+of the twelve runs carry another metric than in release 1.1 (workload 300
+of 328, ports 18 of 66), three DTX words another hypothesis field, and no
+ACK or DTX flag changes.
+
+.. list-table:: Function checks of release 1.2, sign-off's ``--only`` runs
+   on ``signoff/pucch_det_eco.toml``
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - Result
+   * - lock, design, bench
+     - PASS, all twelve runs; RB interval 222 cycles, slot latency up to
+       10,257 cycles
+   * - coverage
+     - PASS, 99.24% of lines (2,364 of 2,382) and 98.44% of branches (947
+       of 962); no line or branch of the change is left uncovered
+   * - mutants
+     - PASS, 28 of 30 drawn and 16 of 20 in control logic caught. One
+       mutant fell in the new logic (a bit of the read port's shifter), and
+       the ``ports`` run catches it
+   * - faults
+     - PASS for the six surviving mutants, each caught by an own test
+
+The survivors of release 1.1's draw (15, 93, 94, 95 and 111) survive again,
+and the clock gating test catches each, as in release 1.1; their patches in
+``eco/mutants/`` change the copy's RTL. Survivor 8 of the new draw takes
+bit 2 out of one whitening sum ahead of its last product, which the rounding
+at bit 17 hides unless the RB's sums sit right at a rounding point. The
+back-end unit test of release 1.2 therefore has a set of 48 one-symbol RBs
+at h = 0 whose sums sit just above the rounding point, one output at a
+time, and the mutant fails five of its words.
+
+The back-end unit test of release 1.2 (``make functional-eco-unit-back-end``)
+passes all its checks at 4, 8 and 12 lanes, its scale check included: with
+the samples doubled and the noise floor times 4, all 266 decision words are
+equal bit for bit. Its set of back-to-back two-symbol RBs alternating h = 7
+and h = 0 under full load checks that each whitening task carries the
+exponent of its own RB (Design review of pucch_det, R15). With the exponent read from
+the slot at the buffer write in place of the tag, that set fails 22 of its
+181 words at each lane count.
+
 Known misses
 ------------
 
-- The back-end unit test (``tests/unit/back_end/run.py``) fails one of its
-  24 checks. Its model check scales the samples by 2 and the noise floor by
+- In release 1.1 the back-end unit test (``tests/unit/back_end/run.py``)
+  fails one of its 24 checks, and release 1.2 removes the miss (see
+  Release 1.2 above). Its model check scales the samples by 2 and the noise floor by
   4 over 266 decision words, and one decision differs, with metrics apart
   by up to 4.89% against the check's 2% bar. The two runs are identical up
   to the whitening sums, because the covariance grows by exactly 4 and the
@@ -700,9 +754,8 @@ Known misses
   run lifts it to 266. The condition number over the set has a median of
   1.0 and a largest value of 4,236, so the factorization does not cause the
   miss. ``tests/unit/back_end/compare_scaled.py`` shows where the runs
-  part. A block exponent on the samples ahead of the whitening removes the
-  miss in the model (all 266 words equal), but it changes the specified
-  arithmetic and the frozen RTL of three units, so it is not in this
-  release (see the back-end unit description, Scale check). The bench's
+  part. A sample exponent ahead of the whitening removes the miss (all 266
+  words equal). It changes the arithmetic and three units, so it comes as
+  the functional ECO of release 1.2. The bench's
   ``all_shifts`` run, whose scaled slot must give the same decisions,
   passes.

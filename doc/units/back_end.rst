@@ -71,6 +71,14 @@ unused vectors. Each unit keeps its own slot position counted modulo 8
 against the count of captured slots, so that a unit that has gone round the
 four slots waits for the next capture instead of finding an old one.
 
+Each slot also keeps the RB's sample exponent ``h`` (3 bits) next to ``b``.
+``cov_acc`` finds it as the vectors arrive. For every 12-bit sample v of the
+RB (every beam, I and Q, every shift and symbol, used or unused) it ORs
+v[10:0] ^ {11{v[11]}} into a running 11-bit value, restarted at the RB's
+first vector, and h = min(7, leading zeros of that value). ``h`` is written
+into the slot with the RB's last vector, so it is in place before ``whiten``
+starts the RB. Release 1.1 has no ``h``.
+
 Covariance
 ~~~~~~~~~~
 
@@ -142,6 +150,15 @@ of two vector buffers while the current one runs, covariance tasks before
 whitening tasks, so that the factorization gets its input as early as
 possible.
 
+In release 1.2 the array shifts the samples of whitening tasks at the store's
+read port. When it takes a task from the store and captures the store's read
+slot, it also captures a 3-bit tag: the slot's ``h`` for a whitening task and
+0 for a covariance task. The vector buffer then loads the store's read data
+with each 12-bit sample shifted left by the tag. The tag comes from a flop
+and the shifter sits ahead of the buffer, so the multipliers' operand paths
+and the task timing are as in release 1.1. Why the shift uses the tag and
+not the slot's ``h`` is given in the section Arithmetic.
+
 .. list-table:: Task shape by array size
    :header-rows: 1
    :widths: 16 16 22 22 24
@@ -184,7 +201,9 @@ Re W_ij I_j and -Im W_ij Q_j for each j below i) and as many for its
 imaginary part. The 35-bit sums are rounded half to even by 2^17 and
 saturated to +/-32767. With the largest W_int term near 2^19, as the
 factorization delivers it, z keeps about 2.5 bits below the sample LSB, which
-adds less noise than the 12-bit samples carry.
+adds less noise than the 12-bit samples carry. Because the array whitens
+y 2^h, which is still a 12-bit sample, z keeps ``h`` more bits of an RB's
+level with the same sums and formats.
 
 The four z vectors in flight each hold two quads. The factor register loads
 the next RB's factor as soon as the last task of the RB before has issued,
@@ -197,16 +216,20 @@ Decision
 
 For each valid UE, ``glrt`` keeps the hypothesis with the largest energy E,
 the lowest ``k`` on a tie. Its statistic is
-T = ``nvec`` 2^-b sum ``|z|^2`` in true scale, which is sum y^H (R / nvec)^-1 y
-and does not change when the samples and the noise floor are scaled
-together. The metric field is T in unsigned fixed point with four fraction
-bits:
+T = ``nvec`` 2^-(b + 2h) sum ``|z|^2`` in true scale, which is
+sum y^H (R / nvec)^-1 y and does not change when the samples and the noise
+floor are scaled together. The metric field is T in unsigned fixed point with
+four fraction bits:
 
-  metric = min(2^32 - 1, round(``nvec`` E 2^(38 - 2 wexp - b)))
+  metric = min(2^32 - 1, round(``nvec`` E 2^(38 - 2 wexp - b - 2h)))
 
-with rounding half to even when bits drop. The UE is DTX when the metric is
-below ``threshold`` x 4 x (number of symbols), so the entry's threshold (four
-fraction bits) is a whitened energy per beam and per symbol. A DTX or missing
+with rounding half to even when bits drop. ``glrt`` reads ``h`` of the RB's
+slot next to ``b``. The 2h only undoes the shift of the samples, so the
+metric keeps its units. Release 1.1 scales by 2^(38 - 2 wexp - b).
+
+The UE is DTX when the metric is below ``threshold`` x 4 x (number of
+symbols), so the entry's threshold (four fraction bits) is a whitened energy
+per beam and per symbol. A DTX or missing
 word has both ACK bits at 0. A missing job gives one word per valid UE of its
 first entry with ``missing`` and ``dtx`` set, hypothesis 0 and metric 0. A
 job with ``marker`` or ``missed`` gives the end-of-slot word with the count of
@@ -237,6 +260,9 @@ work.
    * - ``b``
      - 6
      - signed
+   * - ``h``
+     - 3
+     - unsigned, 0 to 7
    * - Operands
      - 21, 16
      - signed (W_int, sample or z), (sample or z)
@@ -375,7 +401,10 @@ Model and unit test
 returns the decision words of one job, ``end_word(half, slot, words,
 missed)`` the end-of-slot word, and ``reference_statistics(job, vecs)`` the
 statistic of every hypothesis in floating point. It calls ``factor()`` of
-``model/chol.py`` for W.
+``model/chol.py`` for W. The model of release 1.2 is the patched copy that
+``make functional-eco-source`` writes to ``build/functional_eco/src``, in
+which ``sample_exponent(job, vecs)`` returns ``h`` and ``detect_rb`` whitens
+y 2^h.
 
 ``python3 tests/unit/back_end/run.py`` generates the cases from the model,
 builds the testbench at 4, 8 and 12 lanes and runs them. The testbench wires
@@ -383,6 +412,9 @@ the four units as the top does, with a stand-in for ``chol`` that checks
 every R' against the model and returns the model's W after ``L`` cycles
 (``+chol_latency``, ``+chol_interval``), or with ``rtl/chol.sv`` under
 ``--real-chol``. ``--factor FILE`` takes ``factor()`` from another file.
+For release 1.2 you run the copy's runner,
+``python3 build/functional_eco/src/tests/unit/back_end/run.py``, which takes
+the RTL and the model of that copy.
 
 .. list-table:: Unit test checks
    :header-rows: 1
@@ -401,6 +433,18 @@ every R' against the model and returns the model's W after ``L`` cycles
    * - ``scale``, ``scaled``
      - 80 RBs, then the same RBs with samples x2 and noise floor x4. Every
        decision field must match and the metrics agree within 2%
+   * - ``alternate`` (release 1.2)
+     - Back-to-back RBs alternating h = 7 and h = 0 under sustained load,
+       without vector gaps and with the result side always ready, at 4, 8
+       and 12 lanes. The last tasks of each RB must be shifted by their own
+       RB's ``h`` (Design review of pucch_det, R15)
+   * - ``quiet`` (release 1.2)
+     - RBs at h = 7: all zero, noise floor only, and one symbol, with and
+       without vector gaps
+   * - ``rounding`` (release 1.2)
+     - 48 one-symbol RBs at h = 0 whose whitening sums each sit just above
+       a rounding point of z, one output at a time, so that a wrong low bit
+       of a sum changes the word
    * - bad expectation
      - One metric bit of the ``mix`` expectation flipped, which must fail
    * - float statistic
@@ -409,11 +453,22 @@ every R' against the model and returns the model's W after ``L`` cycles
 
 Every word is compared bit for bit, and the result side fails on a word
 pushed without a credit. With ``factor()`` of ``model/chol.py``, the two model
-checks of ``run.py`` give these results. Under scaling, one of the 266
-decision words differs and the metrics are up to 4.89% apart, so the scale
-check fails (see the next section). Against the float statistic, 1,268 words
-have a median error of 0.030%, a 99th percentile of 3.41% and a largest error
-of 9.2%, which passes.
+checks of ``run.py`` give these results. In release 1.1 the scale check is a
+listed miss, which the next section explains.
+
+.. list-table:: Model checks of the unit test
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Check
+     - Release 1.1
+     - Release 1.2
+   * - Scale, 266 decision words
+     - 1 word differs, metrics up to 4.89% apart, fails
+     - no word differs, metrics within 0.00%, passes
+   * - Float statistic, 1,268 words
+     - median 0.030%, 99th percentile 3.41%, largest 9.2%, passes
+     - median 0.015%, 99th percentile 1.14%, largest 9.2%, passes
 
 The simulation runs were first taken with a floating-point stand-in for
 ``factor()``, and array sizes 5, 6, 7, 9, 10 and 11 passed them. The runs
@@ -427,25 +482,26 @@ The statistic does not change when the samples and the noise floor are
 scaled together, and most of the back end follows that exactly. With the
 samples doubled and the noise floor multiplied by 4, the covariance terms and
 the loading grow by exactly 4 and ``b`` rises by exactly 2, so R', W and
-``wexp`` are the same in both runs. The whitening sums W_int y are exactly
-doubled. Only the rounding of z parts the two runs, because the LSB of z is
-tied to the sample LSB and not to the level of the RB. The doubled run keeps
-one more bit of z.
+``wexp`` are the same in both runs. In release 1.1 the whitening sums W_int y
+are exactly doubled, and only the rounding of z parts the two runs, because
+the LSB of z is tied to the sample LSB and not to the level of the RB. The
+doubled run keeps one more bit of z.
 
-One z LSB is 2^(17 - ``wexp`` - b/2) sqrt(``nvec``) whitened units, so z is
-coarse when the samples are small or R is badly conditioned. The rounding
-moves a hypothesis energy of E z LSB^2 by about 0.58 / sqrt(E) of its value
-(one sigma), and the difference between the two runs by about 0.65 / sqrt(E).
+One z LSB is 2^(17 - ``wexp`` - b/2 - h) sqrt(``nvec``) whitened units, so
+without ``h`` z is coarse when the samples are small or R is badly
+conditioned. The rounding moves a hypothesis energy of E z LSB^2 by about
+0.58 / sqrt(E) of its value (one sigma), and the difference between the two
+runs by about 0.65 / sqrt(E).
 For E near 1,000 that is 2%, the size of the check's bar, so a UE whose
 statistic lies within a few percent of its DTX limit can change its decision.
 
 ``python3 tests/unit/back_end/compare_scaled.py`` runs both cases of the
-check through the model stage by stage. It finds every one of the 80 RBs
-equal up to the whitening sums, 77 of them parting at the rounding of z, and
-3 equal throughout. The differing word and the largest metric difference
-both come from RB 61. Its covariance is the noise floor alone (``nvec`` = 1,
-condition number 1.0), its largest sample is 11, and one z LSB is 1/8 of a
-whitened unit.
+check through the model of release 1.1 stage by stage. It finds every one of
+the 80 RBs equal up to the whitening sums, 77 of them parting at the rounding
+of z, and 3 equal throughout. The differing word and the largest metric
+difference both come from RB 61. Its covariance is the noise floor alone
+(``nvec`` = 1, condition number 1.0), its largest sample is 11, and one z LSB
+is 1/8 of a whitened unit.
 
 .. list-table:: RB 61 in the scale check, ``compare_scaled.py``
    :header-rows: 1
@@ -488,16 +544,17 @@ factorization plays no part here. Over the set the condition number of R has
 a median of 1.0 and a largest value of 4,236 (RB 6, whose metrics differ by
 2.8% and 1.1%, both on UEs far from their limits).
 
-The miss stays listed until the RTL changes. A block exponent on the samples
-would remove it within the present formats. ``cov_acc`` would record the
-sign bits that every sample of an RB has to spare (``h``, 0 to 7), the array
-would whiten y 2^h in place of y, which still fits in 12 bits, and the metric
-would use 2^(38 - 2 ``wexp`` - b - 2h). ``compare_scaled.py
---sample-exponent 7`` tries this in the model. All 266 words of the check are
-then equal bit for bit, and the 99th percentile against the float statistic
-falls from 3.41% to 1.14%.
+Release 1.2 removes the miss with the sample exponent. RB 61 has h = 7 in the
+plain run and h = 6 in the doubled one, so both runs whiten the same y 2^h
+and stay equal through z. That holds for every RB of the check unless all of
+its samples lie in -8 to 7, where ``h`` is capped at 7 in both runs and they
+part as in release 1.1. ``compare_scaled.py --sample-exponent 7`` adds the
+check with ``h`` to its output. All 266 words are then equal bit for bit, as
+the unit test of release 1.2 expects.
 
-Note that the present check passes or fails with its draw. With ``--seed 3``,
-``5`` and ``7`` and ``--count 200``, 0, 1 and 3 decision words differ, and
-the metrics are up to 6.0%, 6.6% and 4.9% apart. With the sample exponent
-no word differs in any of them.
+Note that without ``h`` the check passes or fails with its draw. With
+``--seed 3``, ``5`` and ``7`` and ``--count 200``, 0, 1 and 3 decision words
+differ in release 1.1, and the metrics are up to 6.0%, 6.6% and 4.9% apart.
+With the sample exponent no decision differs in any of them, and the metrics
+agree within 0.39%, 0.00% and 0.00%. The 0.39% is one word of RB 118 of seed
+3, whose samples all lie in -8 to 7.
