@@ -5,6 +5,9 @@ TOOL_VERSIONS := $(shell gatesyn --version 2>&1; laypnr --version 2>&1; eqcheck 
 # synthesis: gatesyn with the script beside this file
 run_synthesis = gatesyn tools/synth.tcl
 
+# synthesis of the functional ECO, which can write and follow the choices of a build
+run_eco_synthesis = gatesyn tools/eco_synth.tcl
+
 # layout stages: laypnr takes OpenROAD's Tcl
 run_layout = laypnr -threads $(FLOW_THREADS) -no_splash -log $(BUILD)/logs/$(2).log -exit $(1)
 
