@@ -44,14 +44,29 @@ functional-eco-cases: $(FECO_SRC)/applied
 	done
 	@echo "functional eco: wrote tests/cases/eco_* from the patched model"
 
-# synthesis of the patched RTL, with the flow's script and settings
-$(FECO_KEYS)/synth.key: $(FECO_SRC)/applied FORCE
-	@$(call stage_key,$(SYNTH_VARS)) $@ $(FECO_RTL_FILES) $(FUNC_SDC) tools/synth.tcl
+# The choices of release 1.1's synthesis: the frozen RTL built again with
+# the flow's settings, which must give the database's netlist byte for byte
+FECO_CHOICES = $(FECO_DIR)/choices
+$(FECO_KEYS)/choices.key: $(KEYS)/synth.key FORCE
+	@$(call stage_key,$(SYNTH_VARS)) $@ $(KEYS)/synth.key tools/eco_synth.tcl
 
-$(FECO_SYNTH)/synth.v: $(FECO_KEYS)/synth.key
+$(FECO_CHOICES)/choices.txt: $(FECO_KEYS)/choices.key | $(SYNTH_NETLIST)
+	@mkdir -p $(FECO_DIR)/logs $(FECO_CHOICES)
+	SYNTH_RESULTS=$(FECO_CHOICES) SYNTH_REPORTS=$(FECO_CHOICES)/reports SYNTH_CHOICES=$(FECO_CHOICES)/choices.partial \
+	  $(run_eco_synthesis) > $(FECO_DIR)/logs/choices.log 2>&1
+	@cmp -s $(FECO_CHOICES)/synth.v $(SYNTH_NETLIST) || \
+	  { echo "functional eco: the choices run did not give the netlist of release 1.1"; exit 1; }
+	mv $(FECO_CHOICES)/choices.partial $@
+	@echo "functional eco: the choices of release 1.1's synthesis are in $@"
+
+# synthesis of the patched RTL with the flow's settings, built like release 1.1
+$(FECO_KEYS)/synth.key: $(FECO_SRC)/applied $(FECO_KEYS)/choices.key FORCE
+	@$(call stage_key,$(SYNTH_VARS)) $@ $(FECO_RTL_FILES) $(FUNC_SDC) tools/eco_synth.tcl $(FECO_KEYS)/choices.key
+
+$(FECO_SYNTH)/synth.v: $(FECO_KEYS)/synth.key | $(FECO_CHOICES)/choices.txt
 	@mkdir -p $(FECO_DIR)/logs
 	RTL_FILES='$(FECO_RTL_FILES)' SYNTH_RESULTS=$(FECO_SYNTH) SYNTH_REPORTS=$(FECO_DIR)/reports \
-	  $(run_synthesis) 2>&1 | tee $(FECO_DIR)/logs/synth.log
+	  SYNTH_LIKE=$(FECO_CHOICES)/choices.txt $(run_eco_synthesis) 2>&1 | tee $(FECO_DIR)/logs/synth.log
 	python3 scripts/cell_count.py $@ | tee $(FECO_DIR)/reports/synth_count.txt
 
 functional-eco-synth: $(FECO_SYNTH)/synth.v
