@@ -44,6 +44,16 @@ functional-eco-cases: $(FECO_SRC)/applied
 	done
 	@echo "functional eco: wrote tests/cases/eco_* from the patched model"
 
+# synthesis of the patched RTL, with the flow's script and settings
+$(FECO_KEYS)/synth.key: $(FECO_SRC)/applied FORCE
+	@$(call stage_key,$(SYNTH_VARS)) $@ $(FECO_RTL_FILES) $(FUNC_SDC) tools/synth.tcl
+
+$(FECO_SYNTH)/synth.v: $(FECO_KEYS)/synth.key
+	@mkdir -p $(FECO_DIR)/logs
+	RTL_FILES='$(FECO_RTL_FILES)' SYNTH_RESULTS=$(FECO_SYNTH) SYNTH_REPORTS=$(FECO_DIR)/reports \
+	  $(run_synthesis) 2>&1 | tee $(FECO_DIR)/logs/synth.log
+	python3 scripts/cell_count.py $@ | tee $(FECO_DIR)/reports/synth_count.txt
+
 # The choices of release 1.1's synthesis: the frozen RTL built again with
 # the flow's settings, which must give the database's netlist byte for byte
 FECO_CHOICES = $(FECO_DIR)/choices
@@ -59,15 +69,23 @@ $(FECO_CHOICES)/choices.txt: $(FECO_KEYS)/choices.key | $(SYNTH_NETLIST)
 	mv $(FECO_CHOICES)/choices.partial $@
 	@echo "functional eco: the choices of release 1.1's synthesis are in $@"
 
-# synthesis of the patched RTL with the flow's settings, built like release 1.1
-$(FECO_KEYS)/synth.key: $(FECO_SRC)/applied $(FECO_KEYS)/choices.key FORCE
+# Reference of the equivalence proof: the patched RTL built like release
+# 1.1, so that the logic that the change leaves alone maps as the database
+# has it. Built without the choices, its operators in the transform and
+# the DFT came out otherwise and 195 registers stayed undecided (run r17).
+FECO_REFERENCE = $(FECO_DIR)/reference
+$(FECO_KEYS)/reference.key: $(FECO_SRC)/applied $(FECO_KEYS)/choices.key FORCE
 	@$(call stage_key,$(SYNTH_VARS)) $@ $(FECO_RTL_FILES) $(FUNC_SDC) tools/eco_synth.tcl $(FECO_KEYS)/choices.key
 
-$(FECO_SYNTH)/synth.v: $(FECO_KEYS)/synth.key | $(FECO_CHOICES)/choices.txt
+$(FECO_REFERENCE)/synth.v: $(FECO_KEYS)/reference.key | $(FECO_CHOICES)/choices.txt
 	@mkdir -p $(FECO_DIR)/logs
-	RTL_FILES='$(FECO_RTL_FILES)' SYNTH_RESULTS=$(FECO_SYNTH) SYNTH_REPORTS=$(FECO_DIR)/reports \
-	  SYNTH_LIKE=$(FECO_CHOICES)/choices.txt $(run_eco_synthesis) 2>&1 | tee $(FECO_DIR)/logs/synth.log
-	python3 scripts/cell_count.py $@ | tee $(FECO_DIR)/reports/synth_count.txt
+	RTL_FILES='$(FECO_RTL_FILES)' SYNTH_RESULTS=$(FECO_REFERENCE) SYNTH_REPORTS=$(FECO_REFERENCE)/reports \
+	  SYNTH_LIKE=$(FECO_CHOICES)/choices.txt $(run_eco_synthesis) > $(FECO_DIR)/logs/reference.log 2>&1
+	@grep -h "FLOW-063" $(FECO_DIR)/logs/reference.log || true
+	python3 scripts/cell_count.py $@ | tee $(FECO_REFERENCE)/reports/synth_count.txt
+
+.PHONY: functional-eco-reference
+functional-eco-reference: $(FECO_REFERENCE)/synth.v
 
 functional-eco-synth: $(FECO_SYNTH)/synth.v
 
@@ -246,7 +264,7 @@ functional-eco-checks:
 # sign-off of the ECO's layout; give FECO_SIGNOFF_FLAGS=--release at the bars
 FECO_SIGNOFF_OUT = build/functional_eco/signoff_run
 FECO_SIGNOFF_FLAGS =
-functional-eco-signoff-run: functional-eco-views
+functional-eco-signoff-run: functional-eco-views $(FECO_REFERENCE)/synth.v
 	@test -f $(FECO_POWER_WORK)/idle.json || $(MAKE) functional-eco-power
 	signoff run $(FECO_CONFIG) -j $(SIGNOFF_JOBS) --out $(FECO_SIGNOFF_OUT) $(FECO_SIGNOFF_FLAGS)
 

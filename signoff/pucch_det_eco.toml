@@ -13,7 +13,9 @@ patience = 2
 layout = "final"
 
 [files]
-synth = "build/functional_eco/synth/synth.v"
+# The patched RTL built like release 1.1, the reference of the equivalence
+# proof; the patch itself comes from build/functional_eco/synth/synth.v
+synth = "build/functional_eco/reference/synth.v"
 def = "build/functional_eco/flow/$layout.def"
 gds = "build/functional_eco/flow/final.gds"
 
@@ -185,6 +187,44 @@ built = "build/functional_eco/flow/views/south_pins.csv"
 [[rebuilt]]
 committed = "views/north_pins.csv"
 built = "build/functional_eco/flow/views/north_pins.csv"
+
+# The ECO's own targets. The cells added, removed and resized and the nets
+# rerouted are the figures of the frozen comparison of run r17, the layout
+# that release 1.2 hands off: the patch's 1,008 cells and 12 inverters, the
+# repair on estimated wires and the round's 3,943 hold buffers, 4 scan_en
+# buffers and 30 scan enable pads (6,640 added), the 360 swept cells, the
+# round's threshold swaps of old cells (38), and no old cell moved. A
+# rebuild that needs more fails here.
+[[goal]]
+figure = "cells_added"
+max = 6640
+
+[[goal]]
+figure = "cells_removed"
+max = 360
+
+[[goal]]
+figure = "cells_resized"
+max = 38
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 14088
+
+# setup at SS and hold at FF, both modes, no worse than release 1.1's
+# sign-off of run r15 (+21.8 ps and +2.9 ps)
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.021849
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.002921
+
 
 # faults of the project's own checks on the ECO's layout
 # Each damages a file of the ECO's build in the copy and runs the check
