@@ -1,5 +1,5 @@
 r18: the ECO's patch from the synthesis built like release 1.1 (not released)
-===========================================================================
+=============================================================================
 
 Run r18 tried to build the patch of release 1.2 from the patched RTL's
 synthesis built like release 1.1 (``make functional-eco-reference``), the

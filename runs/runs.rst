@@ -204,6 +204,31 @@ run is that of its final layout.
      - +9.7 (func)
      - 0
      - 0 by the router
+   * - r17_
+     - functional ECO of release 1.2 (``eco/sample_exponent.patch``) on the
+       layout of r15
+     - final layout, SIGNOFF PASS recorded (second run), release 1.2
+     - 111,844 (patched RTL)
+     - 150,443
+     - not measured (no floorplan stage)
+     - +11.5
+     - 0
+     - +10.1
+     - 0
+     - 0 by the router, 0 by sign-off in the draws of the release notes
+   * - r18_
+     - the patch of r17 built from the synthesis like release 1.1 (not
+       released)
+     - repair round, 1,158 routing violations at a global-route overflow
+     - 111,020 (patched RTL, built like release 1.1)
+     - not finished
+     - not measured (no floorplan stage)
+     - -4.1 (sign-off, before the round)
+     - not measured
+     - +2.8 (sign-off, before the round)
+     - 652 tracks on 599 edges
+     - 1,158 by the router
+
 
 .. _r01: r01_first_flow.rst
 .. _r02: r02_setup_repair.rst
@@ -221,6 +246,8 @@ run is that of its final layout.
 .. _r14: r14_scan_enable_hold.rst
 .. _r15: r15_release.rst
 .. _r16: r16_sram_branch_retune.rst
+.. _r17: r17_functional_eco.rst
+.. _r18: r18_like_patch.rst
 
 Std-cell area is what the floorplan stage measures on the synthesized netlist,
 before the scan swap. Overflow is that of global routing beyond the real

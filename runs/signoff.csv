@@ -18,3 +18,22 @@ pucch_det,setup_slack_ns,0.021849
 pucch_det,synth_cells,111747
 pucch_det,timed_endpoints,156922
 pucch_det,wire_length_um,1.02199e+06
+pucch_det_eco,bench_idle_end_ns,10734
+pucch_det_eco,bench_idle_start_ns,66
+pucch_det_eco,bench_load_end_ns,37791
+pucch_det_eco,bench_load_start_ns,10984
+pucch_det_eco,bench_rb_interval_cycles,222
+pucch_det_eco,bench_slot_latency_cycles,10257
+pucch_det_eco,cell_area_um2,23511.4
+pucch_det_eco,core_area_um2,61837.9
+pucch_det_eco,die_area_um2,64049.4
+pucch_det_eco,excepted_endpoints,540
+pucch_det_eco,exceptions,29
+pucch_det_eco,hold_slack_ns,0.008816
+pucch_det_eco,max_delays_ns,10.889
+pucch_det_eco,period_ns,0.889
+pucch_det_eco,power_mw,53.222
+pucch_det_eco,setup_slack_ns,0.026572
+pucch_det_eco,synth_cells,111020
+pucch_det_eco,timed_endpoints,157032
+pucch_det_eco,wire_length_um,1.0882e+06
