@@ -1,6 +1,416 @@
 Release notes of pucch_det
 ==========================
 
+Release 1.2
+-----------
+
+Release 1.2 of ``pucch_det`` is the layout of run r17: the functional ECO
+of the sample exponent laid onto the routed database of release 1.1 (run
+r15) before fill. The frozen RTL, model, tests and flow of release 1.1 are
+unchanged and still build its database; the change is
+``eco/sample_exponent.patch``, which make applies to a copy, and
+``eco/functional_eco.mk`` builds the ECO from that database. Sign-off of
+``signoff/pucch_det_eco.toml`` on it ends SIGNOFF PASS with its figures
+recorded, and the project's own checks pass on the ECO's layout. The
+release commit is the one that carries these notes. Release 1.1 stays
+buildable from its release commit, ``78ba4ec``, and its notes follow
+unchanged below, then those of release 1.0.
+
+Changes from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- **Sample exponent.** ``cov_acc`` finds, as an RB's vectors arrive, the
+  sign bits ``h`` that every 12-bit sample of the RB has to spare (every
+  beam, shift and symbol, at most 7) and keeps ``h`` with the RB's slot
+  next to ``b``. The multiplier array captures ``h`` as a tag when it takes
+  a whitening task from the store and loads its vector buffers with the
+  samples shifted left by the tag; covariance reads take a tag of 0.
+  ``glrt`` scales the metric by 2^(38 - 2 wexp - b - 2h). The metric keeps
+  its units, and the ports, registers and word formats are unchanged. The
+  reason is the back-end unit test's scale check, a listed miss since
+  release 1.0: with the samples doubled and the noise floor times 4, one of
+  266 decision words changed in release 1.1, because z was rounded at the
+  sample LSB and not at the RB's level. In release 1.2 all 266 are equal
+  bit for bit, and the 99th percentile of the metric against the float
+  statistic falls from 3.41% to 1.14% (Specification of pucch_det, section
+  Arithmetic).
+- **Decisions.** Only the metrics and decisions of RBs with spare sample
+  bits change. Over the twelve bench runs 1,286 of 1,480 decision words
+  carry another metric than in release 1.1, three DTX words another
+  hypothesis field, and no ACK or DTX flag changes. The cases of release
+  1.2 are in ``tests/cases/eco_*``, written by the patched model.
+- **Functional ECO.** The patch's 198 changed and 22 new registers and
+  their fan-in cones, cut where a routed net carries the same function,
+  give 1,008 cells and 12 inverters, and 360 old cells that read nothing
+  afterwards are swept. New flops are scan flops stitched ahead of their
+  nearest scan flop behind the same clock gate and clocked from that gate's
+  nearest leaf net. One repair round on sign-off's own parasitics repairs
+  hold and setup with every cell of release 1.1 held in its place (Specification of pucch_det, section Functional ECO of release 1.2).
+- **Equivalence reference.** Sign-off proves the final netlist against the
+  patched RTL synthesized following the choices of release 1.1's synthesis
+  (``make functional-eco-reference``), so that the logic that the change
+  leaves alone maps as in the database. Against the flow's own synthesis
+  of the patched RTL, from which the patch comes, the proof left 195
+  registers of the DFT and the transform undecided (run r17). A patch
+  built from the reference itself did not route (run r18).
+- **Checks.** The back-end unit test passes, its scale check included, and
+  adds back-to-back RBs alternating h = 7 and h = 0 at 4, 8 and 12 lanes
+  (Design review of pucch_det, R15), RBs at h = 7 without signal, and RBs whose
+  whitening sums sit at a rounding point. The clock gating test runs the
+  cases of release 1.2. The ECO's sign-off configuration has its own
+  faults for the own checks on the ECO's build and for the six surviving
+  mutants of its draw.
+
+Frozen comparison
+~~~~~~~~~~~~~~~~~
+
+``signoff/pucch_det_eco.toml`` compares the ECO's final layout with the
+DEF of release 1.1's database before fill (``start.def``), keeping the
+ports, pins, pin order, outline, clock tree and placement. Its exceptions
+are the 22 new flops, which join the clock tree as new sinks below their
+units' clock gates, and the 360 swept cells, which the placement item
+counts as removed; ``scripts/eco_frozen_except.py`` writes the list from
+the patch. Sign-off's figures of the comparison:
+
+.. list-table:: Frozen comparison, sign-off's figures (run r17)
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Value
+     - Goal
+   * - ``cells_added``
+     - 6,640
+     - at most 6,640
+   * - ``cells_removed``
+     - 360
+     - at most 360
+   * - ``cells_resized``
+     - 38
+     - at most 38
+   * - ``cells_moved``
+     - 0
+     - 0
+   * - ``nets_rerouted``
+     - 14,088
+     - at most 14,088
+
+All seven items pass: ports, pins, pin order, outline, the clock tree with
+its 22 excepted new sinks, and placement with its 360 excepted swept cells.
+
+The cells added are the patch's 1,008 cells and 12 inverters, 1,643 buffers
+and sized cells of the repair on estimated wires, and the round's 3,943
+hold buffers, 4 buffers on ``scan_en`` and 30 delay cells on scan enables;
+the cells resized are old cells that the round swapped to the other
+threshold voltage. The goals of ``signoff/pucch_det_eco.toml`` are these
+figures, so a rebuild that needs more fails.
+
+Views
+~~~~~
+
+The views in ``views/`` are those of run r17, committed and rebuilt bit for
+bit by ``make functional-eco-views`` from the committed sources. The LEF
+abstract and the pin tables equal those of release 1.1, since the ECO moved
+no pin, strap or outline; the Liberty views and the SDC of each mode are
+new. The views of release 1.1 are kept in ``views/release_1.1/``.
+
+.. list-table:: Committed views (run r17)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - SHA-256
+   * - ``pucch_det.lef``
+     - ``0f3b21231866e05b60de433cd64a900c42b5232effa8fa2aab20ad286aa8ce96``
+   * - ``pucch_det_slow.lib``
+     - ``d0c7bf27d4e269d6f32c6c221fbb1ca90d2fdeefc75c80e4bcdc68fac55c6a21``
+   * - ``pucch_det_fast.lib``
+     - ``b607ad055b74cf93713a97eac7955ad7a4368cab48da74e25b9e48042f342e97``
+   * - ``pucch_det_func.sdc``
+     - ``a2e665d3792b4fc94901ab305b48f6a6c49db286a1c66e73734a42e5e1258095``
+   * - ``pucch_det_shift.sdc``
+     - ``dac5583ea79bb7f6f303c37d60a094f538f26b77d82da7145a7f846e8505dd2b``
+   * - ``south_pins.csv``
+     - ``611864ba20cbf9ca71a4746b6720cbaccac0f20fdcb9b35e79505154452b9dfd``
+   * - ``north_pins.csv``
+     - ``261dda816564d17bf4b834f314439122d89cf00e2115dd9cf5ccda171a685743``
+
+.. list-table:: Rebuilt files (run r17)
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``build/functional_eco/flow/final.v``
+     - 26,799,376
+     - ``23b93e274d30ff709ff3c2ee26ce599259a4ac52f117b2c206e6788ded7e9be7``
+   * - ``build/functional_eco/flow/final.spef``
+     - 181,351,414
+     - ``613ecb7f218685ebf2814b12a8dec72c1bc0cdaae8d3cc5798bf7250a1de9bfc``
+   * - ``build/functional_eco/flow/final.def``
+     - 178,679,807
+     - ``00ab7e70db9c75f17cfcf0b1506e3ea7e909de836d45484535fcd48225bdabc3``
+   * - ``build/functional_eco/flow/final.gds``
+     - 196,641,890
+     - ``b958f3e226eb875c89596651b6ae8ca2cb18aca96377885c78912413f455afd7``
+   * - ``build/functional_eco/synth/synth.v``
+     - 15,682,313
+     - ``70538a44b4fa76498a1b134281c3a757ce7a9a74ec5890aad37f5b9da731db87``
+   * - ``build/functional_eco/reference/synth.v``
+     - 15,555,887
+     - ``e16c29cc9e23fd2e69372585142d60ef41330fa565074690e05f7a5747a153ef``
+
+The GDS carries the time at which it was written, so a rebuild gives
+another checksum for it alone.
+
+Sign-off
+~~~~~~~~
+
+Whole runs of ``signoff run signoff/pucch_det_eco.toml`` were made on the
+layout of run r17, in ``func`` and ``shift`` at the SS, TT and FF corners.
+
+- The first ``make functional-eco-signoff-run FECO_SIGNOFF_FLAGS=--record``
+  (45 minutes on eight jobs) passed 30 checks and failed the equivalence
+  check: against the flow's synthesis of the patched RTL, the next states
+  of 195 registers of the DFT and the transform stayed undecided, because
+  that synthesis had built their operators otherwise than release 1.1's.
+  The reference of the proof is now the patched RTL built following
+  release 1.1's choices (commit ``29de469``, run r17's record).
+- The second run, with that reference and the ECO's goals, ended SIGNOFF
+  PASS in 38 minutes: 31 checks passed, and antenna, levels and record
+  were not applicable. Its figures are in ``runs/signoff.csv``.
+
+The excerpt is from the second run:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     4 of 4 items passed
+   PASS  frozen       7 of 7 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        11 of 11 items passed
+   PASS  faults       13 of 13 items passed
+   SIGNOFF PASS pucch_det_eco: 31 passed; not applicable: antenna, levels, record
+
+The goals are the specification's four and the ECO's seven: the cells
+added, removed, resized and moved and the nets rerouted as r17 gives them,
+and setup and hold no worse than release 1.1's sign-off. At the release
+bars nothing may stand in ``signoff/pending``, which is empty. The faults
+check plants thirteen faults: seven in files of the ECO's build, each
+caught by one of the project's own checks, and the six surviving mutants
+of the draw, each caught by the clock gating test or the back-end unit
+test.
+
+Figures against the specification
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 30 16
+
+   * - Target
+     - Specification
+     - Release 1.2, run r17
+     - Source
+   * - ``core_clk`` at SS (0.63 V, 100 C)
+     - 889 ps, setup uncertainty 27 ps; the ECO no worse than +21.8 ps
+     - +26.6 ps at SS, ``u_mac_array.read_index[2]`` to ``u_mac_array.buffer[52]`` through the shifter; shift +5.49 ns
+     - sign-off
+   * - Hold at SS and FF
+     - met with 8 ps uncertainty; the ECO no worse than +2.9 ps at FF
+     - +10.0 ps at FF in ``func``, +8.8 ps at FF in ``shift`` (``scan_en`` to a scan enable); +17.7 ps at SS
+     - sign-off
+   * - ``cfg_clk``
+     - 200 MHz, asynchronous
+     - setup +1.98 ns, hold +10.6 ps
+     - worst paths
+   * - Scan shift mode
+     - 100 MHz, both clocks, ``scan_en`` timed
+     - setup +5.49 ns at SS (``scan_en`` to a scan enable)
+     - worst paths
+   * - South inputs
+     - 355 ps outside
+     - at least 128.9 ps of slack (``res_ready``)
+     - worst paths
+   * - South outputs
+     - 400 ps outside
+     - at least 126.7 ps of slack (``res_data``)
+     - worst paths
+   * - Layers
+     - M1 to M7 for signals, M8 and M9 power
+     - signals on M2 to M7, 0 router violations
+     - sign-off
+   * - Frozen design
+     - ports, pins, pin order, outline, clock tree and placement kept
+     - kept, with the 22 new flops and 360 swept cells excepted; 6,640 cells added, 360 removed, 38 resized, 0 moved, 14,088 nets rerouted
+     - sign-off
+   * - Outline
+     - 3:2, long edge south, fixed at RTL freeze, die at most 64,050 um2
+     - die 308.880 x 207.360 um, 64,049 um2, unchanged
+     - sign-off
+   * - Utilization
+     - 53% at the start
+     - 57.5% routed
+     - own check
+   * - Static IR drop, counting 4 mW per grid SRAM and 1 mW per table SRAM
+     - 3% per rail
+     - 0.96% VDD (6.73 mV), 0.96% VSS (6.72 mV), at a grid SRAM of the east pair
+     - sign-off
+   * - SLVT share
+     - at most 35% of cells
+     - 15.0% of 150,443
+     - own check
+   * - Idle standard-cell power
+     - at most 15% of full load
+     - 7.4% of 19.846 mW
+     - own check
+   * - Partial-load standard-cell power
+     - at most 25% of full load
+     - 20.9%
+     - own check
+   * - Idle power with the SRAMs counted (estimate)
+     - at most 15% of the same at full load
+     - 12.7% (2.766 of 21.842 mW)
+     - own check
+   * - SRAM clock edges in the idle window
+     - none
+     - none at any of the twelve pins
+     - own checks
+   * - RB interval at 4 lanes
+     - one RB every 256 cycles
+     - 222 cycles
+     - testbench
+   * - Slot latency at 4 lanes
+     - 12,000 cycles
+     - 10,257 cycles, worst slot of any run
+     - testbench
+   * - Synthesized cells
+     - at most 1.5 times the planned 100,000
+     - 111,020 (the patched RTL built like release 1.1, the proof's
+       reference); the patch's own synthesis has 111,844
+     - sign-off
+   * - Clock at port registers and SRAMs
+     - within 44.5 ps of the mean register
+     - port registers -19.7 to +14.5 ps, SRAMs -24.3 to +8.9 ps
+     - own check
+   * - Function
+     - bit-exact with the patched reference model
+     - twelve bench runs pass on the patched RTL and on the final netlist; the final netlist is proved equal to the reference built like release 1.1 (sign-off) and to the patched RTL (own check)
+     - sign-off, own check
+   * - Back-end unit test
+     - every check, the scale check included
+     - 36 of 36 at 4, 8 and 12 lanes; scale check 266 of 266 words equal
+     - unit test
+   * - Coverage
+     - 90% of lines and branches
+     - 99.2% and 98.4% of the patched RTL
+     - sign-off
+   * - Mutants
+     - 26 of 30, 14 of 20 in control
+     - 28 of 30, and 16 of 20 in control; the six survivors are caught by the clock gating test or the back-end unit test
+     - sign-off, own check
+   * - DRC
+     - no class of error beyond a stock block's
+     - no violation in the draws of seeds 0 to 4
+     - sign-off
+   * - LVS
+     - every pin on its net
+     - pass (metal traced to the cells' pins; the kit has no LVS deck)
+     - sign-off
+
+The worst paths are those of ``make functional-eco-paths``, the flow's
+timer on the parasitics of sign-off's whole run.
+
+DRC with other windows
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's DRC runs the kit's deck on a draw of 131 of the die's 651
+windows, and ``--seed`` draws others. Besides the draw of the whole run
+(seed 0), draws with seeds 1 to 4 ran on the layout of release 1.2, each
+with ``signoff run signoff/pucch_det_eco.toml --only drc --seed N`` into
+its own folder. The ECO's cells and wires lie in 454 of the 651 windows
+(``scripts/eco_windows.py``): its new or changed cells in 392, its new or
+rerouted nets in 454, because the hold buffers of the repair round spread
+over the block.
+
+.. list-table:: DRC draws on the layout of release 1.2 (run r17)
+   :header-rows: 1
+   :widths: 22 14 18 18 28
+
+   * - Draw
+     - Windows
+     - With the ECO
+     - With the patch's own cells
+     - Result
+   * - seed 0 (whole run)
+     - 131
+     - 125
+     - 15
+     - pass, 0 violations
+   * - seed 1
+     - 131
+     - 125
+     - 20
+     - pass, 0 violations
+   * - seed 2
+     - 131
+     - 127
+     - 14
+     - pass, 0 violations
+   * - seed 3
+     - 131
+     - 128
+     - 18
+     - pass, 0 violations
+   * - seed 4
+     - 131
+     - 124
+     - 18
+     - pass, 0 violations
+   * - all five
+     - 350 of 651
+     - 331 of 454
+     - 43 of 50
+     - pass
+
+The 1,020 cells of the patch itself lie in 50 windows, between the
+covariance unit's vector store and the multiplier array. 123 windows of
+the ECO, 7 of them with the patch's own cells, were in no draw, so the
+deck did not run on them. Each draw
+also reports 90,121 to 92,950 markers in 12 to 14 rules that stock blocks
+break too, which sign-off does not judge.
+
+Open items
+~~~~~~~~~~
+
+- Mutant 93 is caught by an assertion of the clock gating test after a
+  power-up at all ones, and the equivalence checker's proof of it ended
+  with no answer, as in release 1.1.
+- The block is almost three times the planned 50,000 cells. The ECO adds
+  6,640 cells, 3,943 of them hold buffers that its repair round put in to
+  keep 10 ps of hold at FF on sign-off's parasitics.
+- After routing the grid SRAMs arrive up to 24.3 ps early at SS (21.5 ps in
+  release 1.1), inside the clock report's 44.5 ps but not the branch step's
+  12 ps (run r16 shows a remedy that is not released).
+- The SRAM views are typical only, so SRAM timing, the SRAM power, the
+  idle ratio with the SRAMs counted and the drop analysis are estimates.
+- Sign-off's DRC draws reached 331 of the 454 windows that hold the ECO's
+  cells or wires; 123, 7 of them with the patch's own cells, were not
+  checked.
+- The flow's own extraction reads the ECO's worst setup about 15 ps worse
+  than sign-off (+11.5 against +26.5 ps at SS), so the repair rounds read
+  sign-off's parasitics.
+- In release 1.1 the back-end unit test keeps its listed miss; release 1.2
+  removes it.
+
 Release 1.1
 -----------
 
