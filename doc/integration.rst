@@ -707,11 +707,10 @@ These points are open or limited, each with its reason.
    * - DRC
      - Sign-off's DRC judges a draw of 131 of the die's 651 windows, and
        markers in the 12 to 14 rules that stock blocks also break are not
-       judged. On run r17 the draw of the whole sign-off run passed with no
-       violation (90,121 markers in 13 such rules). The ECO's cells and
-       wires lie in 454 of the 651 windows (Release notes of pucch_det,
-       section Release 1.2, DRC with other windows). On run r15 five draws
-       passed, covering 350 of the windows. The kit has no LVS deck and no
+       judged. On run r17 five draws (seeds 0 to 4) passed with no
+       violation, covering 350 of the windows and 331 of the 454 that hold
+       the ECO's cells or wires (Release notes of pucch_det, section
+       Release 1.2, DRC with other windows). The kit has no LVS deck and no
        antenna rules, so the abstract has no antenna data.
    * - Power corners
      - Power is measured at the typical corner only, without glitches, and

@@ -180,6 +180,18 @@ layout of run r17, in ``func`` and ``shift`` at the SS, TT and FF corners.
 - The second run, with that reference and the ECO's goals, ended SIGNOFF
   PASS in 38 minutes: 31 checks passed, and antenna, levels and record
   were not applicable. Its figures are in ``runs/signoff.csv``.
+- ``make signoff`` in a fresh clone of the release commit, ``9a12b19``,
+  beside the locked copy, with an empty build folder, rebuilt release 1.1
+  from synthesis, laid the ECO onto it, ran every own check with a pass
+  and ended SIGNOFF PASS at the release bars in 98 minutes on six jobs: 32
+  checks passed, the record among them (its 21 figures equal to
+  ``runs/signoff.csv``), and antenna and levels were not applicable. This
+  is the release run of 1.2. Its views, netlists, SPEF and DEF equal those
+  above byte for byte, and ``.ci/run`` passed on the same commit in 10
+  minutes. The ECO's repair round runs sign-off's ``--only slack`` on the
+  routed patch before it repairs, and that run's SIGNOFF FAIL on slack
+  (hold -1.1 ps at FF, as in run r17's record) stands in the log ahead of
+  the round.
 
 The excerpt is from the second run:
 
