@@ -44,13 +44,14 @@ had to mend setup as well as hold. Its setup pass on the ECO's own cells
 resized 577 cells and added 123 buffers, with ``u_mac_array.buffer[143]``
 as its worst end, beside 3,888 hold buffers, so the round changed 4,734
 cells where r17's changed 4,034. Global routing could not fit the round's
-changes:
+changes: after the incremental route, 599 gcell edges stood over their
+capacity by 652 tracks in all. Detailed routing then stopped with
+violations that no longer fell, and extraction refused the layout:
 
 .. code-block:: text
 
-   [INFO GRT-9010] 599 gcell edges exceed the adjusted capacity by 652 tracks; all have free tracks.
+   functional eco: round round1 changed 4734 cells, 9481 nets routed again
    functional eco: round round1, 1158 routing violations
-   [ERROR RCX-0577] 310 faults of the layout; no parasitics are kept.
 
 Every one of the 1,158 violations lies between x = 110 and 140 um and
 y = 40 and 60 um, where most of the patch's cells gather. The round
