@@ -61,18 +61,18 @@
     ],
     "seconds": 30,
     "plusargs": [
-      "+test=workload",
-      "+test=one_symbol",
-      "+test=partial",
-      "+test=idle",
-      "+test=core_reset",
-      "+test=cfg_reset",
-      "+test=backpressure",
-      "+test=hopping",
-      "+test=all_shifts",
-      "+test=errors",
-      "+test=ports",
-      "+test=random +seed=7"
+      "+test=eco_workload",
+      "+test=eco_one_symbol",
+      "+test=eco_partial",
+      "+test=eco_idle",
+      "+test=eco_core_reset",
+      "+test=eco_cfg_reset",
+      "+test=eco_backpressure",
+      "+test=eco_hopping",
+      "+test=eco_all_shifts",
+      "+test=eco_errors",
+      "+test=eco_ports",
+      "+test=eco_random +seed=7"
     ]
   },
   "spec": "doc/spec.rst",

@@ -20,6 +20,9 @@ DIAG_LIMIT = 1 << 19
 Z_SHIFT = 17
 Z_MAX = (1 << 15) - 1
 
+# samples of an RB are scaled up by at most this many spare sign bits
+SAMPLE_EXPONENT_MAX = 7
+
 # metric and threshold carry four fraction bits
 METRIC_FRACTION = 4
 METRIC_MAX = (1 << 32) - 1
@@ -131,6 +134,25 @@ def scaled_covariance(job, vecs):
     return diag, off_re, off_im, nvec, exponent
 
 
+# sample exponent
+
+
+def sample_exponent(job, vecs):
+    """Return h, the sign bits that every 12-bit sample of the RB has to spare, at most 7."""
+    spare = SAMPLE_EXPONENT_MAX
+    for symbol in range(symbol_count(job)):
+        for shift in range(NUM_SHIFTS):
+            for real, imag in vecs[symbol][shift]:
+                for value in (real, imag):
+                    spare = min(spare, 11 - (value if value >= 0 else ~value).bit_length())
+    return spare
+
+
+def scale_vector(vector, spare):
+    """Return y 2^h, which still fits in 12 bits."""
+    return [(real << spare, imag << spare) for real, imag in vector]
+
+
 # whitening and energy
 
 
@@ -157,9 +179,12 @@ def energy(z):
     return sum(real * real + imag * imag for real, imag in z)
 
 
-def metric(total, nvec, exponent, wexp):
-    """Return T = nvec 2^-exponent |z|^2 in true scale, with four fraction bits."""
-    shift = 2 * Z_SHIFT + METRIC_FRACTION - 2 * wexp - exponent
+def metric(total, nvec, exponent, wexp, spare=0):
+    """Return T = nvec 2^-exponent |z|^2 in true scale, with four fraction bits.
+
+    z was whitened from y 2^spare, so the shift drops 2 spare more bits.
+    """
+    shift = 2 * Z_SHIFT + METRIC_FRACTION - 2 * wexp - exponent - 2 * spare
     value = round_shift(nvec * total, -shift)
     return min(value, METRIC_MAX)
 
@@ -227,6 +252,7 @@ def detect_rb(job, vecs, factor=None):
     diag, off_re, off_im, nvec, exponent = scaled_covariance(job, vecs)
     inverse = (factor or factorize)(diag, off_re, off_im)
     wexp = inverse[3]
+    spare = sample_exponent(job, vecs)
 
     words = []
     for ue in ues:
@@ -238,11 +264,11 @@ def detect_rb(job, vecs, factor=None):
             for symbol in range(symbol_count(job)):
                 base = base_shift(job["ue_shift"][symbol][ue])
                 shift = hypothesis_shift(base, two_bit, hypothesis)
-                total += energy(whiten(inverse, vecs[symbol][shift]))
+                total += energy(whiten(inverse, scale_vector(vecs[symbol][shift], spare)))
             if best is None or total > best:
                 best = total
                 best_hypothesis = hypothesis
-        value = metric(best, nvec, exponent, wexp)
+        value = metric(best, nvec, exponent, wexp, spare)
         dtx = value < dtx_limit(job)
         words.append(decision_word(job, ue, two_bit, best_hypothesis, value, dtx, False))
     return words

@@ -30,6 +30,7 @@ module cov_acc
   output logic [3:0]             slot_process,
   output logic [3:0][4:0]        slot_unused,
   output logic [3:0][5:0]        slot_exponent,
+  output logic [3:0][2:0]        slot_sample_exponent,
   output logic [2:0]             slot_count,
   input  logic                   slot_free,
 
@@ -221,6 +222,42 @@ module cov_acc
     end
   end
 
+  // sample exponent
+  // Only bits 10 to 4 of a sample that differ from its sign can limit the
+  // exponent, because it stops at 7.
+  logic [6:0] vector_value_bits;
+  logic [6:0] rb_value_bits;
+  logic [6:0] rb_value_bits_next;
+  logic [2:0] rb_sample_exponent;
+
+  // merge the eight samples of the vector
+  always_comb begin
+    vector_value_bits = '0;
+    for (int index = 0; index < 8; index++) begin
+      vector_value_bits = vector_value_bits
+                        | (input_data[12 * index + 4 +: 7] ^ {7{input_data[12 * index + 11]}});
+    end
+  end
+
+  // restart at the first vector of the RB
+  assign rb_value_bits_next = input_first ? vector_value_bits : rb_value_bits | vector_value_bits;
+
+  // count the spare bits
+  always_comb begin
+    rb_sample_exponent = 3'd7;
+    for (int bit_index = 0; bit_index < 7; bit_index++) begin
+      if (rb_value_bits_next[bit_index]) begin
+        rb_sample_exponent = 3'(6 - bit_index);
+      end
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (input_valid) begin
+      rb_value_bits <= rb_value_bits_next;
+    end
+  end
+
   // descriptor capture
   logic [SLOTS-1:0] descriptor_enable;
   logic [SLOTS-1:0] descriptor_clk;
@@ -284,6 +321,17 @@ module cov_acc
         end
       end
     end
+
+    // keep the exponent with the last vector
+    logic [2:0] held_sample_exponent;
+
+    always_ff @(posedge unit_clk) begin
+      if (input_valid && input_last && write_slot == 2'(slot)) begin
+        held_sample_exponent <= rb_sample_exponent;
+      end
+    end
+
+    assign slot_sample_exponent[slot] = held_sample_exponent;
   end
 
   // vector store

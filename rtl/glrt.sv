@@ -15,6 +15,7 @@ module glrt
   input  logic [3:0][4:0] slot_unused,
   input  logic [3:0][5:0] slot_exponent,
   input  logic [3:0][4:0] slot_wexp,
+  input  logic [3:0][2:0] slot_sample_exponent,
   output logic            slot_free,
 
   // hypothesis energies
@@ -242,7 +243,8 @@ module glrt
     item.count = word_count;
     item.limit = job.two_symbols ? {job.threshold, 3'b000} : {1'b0, job.threshold, 2'b00};
     item.shift = 8'(METRIC_BASE) - 8'({slot_wexp[walk_slot], 1'b0})
-               - 8'($signed(slot_exponent[walk_slot]));
+               - 8'($signed(slot_exponent[walk_slot]))
+               - 8'({slot_sample_exponent[walk_slot], 1'b0});
   end
 
   // pipeline: issue, product with the vector count, scaling, word
@@ -283,7 +285,7 @@ module glrt
   end
 
   // T = nvec 2^-b |z|^2 with four fraction bits is the product shifted left
-  // by 38 - 2 wexp - b, rounded half to even when bits drop.
+  // by 38 - 2 wexp - b - 2 h, rounded half to even when bits drop.
   always_ff @(posedge unit_clk) begin
     logic [5:0] right;
     logic [5:0] left;

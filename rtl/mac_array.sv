@@ -27,6 +27,7 @@ module mac_array
   input  logic                        white_rb_last,
   input  logic                        white_parity,
   input  logic                        factor_parity_next,
+  input  logic [3:0][2:0]             slot_sample_exponent,
   output logic                        white_take,
   output logic                        white_rb_done,
 
@@ -191,6 +192,7 @@ module mac_array
   logic                next_parity;
   logic                read_pending;
   logic [1:0]          buffer_enable;
+  logic [2:0]          read_shift;
 
   assign white_rb_done = issue_task & !issue_cov & issue_rb_last & (issue_cycle == 3'(CYCLES - 1));
 
@@ -373,7 +375,26 @@ module mac_array
       next_parity <= white_parity;
       read_slot <= cov_valid ? cov_slot : white_slot;
       read_index <= cov_valid ? cov_index : white_index;
+      read_shift <= cov_valid ? 3'd0 : slot_sample_exponent[white_slot];
     end
+  end
+
+  // sample exponent at the read port
+  // Each task carries its own exponent from the take, because the whitening
+  // walk moves on to the next RB while the last tasks of an RB are still
+  // read. Keep the shifter to three 2:1 levels driven straight from that
+  // flop, because the buffer inputs have little setup margin.
+  logic [7:0][11:0] shift_one;
+  logic [7:0][11:0] shift_two;
+  logic [7:0][11:0] shift_four;
+
+  for (genvar component = 0; component < 8; component++) begin : g_read_shift
+    logic [11:0] value;
+
+    assign value = read_data[12 * component +: 12];
+    assign shift_one[component] = read_shift[0] ? {value[10:0], 1'b0} : value;
+    assign shift_two[component] = read_shift[1] ? {shift_one[component][9:0], 2'b0} : shift_one[component];
+    assign shift_four[component] = read_shift[2] ? {shift_two[component][7:0], 4'b0} : shift_two[component];
   end
 
   // vector buffers
@@ -391,7 +412,7 @@ module mac_array
     );
 
     always_ff @(posedge buffer_clk) begin
-      buffer[index] <= read_data;
+      buffer[index] <= shift_four;
     end
   end
 

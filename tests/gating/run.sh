@@ -5,6 +5,7 @@ set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 rtl_dir=rtl
+root=.
 build=build/gating/verilator
 jobs=3
 period_ns=0.889
@@ -12,30 +13,31 @@ names=()
 while [ $# -gt 0 ]; do
   case $1 in
     --rtl-dir) rtl_dir=${2%/}; shift 2 ;;
+    --root) root=${2%/}; shift 2 ;;
     --build) build=$2; shift 2 ;;
     --jobs) jobs=$2; shift 2 ;;
-    -h|--help) echo "usage: $0 [--rtl-dir DIR] [--build DIR] [--jobs N] [RUN...]"; exit 0 ;;
-    -*) echo "usage: $0 [--rtl-dir DIR] [--build DIR] [--jobs N] [RUN...]"; exit 1 ;;
+    -h|--help) echo "usage: $0 [--rtl-dir DIR] [--root DIR] [--build DIR] [--jobs N] [RUN...]"; exit 0 ;;
+    -*) echo "usage: $0 [--rtl-dir DIR] [--root DIR] [--build DIR] [--jobs N] [RUN...]"; exit 1 ;;
     *) names+=("$1"); shift ;;
   esac
 done
 
 runs=(
-  "+test=idle"
-  "+test=partial"
-  "+test=workload"
-  "+test=one_symbol"
-  "+test=core_reset"
-  "+test=cfg_reset"
-  "+test=backpressure"
-  "+test=hopping"
-  "+test=all_shifts"
-  "+test=errors"
-  "+test=ports"
-  "+test=random +seed=7"
+  "+test=eco_idle"
+  "+test=eco_partial"
+  "+test=eco_workload"
+  "+test=eco_one_symbol"
+  "+test=eco_core_reset"
+  "+test=eco_cfg_reset"
+  "+test=eco_backpressure"
+  "+test=eco_hopping"
+  "+test=eco_all_shifts"
+  "+test=eco_errors"
+  "+test=eco_ports"
+  "+test=eco_random +seed=7"
 )
 
-# Pick runs by name, for example: tests/gating/run.sh idle partial
+# Pick runs by name, for example: tests/gating/run.sh eco_idle eco_partial
 if [ ${#names[@]} -gt 0 ]; then
   selected=()
   for name in "${names[@]}"; do
@@ -65,8 +67,22 @@ done
 files+=(tb/cells/*.sv tb/macros/*.sv tb/pucch_det_tb.sv tests/gating/gating_tb.sv)
 echo "gating: RTL from $rtl_dir/"
 
+# The bench reads its cases from tests/cases under the folder it runs in.
+# The cases of release 1.2 sit beside the locked ones in the project root,
+# not in this copy, so --root names that folder.
+for run in "${runs[@]}"; do
+  test=${run%% *}
+  cases=$root/tests/cases/${test#+test=}
+  if [ ! -d "$cases" ]; then
+    echo "gating: FAIL, $cases is missing"
+    exit 1
+  fi
+done
+echo "gating: cases from $root/tests/cases/"
+
 # Build the bench with the checks around it
 mkdir -p "$build"
+build=$(cd "$build" && pwd)
 echo "gating: building in $build"
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     --top-module gating_tb -Mdir "$build/obj" -j "$jobs" -CFLAGS -O1 \
@@ -86,7 +102,7 @@ for run in "${runs[@]}"; do
   start=$(date +%s.%N)
   status=0
   # shellcheck disable=SC2086
-  timeout 120 "$build/obj/gating_tb" +verilator+seed+1 +verilator+rand+reset+1 $run "+period_ns=$period_ns" \
+  (cd "$root" && timeout 120 "$build/obj/gating_tb" +verilator+seed+1 +verilator+rand+reset+1 $run "+period_ns=$period_ns") \
     > "$log" 2>&1 || status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v '^- \|^\s*$' "$log" | tail -n 1)

@@ -2,6 +2,7 @@
 # Back-end unit test cases
 
 import argparse
+import bisect
 import importlib.util
 import os
 import random
@@ -202,6 +203,166 @@ def scale_rb(job, vecs):
     return scaled, [[[(2 * real, 2 * imag) for real, imag in shift] for shift in symbol] for symbol in vecs]
 
 
+def level_rb(job, vecs, peak):
+    """Rescale an RB so that its largest sample magnitude is peak, with the noise floor in step."""
+    largest = max(abs(value) for symbol in vecs for shift in symbol for beam in shift for value in beam)
+    gain = peak / max(1, largest)
+    leveled = dict(job)
+    if job["noise"]:
+        leveled["noise"] = max(1, min(0xFFFF, round(job["noise"] * gain * gain)))
+    return leveled, [[[(round(real * gain), round(imag * gain)) for real, imag in shift]
+                      for shift in symbol] for symbol in vecs]
+
+
+def noise_sample(rng, sigma):
+    real = max(-15, min(15, round(rng.gauss(0, sigma))))
+    imag = max(-15, min(15, round(rng.gauss(0, sigma))))
+    return real, imag
+
+
+def quiet_rb(rng, index, symbols, kind):
+    """Return an RB whose samples leave seven spare bits: all zero, noise floor only, or leveled."""
+    job, vecs = make_rb(rng, index, symbols, "full", rng.random() < 0.5)
+    if kind == "zero":
+        return job, [[[(0, 0)] * 4 for _ in range(12)] for _ in range(2)]
+    if kind == "noise":
+        sigma = rng.choice([1.0, 2.0, 4.0])
+        job["noise"] = max(1, int(2 * sigma * sigma))
+        return job, [[[noise_sample(rng, sigma) for _ in range(4)] for _ in range(12)] for _ in range(2)]
+    return level_rb(job, vecs, 15)
+
+
+def check_exponents(name, jobs, wanted):
+    """Stop when an RB of the set does not have the sample exponent it was built for."""
+    for position, ((job, vecs), exponent) in enumerate(zip(jobs, wanted)):
+        found = detect.sample_exponent(job, vecs)
+        if found != exponent:
+            raise SystemExit("gen_cases: {} set, RB {} has h = {}, not {}".format(
+                name, position, found, exponent))
+
+
+def whitening_sums(inverse, vector):
+    """Return the eight sums of z = W y ahead of their rounding, real and imaginary per beam."""
+    wdiag, woff_re, woff_im, _ = inverse
+    sums = []
+    for row in range(detect.NUM_BEAMS):
+        real = wdiag[row] * vector[row][0]
+        imag = wdiag[row] * vector[row][1]
+        for k, (pair_row, column) in enumerate(detect.PAIRS):
+            if pair_row == row:
+                real += woff_re[k] * vector[column][0] - woff_im[k] * vector[column][1]
+                imag += woff_re[k] * vector[column][1] + woff_im[k] * vector[column][0]
+        sums += [real, imag]
+    return sums
+
+
+def at_rounding_point(value):
+    """True when value rounds up but would round down 4 LSB lower."""
+    half = 1 << (detect.Z_SHIFT - 1)
+    remainder = value % (1 << detect.Z_SHIFT)
+    rounded = detect.round_shift(value, detect.Z_SHIFT)
+    return (half <= remainder < half + 4 and abs(rounded) <= detect.Z_MAX
+            and rounded != detect.round_shift(value - 4, detect.Z_SHIFT))
+
+
+def output_terms(inverse, out):
+    """Return (coefficient, beam, part) of each sample in the sum of one output."""
+    wdiag, woff_re, woff_im, _ = inverse
+    row, part = divmod(out, 2)
+    terms = [(wdiag[row], row, part)]
+    for k, (pair_row, column) in enumerate(detect.PAIRS):
+        if pair_row == row:
+            if part == 0:
+                terms += [(woff_re[k], column, 0), (-woff_im[k], column, 1)]
+            else:
+                terms += [(woff_re[k], column, 1), (woff_im[k], column, 0)]
+    return [term for term in terms if term[0] != 0]
+
+
+def nudge(rng, inverse, vector, out):
+    """Move the samples of one vector a little, so that the sum of out sits at a rounding point.
+
+    The steps of half the samples are listed by their sum modulo 2^17 and
+    searched for each step of the other half, which finds a point among
+    about a million choices without trying them one by one.
+    """
+    modulus = 1 << detect.Z_SHIFT
+    terms = output_terms(inverse, out)
+    reach = {1: 2047, 2: 300, 3: 100, 4: 30, 5: 8}.get(len(terms), 4)
+
+    def choices(group):
+        found = [(0, ())]
+        for coefficient, beam, part in group:
+            value = vector[beam][part]
+            steps = range(max(SAMPLE_MIN + 1, value - reach) - value, min(SAMPLE_MAX, value + reach) - value + 1)
+            found = [(total + coefficient * step, chosen + (step,)) for total, chosen in found for step in steps]
+        return found
+
+    split = len(terms) // 2
+    first = sorted((total % modulus, chosen) for total, chosen in choices(terms[:split]))
+    keys = [total for total, _ in first]
+    start = sum(coefficient * vector[beam][part] for coefficient, beam, part in terms)
+    second = choices(terms[split:])
+    rng.shuffle(second)
+    half = modulus // 2
+    for total, chosen in second:
+        low = (half - start - total) % modulus
+        index = bisect.bisect_left(keys, low)
+        for position in (index, index + 1, index + 2, index + 3):
+            if position >= len(keys) or keys[position] >= low + 4:
+                break
+            moved = [list(beam) for beam in vector]
+            for (coefficient, beam, part), step in zip(terms, first[position][1] + chosen):
+                moved[beam][part] += step
+            moved = [tuple(beam) for beam in moved]
+            if at_rounding_point(whitening_sums(inverse, moved)[out]):
+                return moved
+    return None
+
+
+def rounding_rb(rng, index, out, factor):
+    """Return a one-symbol RB at h = 0 in which output out of the reported hypothesis sits at a rounding point.
+
+    The vector of that hypothesis is moved, which leaves the covariance of
+    the unused shifts as it was. The RB is kept only if its metric changes
+    when that sum is 4 LSB lower.
+    """
+    while True:
+        job, vecs = make_rb(rng, index, 1, "mixed", False)
+        job, vecs = level_rb(job, vecs, rng.randrange(1100, 2048))
+        ues = detect.valid_ues(job)
+        if not ues or detect.sample_exponent(job, vecs) != 0:
+            continue
+        diag, off_re, off_im, nvec, exponent = detect.scaled_covariance(job, vecs)
+        inverse = factor(diag, off_re, off_im)
+        ue = ues[0]
+        two_bit = job["ue_two_bit"][0][ue]
+        base = detect.base_shift(job["ue_shift"][0][ue])
+        shifts = [detect.hypothesis_shift(base, two_bit, hypothesis)
+                  for hypothesis in range(detect.hypothesis_count(two_bit))]
+        energies = [detect.energy(detect.whiten(inverse, vecs[0][shift])) for shift in shifts]
+        best = shifts[energies.index(max(energies))]
+        moved = nudge(rng, inverse, vecs[0][best], out)
+        if moved is None:
+            continue
+        vecs[0][best] = moved
+        if detect.sample_exponent(job, vecs) != 0:
+            continue
+
+        # the reported metric must see the low bits of the sum
+        energies = [detect.energy(detect.whiten(inverse, vecs[0][shift])) for shift in shifts]
+        if shifts[energies.index(max(energies))] != best:
+            continue
+        sums = whitening_sums(inverse, moved)
+        lowered = [detect.saturate(detect.round_shift(value - 4 * (position == out), detect.Z_SHIFT), detect.Z_MAX)
+                   for position, value in enumerate(sums)]
+        lowered_energy = sum(value * value for value in lowered)
+        wexp = inverse[3]
+        if detect.metric(max(energies), nvec, exponent, wexp) == detect.metric(lowered_energy, nvec, exponent, wexp):
+            continue
+        return job, vecs
+
+
 # case sets
 
 
@@ -229,6 +390,23 @@ def build_set(rng, name, count):
         for index in range(count):
             jobs.append(make_rb(rng, index, 2, "full", True))
         jobs.append(make_rb(rng, count, 1, "full", False))
+    elif name == "alternate":
+        # back-to-back RBs at h = 7 and h = 0
+        for index in range(count):
+            job, vecs = make_rb(rng, index, 2, "full", True)
+            jobs.append(level_rb(job, vecs, 15 if index % 2 == 0 else rng.randrange(1100, 2048)))
+        check_exponents(name, jobs, [7 if index % 2 == 0 else 0 for index in range(count)])
+    elif name == "quiet":
+        # all-zero, noise-floor and one-symbol RBs at h = 7
+        for index in range(count):
+            kind = ("zero", "noise", "one_symbol")[index % 3]
+            symbols = 1 if kind == "one_symbol" else rng.choice([1, 2])
+            jobs.append(quiet_rb(rng, index, symbols, kind))
+        check_exponents(name, jobs, [7] * count)
+    elif name == "rounding":
+        # every output of z at a rounding point, in turn
+        for index in range(count):
+            jobs.append(rounding_rb(rng, index, index % 8, detect.factorize))
     elif name in ("scale", "scaled"):
         for index in range(count):
             jobs.append(make_rb(rng, index, rng.choice([1, 2]), rng.choice(["mixed", "full"]),
@@ -293,7 +471,8 @@ def write_set(directory, jobs, words, calls):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("set", choices=["mix", "sustained", "one_symbol", "slot", "scale", "scaled"])
+    parser.add_argument("set", choices=["mix", "sustained", "one_symbol", "slot", "scale", "scaled",
+                                        "alternate", "quiet", "rounding"])
     parser.add_argument("directory")
     parser.add_argument("--count", type=int, default=200)
     parser.add_argument("--seed", type=int, default=1)

@@ -32,6 +32,9 @@ SETS = [
     ("slot", "slot", 42, 15),
     ("scale", "scale", 80, 14),
     ("scaled", "scaled", 80, 14),
+    ("alternate", "alternate", 40, 16),
+    ("quiet", "quiet", 30, 17),
+    ("rounding", "rounding", 48, 18),
 ]
 
 # runs: case set, vector gap percent, result ready percent
@@ -43,6 +46,10 @@ RUNS = [
     ("slot", 0, 100),
     ("scale", 10, 90),
     ("scaled", 10, 90),
+    ("alternate", 0, 100),
+    ("quiet", 0, 100),
+    ("quiet", 30, 40),
+    ("rounding", 0, 100),
 ]
 
 
@@ -216,7 +223,7 @@ def main():
             log_path = os.path.join(arguments.build, "{}_{}_{}_{}.log".format(name, lanes, gap, ready))
             good, text, found = simulate(binary, os.path.join(cases, name), gap, ready, log_path)
             record(good, "{} lanes, {} set, gaps {}%, ready {}%: {}".format(lanes, name, gap, ready, text))
-            if name in ("sustained", "one_symbol", "slot"):
+            if name in ("sustained", "one_symbol", "slot", "alternate"):
                 figures[(lanes, name)] = found
 
         # a wrong expectation must be caught

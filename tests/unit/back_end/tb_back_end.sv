@@ -69,6 +69,7 @@ module tb_back_end;
   logic [3:0]      slot_process;
   logic [3:0][4:0] slot_unused;
   logic [3:0][5:0] slot_exponent;
+  logic [3:0][2:0] slot_sample_exponent;
   logic [2:0]      slot_count;
   logic [3:0][4:0] slot_wexp;
   logic            slot_free;
@@ -148,6 +149,7 @@ module tb_back_end;
     .slot_process   (slot_process),
     .slot_unused    (slot_unused),
     .slot_exponent  (slot_exponent),
+    .slot_sample_exponent (slot_sample_exponent),
     .slot_count     (slot_count),
     .slot_free      (slot_free),
     .read_slot      (read_slot),
@@ -194,6 +196,7 @@ module tb_back_end;
     .white_rb_last          (white_rb_last),
     .white_parity           (white_parity),
     .factor_parity_next     (factor_parity_next),
+    .slot_sample_exponent   (slot_sample_exponent),
     .white_take             (white_take),
     .white_rb_done          (white_rb_done),
     .read_slot              (read_slot),
@@ -311,6 +314,7 @@ module tb_back_end;
     .slot_unused        (slot_unused),
     .slot_exponent      (slot_exponent),
     .slot_wexp          (slot_wexp),
+    .slot_sample_exponent (slot_sample_exponent),
     .slot_free          (slot_free),
     .record_valid       (record_valid),
     .record_ready       (record_ready),
