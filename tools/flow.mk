@@ -23,6 +23,10 @@ TREE_HOOK = tools/tree_hook.tcl
 # check the routed wires for opens and loops
 WIRING_HOOK = tools/wiring_hook.tcl
 
+# setup repair of the rounds on sign-off's parasitics may spend area
+ROUND_HOOK = tools/round_hook.tcl
+ROUND_AREA_PER_PERIOD = 20
+
 # design repair also buffers ports that case analysis holds (scan_en)
 PORT_REPAIR_ARGS = -case_ports
 

@@ -7,26 +7,26 @@ cd "$(dirname "$0")/.."
 build=build/bench/poppy
 period_ns=0.889
 runs=(
-  "+test=workload"
-  "+test=one_symbol"
-  "+test=partial"
-  "+test=idle"
-  "+test=core_reset"
-  "+test=cfg_reset"
-  "+test=backpressure"
-  "+test=hopping"
-  "+test=all_shifts"
-  "+test=errors"
-  "+test=ports"
-  "+test=random +seed=7"
+  "+test=eco_workload"
+  "+test=eco_one_symbol"
+  "+test=eco_partial"
+  "+test=eco_idle"
+  "+test=eco_core_reset"
+  "+test=eco_cfg_reset"
+  "+test=eco_backpressure"
+  "+test=eco_hopping"
+  "+test=eco_all_shifts"
+  "+test=eco_errors"
+  "+test=eco_ports"
+  "+test=eco_random +seed=7"
 )
 
-# Pick runs by name, for example: tools/simulator.sh workload errors
+# Pick runs by name, for example: tools/simulator.sh eco_workload eco_errors
 if [ $# -gt 0 ]; then
   selected=()
   for name in "$@"; do
     for run in "${runs[@]}"; do
-      if [ "${run%% *}" = "+test=$name" ]; then
+      if [ "${run%% *}" = "+test=eco_$name" ]; then
         selected+=("$run")
       fi
     done
