@@ -1,67 +1,132 @@
-Functional ECO of release 1.2
-=============================
+Functional ECO tools
+====================
 
-Release 1.2 adds a sample exponent to the back end. ``cov_acc`` finds the
-sign bits ``h`` that every sample of an RB has to spare (at most 7),
-``mac_array`` whitens the RB's samples shifted left by ``h``, and ``glrt``
-takes 2h back out of the metric's scale. The metric keeps its units, and the
-ports and word formats don't change. The change removes the back-end unit
-test's listed miss in the scale check. In release 1.1, with the samples
-doubled and the noise floor multiplied by 4, one of 266 decision words
-changes and the metrics part by up to 4.89%, because z is rounded at the
-sample LSB and not at the level of the RB. The arithmetic is described in the specification
-(Specification of pucch_det, section Arithmetic).
+These tools lay a change of the RTL onto the mainline's routed database
+after tape-out, as an all-layer ECO. They are meant for a change that the
+spare-cell islands cannot carry, that is more than about 40 gates and 4
+flops within 30 um of one point. A smaller change is made metal-only with
+the spare cells.
 
-Release 1.1 is routed and frozen, so its RTL, model, tests and scripts stay
-as they are, and make still rebuilds its database. The changes of release
-1.2 are in ``sample_exponent.patch``:
+The change is written as a patch of the sources. ``functional_eco.mk``
+applies it to a copy of ``rtl``, ``model``, ``tests``, ``tb``, ``scripts``
+and ``design.json`` in ``build/functional_eco/src`` and synthesizes the
+copy with the flow's own script and settings. ``scripts/eco_patch.py``
+compares that netlist with the mainline's routed netlist before fill
+(stage ``12_round1``, where the fill stage starts) and keeps only the fan-in
+cones of the registers whose next state changed, cut where a routed net
+already carries the same function. ``flow/functional_eco.tcl`` lays the
+patch onto that database with every old cell locked, stitches and clocks
+the new flops, and routes the touched nets.
+``flow/functional_eco_repair.tcl`` then repairs hold and setup on sign-off's parasitics with every old cell
+held, and the flow's own fill, GDS and view steps finish the layout in
+``build/functional_eco/flow``.
+
+The spare cells (``spare_*``) stand in the layout only, so the patch
+leaves them alone. The patch finder does not count the spare flops among
+the registers, and the layout steps keep the spare cells in place like
+every other cell of the start.
+
+What a change needs
+-------------------
+
+You give four settings on make's command line. The makefiles are read
+beside the project's own:
+
+.. code-block:: sh
+
+   make -f Makefile -f eco/functional_eco.mk -f eco/function.mk TARGET \
+     FECO_PATCH=eco/NAME.patch FECO_DESIGN_JSON=eco/design.json \
+     FECO_CONFIG=signoff/pucch_det_NAME.toml FECO_CASE_PREFIX=NAME_
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 26 74
 
-   * - Part
-     - Change
-   * - ``cov_acc``
-     - ``h`` per slot, found as the RB's vectors arrive
-   * - ``mac_array``
-     - ``h`` captured as a tag with each whitening task, and the samples
-       shifted by it at the store's read port
-   * - ``glrt``
-     - Metric scaled by 2^(38 - 2 wexp - b - 2h)
-   * - Model
-     - ``sample_exponent()``, y 2^h in the whitening and the new scale
-   * - Back-end unit test
-     - Scale check expected to pass, and back-to-back RBs alternating
-       h = 7 and h = 0
+   * - Setting
+     - Contents
+   * - ``FECO_PATCH``
+     - The change, for ``patch -p1`` at the project root. Besides the RTL,
+       the model and the unit tests that the change touches, it renames
+       the runs of the clock gating test to the new prefix
+       (``tests/gating/run.sh`` and the idle-run check in
+       ``tests/gating/gating_tb.sv``), because the copy's gating test must
+       read the new cases.
+   * - ``FECO_DESIGN_JSON``
+     - The design description of the patched copy. Its files and model are
+       those in ``build/functional_eco/src``, and its testbench runs name
+       the new cases (``+test=NAME_workload`` and so on).
+   * - ``FECO_CONFIG``
+     - The sign-off configuration of the ECO's layout. It includes the
+       locked limits and reads its DEF as
+       ``build/functional_eco/flow/$layout.def`` (the repair rounds set
+       ``layout``). Its ``[frozen]`` table starts from
+       ``build/functional_eco/flow/start.def``, the mainline's database
+       before fill, and keeps the ports, pins, pin order, outline, clock
+       tree and placement. ``scripts/eco_frozen_except.py``
+       writes its exceptions (the new flops and the swept cells) from
+       ``build/functional_eco/flow/patch.tcl``. The reference of its
+       equivalence check is ``build/functional_eco/reference/synth.v``.
+   * - ``FECO_CASE_PREFIX``
+     - The prefix of the new testbench cases. A prefix whose cases are
+       committed is refused, and ``eco_`` belongs to release 1.2.
 
-``make functional-eco-source`` applies the patch to a copy of the sources in
-``build/functional_eco/src``. The ECO's synthesis and the unit tests of
-release 1.2 run in that copy.
+The testbench stays as it is and reads its cases from ``tests/cases/``
+under the project root, where the cases of the mainline are locked. The new
+cases therefore go beside them under the new prefix, written by the patched
+model. You must not edit them by hand, and you commit them with the patch.
 
-The testbench reads its cases from ``tests/cases/`` under the project root,
-and the cases of release 1.1 are locked there. The cases of release 1.2 are
-therefore kept beside them, one folder per run (``tests/cases/eco_workload``
-and so on), and ``design.json`` in this folder runs the unchanged testbench
-on them with the patched RTL. They are generated by the patched model with
-``make functional-eco-cases`` (``functional_eco.mk``), so you must not edit
-them by hand. Regenerate them whenever the patch changes the model, and
-commit them together with it.
+Targets
+-------
 
-Layout
-------
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
 
-``functional_eco.mk`` synthesizes the copy with the flow's own script,
-finds the patch against the routed database of release 1.1 before fill,
-lays it onto that database, repairs it in a round on sign-off's parasitics,
-and finishes it with the flow's fill, GDS and view steps, in
-``build/functional_eco/flow``. ``function.mk`` runs the copy's gating and
-back-end unit tests. The steps and their reasons are in the specification
-(Specification of pucch_det, section Functional ECO of release 1.2), and
-``signoff/pucch_det_eco.toml`` signs the result off. Its equivalence check
-proves the final netlist against a second synthesis of the copy, built
-following the choices of release 1.1's synthesis (``make
-functional-eco-reference``), so that the logic that the change leaves alone
-maps as in the database. The patches in
-``mutants/`` are the surviving mutants of the ECO's draw; each patches the
-copy's RTL for sign-off's faults check.
+   * - Target
+     - What you get
+   * - ``functional-eco-source``
+     - The patched copy in ``build/functional_eco/src``
+   * - ``functional-eco-cases``
+     - The cases of the twelve runs from the patched model, in
+       ``tests/cases/PREFIXRUN``
+   * - ``functional-eco-synth``
+     - The patched RTL synthesized with the flow's script and settings
+   * - ``functional-eco-reference``
+     - The patched RTL synthesized like the mainline, following the choices
+       of the mainline's synthesis, which must first rebuild the mainline's
+       netlist byte for byte. The logic that the change leaves alone then
+       maps as in the database, so the equivalence proof can close.
+   * - ``functional-eco-patch``
+     - ``build/functional_eco/flow/patch.tcl`` and its counts in
+       ``reports/patch.txt``
+   * - ``functional-eco-layout``
+     - The patch laid onto the database, as ``12_patch.odb``
+   * - ``functional-eco-final``
+     - The repair rounds (one by default, ``FECO_ROUNDS="round1 round2"``
+       for two), then fill and the final files
+   * - ``functional-eco-views``
+     - The GDS and the hand-off views; ``functional-eco-views-commit``
+       copies the views into ``views/``
+   * - ``functional-eco-checks``
+     - The project's own checks on the ECO's layout
+   * - ``functional-eco-gating``, ``functional-eco-unit-back-end``
+     - The copy's clock gating and back-end unit tests (``function.mk``)
+   * - ``functional-eco-signoff-run``
+     - Sign-off of ``FECO_CONFIG``; give ``FECO_SIGNOFF_FLAGS=--release``
+       at the release bars
+
+``functional-eco-paths``, ``functional-eco-power-analysis`` and
+``functional-eco-image`` give the ECO's own paths, its power by unit and a
+picture with the new cells in red.
+
+Release 1.2 as an example
+-------------------------
+
+Release 1.2 added the sample exponent to the back end with these tools,
+laid onto the routed database of release 1.1. Its patch, design
+description, sign-off configuration and surviving mutants stand in its
+release commit ``9a12b19``, and its cases are ``tests/cases/eco_*``. The
+patch changed 198 registers, added 22 and gave 1,008 cells and 12
+inverters, and 360 old cells were swept. One repair round met both margins at sign-off (setup +26.6 ps, hold
++8.8 ps), and sign-off ended SIGNOFF PASS. The sources of release 2.0 carry
+that change, so its cases are now the mainline's.

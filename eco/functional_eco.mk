@@ -1,15 +1,20 @@
-# Functional ECO of release 1.2: the sample exponent
+# Functional ECO tools
 #
-# The frozen design keeps its sources and stages, so that the flow still
-# rebuilds the routed database of release 1.1. The change stands as a
-# patch, which these targets apply to a copy of the sources, synthesize,
-# and lay onto that database.
+# For a change after tape-out that is too large for the spare cells. The
+# change stands as a patch of the sources, which these targets apply to a
+# copy, synthesize, and lay onto the routed database of the mainline before
+# fill. Give the patch, the design description of the patched copy, its
+# sign-off configuration and the prefix of its new test cases on make's
+# command line.
 
 FECO_DIR = build/functional_eco
 FECO_SRC = $(FECO_DIR)/src
-FECO_PATCH = eco/sample_exponent.patch
-FECO_DESIGN_JSON = eco/design.json
-FECO_CONFIG = signoff/pucch_det_eco.toml
+FECO_PATCH =
+FECO_DESIGN_JSON =
+FECO_CONFIG =
+FECO_CASE_PREFIX =
+feco_settings = $(if $(and $(FECO_PATCH),$(FECO_DESIGN_JSON),$(FECO_CONFIG),$(FECO_CASE_PREFIX)),, \
+  $(error functional eco: give FECO_PATCH, FECO_DESIGN_JSON, FECO_CONFIG and FECO_CASE_PREFIX))
 FECO_KEYS = $(FECO_DIR)/keys
 FECO_SYNTH = $(FECO_DIR)/synth
 FECO_RTL_FILES = $(shell python3 scripts/design_files.py $(FECO_DESIGN_JSON))
@@ -20,7 +25,7 @@ FECO_CASE_RUNS = workload one_symbol partial idle core_reset cfg_reset backpress
 
 # patched copy of the sources
 $(FECO_KEYS)/source.key: FORCE
-	@$(call stage_key,) $@ $(FECO_PATCH) $(shell git ls-files $(FECO_COPIED) | grep -v '^tests/cases/')
+	@$(feco_settings)$(call stage_key,) $@ $(FECO_PATCH) $(shell git ls-files $(FECO_COPIED) | grep -v '^tests/cases/')
 
 $(FECO_SRC)/applied: $(FECO_KEYS)/source.key
 	rm -rf $(FECO_SRC)
@@ -32,17 +37,22 @@ $(FECO_SRC)/applied: $(FECO_KEYS)/source.key
 
 functional-eco-source: $(FECO_SRC)/applied
 
-# Cases of the testbench from the patched model. They are committed under
-# tests/cases/eco_RUN, beside the locked cases of release 1.1.
+# Cases of the testbench from the patched model, committed under
+# tests/cases/PREFIXRUN beside the locked cases. A prefix whose cases are
+# committed already is refused.
 functional-eco-cases: $(FECO_SRC)/applied
+	@for run in $(FECO_CASE_RUNS); do \
+	  if git ls-files --error-unmatch tests/cases/$(FECO_CASE_PREFIX)$$run > /dev/null 2>&1; then \
+	    echo "functional eco: tests/cases/$(FECO_CASE_PREFIX)$$run is committed, choose another prefix"; exit 1; \
+	  fi; \
+	done
 	rm -rf $(FECO_SRC)/tests/cases
 	mkdir -p $(FECO_SRC)/tests/cases
 	cd $(FECO_SRC) && python3 model/gen_cases.py $(FECO_CASE_RUNS)
 	for run in $(FECO_CASE_RUNS); do \
-	  rm -rf tests/cases/eco_$$run; \
-	  cp -r $(FECO_SRC)/tests/cases/$$run tests/cases/eco_$$run; \
+	  cp -r $(FECO_SRC)/tests/cases/$$run tests/cases/$(FECO_CASE_PREFIX)$$run; \
 	done
-	@echo "functional eco: wrote tests/cases/eco_* from the patched model"
+	@echo "functional eco: wrote tests/cases/$(FECO_CASE_PREFIX)* from the patched model"
 
 # synthesis of the patched RTL, with the flow's script and settings
 $(FECO_KEYS)/synth.key: $(FECO_SRC)/applied FORCE
@@ -54,7 +64,7 @@ $(FECO_SYNTH)/synth.v: $(FECO_KEYS)/synth.key
 	  $(run_synthesis) 2>&1 | tee $(FECO_DIR)/logs/synth.log
 	python3 scripts/cell_count.py $@ | tee $(FECO_DIR)/reports/synth_count.txt
 
-# The choices of release 1.1's synthesis: the frozen RTL built again with
+# The choices of the mainline's synthesis: its RTL built again with
 # the flow's settings, which must give the database's netlist byte for byte
 FECO_CHOICES = $(FECO_DIR)/choices
 $(FECO_KEYS)/choices.key: $(KEYS)/synth.key FORCE
@@ -65,14 +75,14 @@ $(FECO_CHOICES)/choices.txt: $(FECO_KEYS)/choices.key | $(SYNTH_NETLIST)
 	SYNTH_RESULTS=$(FECO_CHOICES) SYNTH_REPORTS=$(FECO_CHOICES)/reports SYNTH_CHOICES=$(FECO_CHOICES)/choices.partial \
 	  $(run_eco_synthesis) > $(FECO_DIR)/logs/choices.log 2>&1
 	@cmp -s $(FECO_CHOICES)/synth.v $(SYNTH_NETLIST) || \
-	  { echo "functional eco: the choices run did not give the netlist of release 1.1"; exit 1; }
+	  { echo "functional eco: the choices run did not give the netlist of the mainline"; exit 1; }
 	mv $(FECO_CHOICES)/choices.partial $@
-	@echo "functional eco: the choices of release 1.1's synthesis are in $@"
+	@echo "functional eco: the choices of the mainline's synthesis are in $@"
 
-# Reference of the equivalence proof: the patched RTL built like release
-# 1.1, so that the logic that the change leaves alone maps as the database
-# has it. Built without the choices, its operators in the transform and
-# the DFT came out otherwise and 195 registers stayed undecided (run r17).
+# Reference of the equivalence proof: the patched RTL built like the
+# mainline, so that the logic that the change leaves alone maps as the
+# database has it. Built without the choices, its operators in the transform
+# and the DFT came out otherwise and 195 registers stayed undecided (run r17).
 FECO_REFERENCE = $(FECO_DIR)/reference
 $(FECO_KEYS)/reference.key: $(FECO_SRC)/applied $(FECO_KEYS)/choices.key FORCE
 	@$(call stage_key,$(SYNTH_VARS)) $@ $(FECO_RTL_FILES) $(FUNC_SDC) tools/eco_synth.tcl $(FECO_KEYS)/choices.key
@@ -98,10 +108,12 @@ FECO_SETUP_MARGIN = 20
 ECO_LIBS = $(SLOW_LIBS) $(MACRO_LIBS)
 export ECO_SOURCE_BUILD = $(BUILD)
 
-$(FECO_KEYS)/patch.key: $(FECO_KEYS)/synth.key $(KEYS)/eco.key FORCE
-	@$(call stage_key,$(LAYOUT_VARS)) $@ $(FECO_KEYS)/synth.key $(KEYS)/eco.key flow/common.tcl flow/functional_eco_netlist.tcl scripts/eco_patch.py
+export ECO_SOURCE_STAGE = $(FINAL_START)
 
-$(FECO_PATCH_TCL): $(FECO_KEYS)/patch.key | $(FECO_SYNTH)/synth.v $(BUILD)/12_eco.odb
+$(FECO_KEYS)/patch.key: $(FECO_KEYS)/synth.key $(KEYS)/final.key FORCE
+	@$(call stage_key,$(LAYOUT_VARS)) $@ $(FECO_KEYS)/synth.key $(KEYS)/final.key flow/common.tcl flow/functional_eco_netlist.tcl scripts/eco_patch.py
+
+$(FECO_PATCH_TCL): $(FECO_KEYS)/patch.key | $(FECO_SYNTH)/synth.v $(BUILD)/$(FINAL_START).odb
 	@mkdir -p $(FECO_BUILD)/logs $(FECO_BUILD)/reports
 	ECO_OLD_NETLIST=$(FECO_BUILD)/12_eco_source.v ECO_START_DEF=$(FECO_BUILD)/start.def $(call run_layout_at,flow/functional_eco_netlist.tcl,functional_eco_netlist,$(FECO_BUILD))
 	python3 scripts/eco_patch.py --old $(FECO_BUILD)/12_eco_source.v --new $(FECO_SYNTH)/synth.v \
@@ -116,7 +128,7 @@ $(FECO_BUILD)/12_patch.odb: $(FECO_KEYS)/layout.key | $(FECO_PATCH_TCL)
 
 # Repair rounds on sign-off's parasitics. Each round has sign-off extract
 # and time the layout before it, then repairs hold and setup on those
-# wires with every cell of release 1.1 held, and routes what it changed.
+# wires with every cell of the mainline held, and routes what it changed.
 # The flow's extraction read up to 11.4 ps more hold than sign-off at the
 # grid SRAM write-data pins of release 1.1. One round met both margins at
 # sign-off on run r17 (setup +26.6 ps, hold +8.8 ps); FECO_ROUNDS = round1
@@ -166,7 +178,7 @@ $(FECO_KEYS)/final.key: $(FECO_KEYS)/$(FECO_LAST).key FORCE
 	@$(call stage_key,$(FINAL_VARS)) $@ $< $(TREE_SCRIPTS) flow/final.tcl
 
 $(FECO_BUILD)/13_final.odb: $(FECO_KEYS)/final.key | $(FECO_BUILD)/12_eco.odb
-	BUILD=$(FECO_BUILD) $(call run_layout_at,flow/final.tcl,final,$(FECO_BUILD))
+	BUILD=$(FECO_BUILD) FINAL_START=12_eco $(call run_layout_at,flow/final.tcl,final,$(FECO_BUILD))
 
 $(FECO_KEYS)/gds.key: $(FECO_KEYS)/final.key FORCE
 	@$(call stage_key,$(GDS_VARS)) $@ $< scripts/def_to_gds.py
@@ -211,12 +223,12 @@ functional-eco-views-commit: functional-eco-views
 
 # the project's own checks on the ECO's layout
 FECO_POWER_WORK = build/functional_eco/power
-FECO_OWN_CHECKS = power clock-report clock-report-shift equivalence-final four-state scan-shift vt-share utilization gating
+FECO_OWN_CHECKS = power clock-report clock-report-shift equivalence-final four-state scan-shift spares-check vt-share utilization gating
 .PHONY: $(addprefix functional-eco-,$(FECO_OWN_CHECKS)) functional-eco-checks functional-eco-signoff-run
 
 functional-eco-power: $(FECO_BUILD)/13_final.odb
 	scripts/power/measure.sh --netlist $(FECO_BUILD)/final.v --spef $(FECO_BUILD)/final.spef \
-	  --work $(FECO_POWER_WORK) --case-prefix eco_
+	  --work $(FECO_POWER_WORK) --case-prefix $(FECO_CASE_PREFIX)
 
 functional-eco-clock-report: $(FECO_BUILD)/13_final.odb
 	$(MAKE) built-clock-report BUILD=$(FECO_BUILD)
@@ -240,12 +252,15 @@ functional-eco-built-four-state:
 	tests/four_state/run.sh --netlist $(FECO_BUILD)/final.v \
 	  $(foreach file,$(RTL_FILES),--replace $(file)=$(FECO_SRC)/$(file))
 
-# Release 1.1's chain report, with each new flop where the ECO stitched it
+# The mainline's chain report, with each new flop where the ECO stitched it
 $(FECO_BUILD)/reports/scan_chains.txt: $(FECO_BUILD)/13_final.odb scripts/eco_scan_chains.py
 	python3 scripts/eco_scan_chains.py $(FECO_BUILD)/final.v $(BUILD)/reports/scan_chains.txt $@
 
 functional-eco-scan-shift: $(FECO_BUILD)/reports/scan_chains.txt
 	tests/scan_shift/run.sh --netlist $(FECO_BUILD)/final.v --report $(FECO_BUILD)/reports/scan_chains.txt
+
+functional-eco-spares-check: $(FECO_BUILD)/13_final.odb
+	$(MAKE) built-spares BUILD=$(FECO_BUILD)
 
 functional-eco-vt-share: $(FECO_BUILD)/13_final.odb
 	python3 scripts/vt_share.py $(FECO_BUILD)/final.v
@@ -293,7 +308,7 @@ functional-eco-power-analysis: $(FECO_BUILD)/13_final.odb
 	  --work build/functional_eco/power_analysis --report $(FECO_BUILD)/reports/power_analysis.txt \
 	  --activity $(FECO_POWER_WORK)
 
-# picture of the ECO's layout with the cells that release 1.1 lacks in red
+# picture of the ECO's layout with the cells that the mainline lacks in red
 # and its cells of another master in blue
 .PHONY: functional-eco-image
 functional-eco-image: $(FECO_BUILD)/eco_cells.png

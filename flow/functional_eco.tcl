@@ -7,9 +7,9 @@ source flow/common_cts.tcl
 set source_build $::env(ECO_SOURCE_BUILD)
 set ::build_saved $::build
 set ::build $source_build
-open_corners 12_eco
+open_corners $::env(ECO_SOURCE_STAGE)
 set ::build $::build_saved
-read_spef $source_build/12_eco.spef
+read_spef $source_build/$::env(ECO_SOURCE_STAGE).spef
 read_tree_constraints
 set_routing_layers -signal $::env(MIN_SIGNAL_LAYER)-$::env(MAX_SIGNAL_LAYER) -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_SIGNAL_LAYER)
 report_corners functional_eco_start

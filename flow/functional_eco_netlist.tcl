@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 set ::build $::env(ECO_SOURCE_BUILD)
-open_stage 12_eco
+open_stage $::env(ECO_SOURCE_STAGE)
 write_verilog $::env(ECO_OLD_NETLIST)
 puts "functional eco: wrote $::env(ECO_OLD_NETLIST)"
 

@@ -16,7 +16,7 @@ report_corners functional_eco_round_${round}_start
 
 set block [ord::get_db_block]
 
-# Hold every cell of release 1.1 as it is. Only the ECO's cells and the
+# Hold every cell of the start as it is. Only the ECO's cells and the
 # repair's own buffers may change.
 set file [open $::env(ECO_OLD_CELLS)]
 set old_cells [split [string trim [read $file]] "\n"]
@@ -33,10 +33,10 @@ foreach name $old_cells {
 }
 
 # Repair hold, then the scan_en ends as the shift mode times them, then
-# setup, with every cell of release 1.1 held: the repair buffers nets and
+# setup, with every cell of the start held: the repair buffers nets and
 # sizes the ECO's own cells. A last setup pass may swap any cell to the
 # other threshold voltage, whose cells have the same footprint, so that no
-# cell of release 1.1 moves or goes.
+# cell of the start moves or goes.
 proc hold_old_cells {value} {
   foreach name $::old_cells {
     set inst [[ord::get_db_block] findInst $name]
@@ -85,7 +85,7 @@ hold_old_cells 0
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -skip_placing_again
 
 # The repair places the cells that it touches again. Put every cell of
-# release 1.1 back where it stood, which its footprint still fits, and
+# the start back where it stood, which its footprint still fits, and
 # legalize what the repair added with those cells locked.
 set restored 0
 foreach name $old_cells {
@@ -102,8 +102,8 @@ foreach name $old_cells {
     $inst setPlacementStatus LOCKED
   }
 }
-puts "functional eco: round $round put $restored cells of release 1.1 back where they stood"
-puts "functional eco: round $round holds $held cells of release 1.1 in place"
+puts "functional eco: round $round put $restored cells of the start back where they stood"
+puts "functional eco: round $round holds $held cells of the start in place"
 detailed_placement
 foreach name $old_cells {
   set inst [$block findInst $name]
@@ -123,7 +123,7 @@ foreach name $old_cells {
   }
 }
 if {$moved} {
-  error "functional eco: round $round moved $moved cells of release 1.1"
+  error "functional eco: round $round moved $moved cells of the start"
 }
 
 # Take the wires off every net of a new, resized or moved cell.
