@@ -24,13 +24,14 @@ export LIMITS CORE_UTILIZATION UTILIZATION_MAX CORE_ASPECT CORE_MARGIN CORE_WIDT
 export PIN_LAYER SOUTH_PIN_ORDER NORTH_PIN_ORDER NORTH_PIN_SPAN MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER TAP_DISTANCE
 export M5_PITCH M5_OFFSET M6_PITCH M7_PITCH TOP_STRAP_PITCH TOP_STRAP_WIDTH M8_OFFSET M9_OFFSET
 export PLACE_DENSITY LAYOUT_DONT_USE CORE_CHAINS CFG_CHAINS
+export SPARE_TABLE SPARE_PITCH SPARE_ROW_WIDTH SPARE_CHANNEL_ISLANDS SPARE_GRID_MACRO SPARE_GATED_UNITS
 export FAST_LIBS SHIFT_SDC CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW CTS_MAX_SLEW SETUP_MARGIN HOLD_MARGIN
-export ECO_HOLD_MARGIN SCAN_ENABLE_REPAIR_ARGS HOLD_CELLS SRAM_CLOCK_BUFFERS SRAM_CLOCK_REACH SRAM_CLOCK_TOLERANCE CTS_TOOL_ARGS TREE_HOOK PORT_REPAIR_ARGS WIRING_HOOK
+export ROUND_HOLD_MARGIN ROUND_SETUP_MARGIN ROUND_SKEW_BUFFER ROUND_HOOK ROUND_AREA_PER_PERIOD ECO_HOLD_MARGIN SCAN_ENABLE_REPAIR_ARGS HOLD_CELLS SRAM_CLOCK_BUFFERS SRAM_CLOCK_REACH SRAM_CLOCK_TOLERANCE PORT_CLOCK_REACH PORT_CLOCK_TOLERANCE CTS_TOOL_ARGS TREE_HOOK PORT_REPAIR_ARGS WIRING_HOOK
 export MIN_CLOCK_LAYER ROUTE_ADJUSTMENT ROUTE_ITERATIONS RCX_RULES FILL_CELLS
 
-.PHONY: FORCE synth floorplan pdn scan_swap place place-ci stitch detail_place image
+.PHONY: FORCE synth floorplan pdn scan_swap place place-ci spares stitch detail_place image
 .PHONY: cts cts_repair global_route detail_route eco final gds views routed-image unit-image
-.PHONY: clock-report clock-report-shift equivalence-final four-state scan-shift power vt-share utilization signoff-run signoff signoff-frozen
+.PHONY: clock-report clock-report-shift equivalence-final four-state scan-shift power vt-share utilization signoff-run signoff
 .PHONY: bench early early-ci equivalence check-floorplan ci ci-function ci-eco-function ci-flow clean-flow
 
 # Stage keys: each holds the hash of the stage's files, its settings and
@@ -42,6 +43,7 @@ FLOORPLAN_VARS = $(LAYOUT_VARS) SITE TRACKS TAP_CELL TAP_DISTANCE CORE_UTILIZATI
   CORE_WIDTH CORE_HEIGHT MACRO_HALO PAIR_CHANNEL TABLE_CHANNEL PIN_LAYER NORTH_PIN_SPAN M5_PITCH M5_OFFSET
 PDN_VARS = $(LAYOUT_VARS) MACRO_HALO M5_PITCH M5_OFFSET M6_PITCH M7_PITCH TOP_STRAP_PITCH TOP_STRAP_WIDTH M8_OFFSET M9_OFFSET
 PLACE_VARS = $(LAYOUT_VARS) PLACE_DENSITY MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER
+SPARE_VARS = $(LAYOUT_VARS) MACRO_HALO SPARE_PITCH SPARE_ROW_WIDTH SPARE_CHANNEL_ISLANDS SPARE_GRID_MACRO SPARE_GATED_UNITS
 STITCH_VARS = $(LAYOUT_VARS) CORE_CHAINS CFG_CHAINS
 TREE_VARS = $(LAYOUT_VARS) FAST_LIBS MIN_SIGNAL_LAYER MAX_SIGNAL_LAYER SETUP_MARGIN HOLD_MARGIN ECO_HOLD_MARGIN HOLD_CELLS
 CTS_VARS = $(TREE_VARS) CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW CTS_MAX_SLEW CTS_TOOL_ARGS TREE_HOOK
@@ -66,7 +68,10 @@ $(KEYS)/scan_swap.key: $(KEYS)/pdn.key FORCE
 $(KEYS)/place.key: $(KEYS)/scan_swap.key FORCE
 	@$(call stage_key,$(PLACE_VARS)) $@ $< $(FUNC_SDC) flow/common.tcl flow/place.tcl
 
-$(KEYS)/stitch.key: $(KEYS)/place.key FORCE
+$(KEYS)/spares.key: $(KEYS)/place.key FORCE
+	@$(call stage_key,$(SPARE_VARS)) $@ $< flow/common.tcl flow/spares.tcl $(SPARE_TABLE)
+
+$(KEYS)/stitch.key: $(KEYS)/spares.key FORCE
 	@$(call stage_key,$(STITCH_VARS)) $@ $< $(RTL_FILES) flow/common.tcl flow/stitch.tcl scripts/reset_flops.py
 
 $(KEYS)/detail_place.key: $(KEYS)/stitch.key FORCE
@@ -76,7 +81,7 @@ $(KEYS)/cts.key: $(KEYS)/detail_place.key FORCE
 	@$(call stage_key,$(CTS_VARS)) $@ $< $(TREE_SCRIPTS) flow/cts.tcl $(TREE_HOOK)
 
 $(KEYS)/cts_repair.key: $(KEYS)/cts.key FORCE
-	@$(call stage_key,$(TREE_VARS) SRAM_CLOCK_BUFFERS SRAM_CLOCK_REACH SRAM_CLOCK_TOLERANCE) $@ $< $(TREE_SCRIPTS) flow/sram_clock.tcl flow/cts_repair.tcl
+	@$(call stage_key,$(TREE_VARS) SRAM_CLOCK_BUFFERS SRAM_CLOCK_REACH SRAM_CLOCK_TOLERANCE PORT_CLOCK_REACH PORT_CLOCK_TOLERANCE) $@ $< $(TREE_SCRIPTS) flow/sram_clock.tcl flow/port_clock.tcl flow/cts_repair.tcl
 
 $(KEYS)/global_route.key: $(KEYS)/cts_repair.key FORCE
 	@$(call stage_key,$(ROUTE_VARS)) $@ $< $(TREE_SCRIPTS) flow/global_route.tcl
@@ -87,8 +92,21 @@ $(KEYS)/detail_route.key: $(KEYS)/global_route.key FORCE
 $(KEYS)/eco.key: $(KEYS)/detail_route.key FORCE
 	@$(call stage_key,$(ROUTE_VARS) SCAN_ENABLE_REPAIR_ARGS) $@ $< $(TREE_SCRIPTS) flow/eco.tcl
 
-$(KEYS)/final.key: $(KEYS)/eco.key FORCE
-	@$(call stage_key,$(FINAL_VARS)) $@ $< $(TREE_SCRIPTS) flow/final.tcl
+# Repair round on sign-off's parasitics of the routed layout. Sign-off
+# extracts and times the layout before the round, which then repairs hold
+# and setup on those wires and routes what it changed.
+ROUND_HOLD_MARGIN = 10
+ROUND_SETUP_MARGIN = 30
+ROUND_SKEW_BUFFER = BUFx2_ASAP7_75t_L
+ROUND_SIGNOFF_JOBS = 8
+ROUND_FAST_SPEF = FF.spef
+ROUND_VARS = $(ROUTE_VARS) SCAN_ENABLE_REPAIR_ARGS ROUND_HOLD_MARGIN ROUND_SETUP_MARGIN ROUND_SKEW_BUFFER HOLD_CELLS ROUND_AREA_PER_PERIOD
+$(KEYS)/round1.key: $(KEYS)/eco.key FORCE
+	@$(call stage_key,$(ROUND_VARS)) $@ $< $(TREE_SCRIPTS) flow/signoff_round.tcl $(ROUND_HOOK)
+
+FINAL_START = 12_round1
+$(KEYS)/final.key: $(KEYS)/round1.key FORCE
+	@$(call stage_key,$(FINAL_VARS) FINAL_START) $@ $< $(TREE_SCRIPTS) flow/final.tcl
 
 $(KEYS)/gds.key: $(KEYS)/final.key FORCE
 	@$(call stage_key,$(GDS_VARS)) $@ $< scripts/def_to_gds.py
@@ -119,8 +137,11 @@ $(BUILD)/4_scan_swap.odb: $(KEYS)/scan_swap.key | $(BUILD)/3_pdn.odb
 $(BUILD)/5_place.odb: $(KEYS)/place.key | $(BUILD)/4_scan_swap.odb
 	$(call run_layout,flow/place.tcl,place)
 
+$(BUILD)/5_spares.odb: $(KEYS)/spares.key | $(BUILD)/5_place.odb
+	$(call run_layout,flow/spares.tcl,spares)
+
 # Chains end on flops with a reset, which the RTL names.
-$(BUILD)/6_stitch.odb: $(KEYS)/stitch.key | $(BUILD)/5_place.odb
+$(BUILD)/6_stitch.odb: $(KEYS)/stitch.key | $(BUILD)/5_spares.odb
 	python3 scripts/reset_flops.py $(DESIGN_JSON) $(DESIGN_TOP) $(BUILD)/5_place.v $(BUILD)/reports/reset_flops.txt
 	RESET_FLOPS=$(BUILD)/reports/reset_flops.txt $(call run_layout,flow/stitch.tcl,stitch)
 
@@ -142,8 +163,20 @@ $(BUILD)/11_detail_route.odb: $(KEYS)/detail_route.key | $(BUILD)/10_global_rout
 $(BUILD)/12_eco.odb: $(KEYS)/eco.key | $(BUILD)/11_detail_route.odb
 	$(call run_layout,flow/eco.tcl,eco)
 
-$(BUILD)/13_final.odb: $(KEYS)/final.key | $(BUILD)/12_eco.odb
-	$(call run_layout,flow/final.tcl,final)
+# sign-off's parasitics and slack of the layout before the round
+$(BUILD)/signoff_round1/parasitics/SS.spef: $(KEYS)/eco.key | $(BUILD)/12_eco.odb
+	@echo "round1: sign-off's parasitics and slack of 12_eco"
+	signoff run $(SIGNOFF_CONFIG) --only slack -D layout=12_eco -j $(ROUND_SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff_round1 > $(BUILD)/logs/signoff_round1.log 2>&1 || true
+	tail -n 3 $(BUILD)/logs/signoff_round1.log
+	@test -s $@ || { echo "round1: sign-off wrote no parasitics"; exit 1; }
+
+$(BUILD)/12_round1.odb: $(KEYS)/round1.key $(BUILD)/signoff_round1/parasitics/SS.spef
+	ROUND=round1 ROUND_START=12_eco ROUND_SPEF_SLOW=$(BUILD)/signoff_round1/parasitics/SS.spef \
+	  ROUND_SPEF_FAST=$(BUILD)/signoff_round1/parasitics/$(ROUND_FAST_SPEF) $(call run_layout,flow/signoff_round.tcl,round1)
+
+$(BUILD)/13_final.odb: $(KEYS)/final.key | $(BUILD)/12_round1.odb
+	FINAL_START=$(FINAL_START) $(call run_layout,flow/final.tcl,final)
 
 # GDS of the final DEF with the cells' layouts
 $(BUILD)/final.gds: $(KEYS)/gds.key | $(BUILD)/13_final.odb
@@ -176,11 +209,10 @@ $(VIEWS)/%_pins.csv: $(KEYS)/physical_views.key | $(BUILD)/13_final.odb
 	@mkdir -p $(VIEWS)
 	python3 scripts/pin_tables.py --edge $* --order $(PIN_ORDER_$*) $(BUILD)/final.def $@
 
-# Copy the built views into views/release_1.1/, where they are committed.
-# Sign-off's rebuilt check compares the two. The hand-off views in views/
-# are those of the ECO's layout.
+# Copy the built views into views/, where they are committed. Sign-off's
+# rebuilt check compares the two.
 views-commit: views
-	cp $(addprefix $(VIEWS)/,$(VIEW_FILES)) views/release_1.1/
+	cp $(addprefix $(VIEWS)/,$(VIEW_FILES)) views/
 
 # Liberty views against flat timing at the ports: the flat layout in the
 # router's timer, the view alone in OpenSTA, one corner at a time
@@ -206,6 +238,7 @@ floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 scan_swap: $(BUILD)/4_scan_swap.odb
 place place-ci: $(BUILD)/5_place.odb
+spares: $(BUILD)/5_spares.odb
 stitch: $(BUILD)/6_stitch.odb
 detail_place: $(BUILD)/7_detail_place.odb
 cts: $(BUILD)/8_cts.odb
@@ -213,6 +246,7 @@ cts_repair: $(BUILD)/9_cts_repair.odb
 global_route: $(BUILD)/10_global_route.odb
 detail_route: $(BUILD)/11_detail_route.odb
 eco: $(BUILD)/12_eco.odb
+round1: $(BUILD)/12_round1.odb
 final: $(BUILD)/13_final.odb
 gds: $(BUILD)/final.gds
 views: $(BUILD)/final.gds $(addprefix $(VIEWS)/,$(VIEW_FILES))
@@ -230,6 +264,12 @@ unit-image: $(BUILD)/placed_units.png
 $(BUILD)/placed_units.png: $(BUILD)/7_detail_place.odb scripts/unit_image.py
 	python3 scripts/unit_image.py $(BUILD)/7_detail_place.def $@ $(CELL_LEFS) $(MACRO_LEFS) 2>&1 | tee $(BUILD)/logs/unit_image.log
 
+# picture of the final layout with the spare-cell islands in red
+.PHONY: spare-image
+spare-image: $(BUILD)/spare_islands.png
+$(BUILD)/spare_islands.png: $(BUILD)/13_final.odb scripts/unit_image.py
+	python3 scripts/unit_image.py $(BUILD)/final.def $@ $(CELL_LEFS) $(MACRO_LEFS) --mark-spares 2>&1 | tee $(BUILD)/logs/spare_image.log
+
 # picture of the routed layout with its signal wires
 routed-image: $(BUILD)/routed.png
 $(BUILD)/routed.png: $(BUILD)/13_final.odb flow/image.tcl scripts/shrink_png.py
@@ -237,16 +277,31 @@ $(BUILD)/routed.png: $(BUILD)/13_final.odb flow/image.tcl scripts/shrink_png.py
 	  openroad -no_splash -exit flow/image.tcl 2>&1 | tee $(BUILD)/logs/routed_image.log
 	python3 scripts/shrink_png.py $(BUILD)/routed_full.png $@ 2
 
-# testbench on the RTL
+# Testbench on the RTL with release 1.2's cases. The locked Verilator
+# script runs only release 1.1's cases, so the simulator runs these.
 bench:
-	tb/run_verilator.sh
+	tools/simulator.sh
+
+# the committed cases against the model
+.PHONY: cases-check
+cases-check:
+	rm -rf $(BUILD)/cases
+	python3 model/gen_cases.py --cases $(BUILD)/cases > /dev/null
+	@status=0; for folder in $(BUILD)/cases/*; do \
+	  if diff -r -q $$folder tests/cases/$$(basename $$folder) > /dev/null; then \
+	    echo "cases: $$(basename $$folder) equal"; \
+	  else \
+	    echo "cases: $$(basename $$folder) DIFFERS from the model"; status=1; \
+	  fi; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "cases: FAIL"; exit 1; fi; echo "cases: PASS"
 
 # sign-off's early checks on the placed design, and on the one that CI places
 early: $(BUILD)/7_detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/7_detail_place.def
 
-early-ci: $(BUILD)/5_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_place.def
+early-ci: $(BUILD)/5_spares.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_spares.def
 
 # equivalence of the last netlist of the flow with the RTL
 LAST_STAGE = 7_detail_place
@@ -278,7 +333,7 @@ scan-shift: $(BUILD)/13_final.odb
 
 power: $(BUILD)/13_final.odb
 	@test -x scripts/power/measure.sh || { echo "power: scripts/power/measure.sh is missing"; exit 1; }
-	scripts/power/measure.sh --netlist $(BUILD)/final.v --spef $(BUILD)/final.spef
+	scripts/power/measure.sh --netlist $(BUILD)/final.v --spef $(BUILD)/final.spef --case-prefix eco_
 
 # power by unit, group and corner, the SRAMs and the clock gating, on the
 # final layout
@@ -286,6 +341,24 @@ power: $(BUILD)/13_final.odb
 power-analysis: $(BUILD)/13_final.odb
 	scripts/power/analysis.sh --netlist $(BUILD)/final.v --spef $(BUILD)/final.spef \
 	  --work build/power_analysis --report $(BUILD)/reports/power_analysis.txt
+
+# spare-cell islands against their table, on the final layout and, in CI,
+# on the stitched placement
+SPARE_CHECK = python3 scripts/check_spares.py --table $(SPARE_TABLE) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+.PHONY: spares-check spares-check-placed built-spares
+spares-check: $(BUILD)/13_final.odb
+	$(MAKE) built-spares
+
+spares-check-placed: $(BUILD)/6_stitch.odb
+	$(SPARE_CHECK) --report $(BUILD)/reports/spares_placed.txt $(BUILD)/6_stitch.def
+
+built-spares:
+	$(SPARE_CHECK) --report $(BUILD)/reports/spares_check.txt $(BUILD)/final.def
+
+# island table of the physical design document, from the final layout
+.PHONY: spare-table
+spare-table: $(BUILD)/13_final.odb
+	$(SPARE_CHECK) --report $(BUILD)/reports/spares_check.txt --island-table doc/spare_islands.rst $(BUILD)/final.def
 
 vt-share: $(BUILD)/13_final.odb
 	@test -f scripts/vt_share.py || { echo "vt-share: scripts/vt_share.py is missing"; exit 1; }
@@ -306,12 +379,12 @@ signoff-run: views
 	@test -f $(POWER_WORK)/idle.json || $(MAKE) power
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
-# Release 1.1, the frozen layout, from its sources to GDS, the project's
-# own checks, and sign-off at the release bars. The own checks come first,
+# The layout from its sources to GDS, the project's own checks, and
+# sign-off at the release bars. The own checks come first,
 # because sign-off's faults check plants its faults in their outputs. Every
 # check runs even if one before it fails, and the target fails if any did.
-OWN_CHECKS = power clock-report clock-report-shift equivalence-final four-state scan-shift vt-share utilization gating
-signoff-frozen: views
+OWN_CHECKS = power clock-report clock-report-shift equivalence-final four-state scan-shift spares-check vt-share utilization gating
+signoff: views
 	@status=0; \
 	for check in $(OWN_CHECKS); do \
 	  echo "signoff: $$check"; \
@@ -321,21 +394,15 @@ signoff-frozen: views
 	$(MAKE) signoff-run SIGNOFF_FLAGS=--release || { echo "signoff: sign-off release run failed"; status=1; }; \
 	exit $$status
 
-# Release 1.2: the frozen layout rebuilt, the functional ECO laid onto it,
-# the own checks on the ECO's layout, and its sign-off at the release bars.
-signoff: functional-eco-views
-	@status=0; \
-	echo "signoff: own checks on the ECO's layout"; \
-	$(MAKE) functional-eco-checks || status=1; \
-	echo "signoff: sign-off release run of the ECO"; \
-	$(MAKE) functional-eco-signoff-run FECO_SIGNOFF_FLAGS=--release || { echo "signoff: sign-off release run failed"; status=1; }; \
-	exit $$status
-
 # clock gating test on the bench's traffic; it names no stage, so that
 # sign-off's faults check can run it in a copy of the project
-.PHONY: gating
+.PHONY: gating unit-back-end
 gating:
 	tests/gating/run.sh
+
+# back-end unit test at 4, 8 and 12 lanes
+unit-back-end:
+	python3 tests/unit/back_end/run.py --build $(CURDIR)/build/back_end
 
 # worst paths of the final layout, one session for each corner and mode,
 # with every endpoint's slack for the comparison with sign-off
@@ -355,25 +422,22 @@ timing-gap: worst-paths
 	python3 scripts/timing_gap.py $(BUILD) $(SIGNOFF_OUT)
 
 # continuous integration
-# The sign-off function checks of release 1.1 and of the ECO of release 1.2
-# and the flow run side by side, four cores, four and eight, so that CI
-# stays near its time budget.
+# The sign-off function checks and the flow run side by side, on four
+# cores and eight, so that CI stays near its time budget.
 CI_SIGNOFF_JOBS = 4
 ci:
-	$(MAKE) -j 3 ci-function ci-eco-function ci-flow
+	$(MAKE) -j 2 ci-function ci-flow
 
 ci-function:
+	$(MAKE) cases-check
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(CI_SIGNOFF_JOBS) --out $(BUILD)/signoff_ci
-
-ci-eco-function:
-	$(MAKE) functional-eco-source
-	signoff run $(FECO_CONFIG) --only lock,design,bench,mutants,coverage -j $(CI_SIGNOFF_JOBS) --out $(FECO_DIR)/signoff_ci
 
 ci-flow:
 	$(MAKE) place-ci
-	$(MAKE) equivalence LAST_STAGE=5_place
+	$(MAKE) spares-check-placed
+	$(MAKE) equivalence LAST_STAGE=5_spares
 	$(MAKE) early-ci
-	$(MAKE) check-floorplan LAST_STAGE=5_place
+	$(MAKE) check-floorplan LAST_STAGE=5_spares
 
 clean-flow:
 	rm -rf $(BUILD)
@@ -406,6 +470,6 @@ built-scan-shift:
 built-four-state:
 	tests/four_state/run.sh --netlist $(BUILD)/final.v
 
-# functional ECO of release 1.2
+# functional ECO tools for a change that the spare cells can't carry
 include eco/functional_eco.mk
 include eco/function.mk

@@ -71,6 +71,18 @@ M9_OFFSET = 10.0
 PLACE_DENSITY = 0.62
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASR* DFFL* DHL* DLL* SDFL*
 
+# spare-cell islands
+# A grid at most 30 um apart over the band and the north centre, and three
+# islands on each channel of the SRAM row. Gated spare flops hang only behind
+# unit gates that open in reset: those of sdft and grid_buf stay closed
+# until their first job.
+SPARE_TABLE = flow/spare_island.csv
+SPARE_PITCH = 30
+SPARE_ROW_WIDTH = 3.5
+SPARE_CHANNEL_ISLANDS = 3
+SPARE_GRID_MACRO = fakeram_256x128
+SPARE_GATED_UNITS = u_rb_seq u_cs_xform u_cov_acc u_whiten u_mac_array u_chol u_glrt u_res_port u_grid_wr u_cfg_regs
+
 # scan
 CORE_CHAINS = 8
 CFG_CHAINS = 1
@@ -98,6 +110,14 @@ CTS_MAX_SLEW = 60
 SRAM_CLOCK_BUFFERS = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 SRAM_CLOCK_REACH = 200
 SRAM_CLOCK_TOLERANCE = 12
+
+# port register clocks
+# A port register further than the tolerance (ps) from its clock's mean
+# latency moves to the tree net within reach (um) that brings it nearest.
+# The clock report allows 44.5 ps after routing, which moved such pins by
+# up to 5 ps on run r19.
+PORT_CLOCK_TOLERANCE = 30
+PORT_CLOCK_REACH = 60
 
 # repair margins (ps)
 # On run r09 sign-off's extraction timed every setup endpoint near the limit

@@ -2,6 +2,7 @@
 
 source flow/common_cts.tcl
 source flow/sram_clock.tcl
+source flow/port_clock.tcl
 open_corners 8_cts
 read_tree_constraints
 set_wire_rc -clock -layer M5
@@ -11,6 +12,10 @@ estimate_parasitics -placement
 # set each SRAM clock branch to its clock's mean register latency
 set reach [expr {round($::env(SRAM_CLOCK_REACH) * [[ord::get_db_block] getDbUnitsPerMicron])}]
 tune_sram_clocks $::env(SRAM_CLOCK_BUFFERS) $reach $::env(SRAM_CLOCK_TOLERANCE)
+
+# bring each port register near its clock's mean latency
+set reach [expr {round($::env(PORT_CLOCK_REACH) * [[ord::get_db_block] getDbUnitsPerMicron])}]
+tune_port_clocks $reach $::env(PORT_CLOCK_TOLERANCE)
 
 # repair setup, then hold at both corners
 report_corners cts_repair

@@ -110,3 +110,4 @@ report_checks -path_delay min -group_path_count 10 >> $report
 
 check_supplies
 save_stage 12_eco
+write_def $::build/12_eco.def

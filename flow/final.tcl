@@ -1,7 +1,7 @@
 # Fillers and the final layout
 
 source flow/common_cts.tcl
-open_corners 12_eco
+open_corners $::env(FINAL_START)
 
 # fill the rows
 filler_placement $::env(FILL_CELLS)

@@ -1,7 +1,7 @@
 # Scan stitching by placement
 
 source flow/common.tcl
-open_stage 5_place
+open_stage 5_spares
 
 set block [ord::get_db_block]
 
@@ -260,11 +260,12 @@ close $log
 puts "stitch: $hops buffers on hops over [expr {$hop_limit / [$block getDbUnitsPerMicron]}] um"
 
 # Remove the tie cells and buffers that drive nothing now, with their nets.
+# Spare cells drive nothing by design, so the sweep passes them by.
 set removed 1
 while {$removed} {
   set removed 0
   foreach inst [$block getInsts] {
-    if {![regexp {^(TIE|BUF|HB)} [[$inst getMaster] getName]]} {
+    if {![regexp {^(TIE|BUF|HB)} [[$inst getMaster] getName]] || [$inst isDoNotTouch] || [string match spare_* [$inst getName]]} {
       continue
     }
     set output ""
@@ -285,3 +286,4 @@ while {$removed} {
 
 check_supplies 0
 save_stage 6_stitch
+write_def $::build/6_stitch.def

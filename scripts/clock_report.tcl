@@ -72,7 +72,17 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
-puts "clock_report: [dict size $port_pins] port registers, [dict size $macro_pins] SRAM clock pins, [dict size $gate_pins] clock gates at ports"
+
+# list the spare flops, which time only their scan paths and so are listed
+# by clock without a limit
+set spare_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_*_flop_* [$inst getName]]} {
+    set name "[$inst getName]/CLK"
+    dict set spare_pins $name [get_pins $name]
+  }
+}
+puts "clock_report: [dict size $port_pins] port registers, [dict size $macro_pins] SRAM clock pins, [dict size $gate_pins] clock gates at ports, [dict size $spare_pins] spare flops"
 
 # Take the mean latency of every register of each clock at each corner,
 # leaving out clock gates and SRAMs as the port budgets do.
@@ -125,7 +135,8 @@ puts $file ""
 puts $file [format "%-6s %-6s %-8s %9s %9s  %s" kind corner clock "ps" "off ps" pin]
 set misses 0
 set checked 0
-foreach {kind pins} [list port $port_pins sram $macro_pins gate $gate_pins] {
+set spare_clocks {}
+foreach {kind pins} [list port $port_pins sram $macro_pins gate $gate_pins spare $spare_pins] {
   dict for {name pin} $pins {
     foreach corner $corners {
       set found [latency $pin $corner]
@@ -137,16 +148,24 @@ foreach {kind pins} [list port $port_pins sram $macro_pins gate $gate_pins] {
       lassign $found clock value
       set off [expr {$value - [dict get $sums "$clock $corner mean"]}]
       set verdict ""
-      if {$kind ne "gate" && abs($off) > [dict get $limits $clock]} {
+      if {$kind in {port sram} && abs($off) > [dict get $limits $clock]} {
         set verdict "  MISS"
         incr misses
       }
-      if {$kind ne "gate"} {
+      if {$kind in {port sram}} {
         incr checked
+      }
+      if {$kind eq "spare"} {
+        dict incr spare_clocks "$clock $corner"
       }
       puts $file [format "%-6s %-6s %-8s %9.1f %9.1f  %s%s" $kind $corner $clock $value $off $name $verdict]
     }
   }
+}
+puts $file ""
+puts $file [format "%-8s %-6s %12s" clock corner "spare flops"]
+foreach key [lsort [dict keys $spare_clocks]] {
+  puts $file [format "%-8s %-6s %12d" {*}$key [dict get $spare_clocks $key]]
 }
 close $file
 
@@ -159,6 +178,9 @@ foreach line $lines {
   if {[string match *MISS* $line]} {
     puts $line
   }
+}
+foreach key [lsort [dict keys $spare_clocks]] {
+  puts "clock_report: [dict get $spare_clocks $key] spare flops on [lindex $key 0] at [lindex $key 1]"
 }
 puts "clock_report: $checked pins checked, $misses outside the limit, details in $output"
 if {$misses} {

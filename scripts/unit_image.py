@@ -290,6 +290,8 @@ def main():
     parser.add_argument("--pitch", type=float, default=0.5, help="microns per pixel")
     parser.add_argument("--mark-new", metavar="START_DEF",
                         help="draw every cell in grey, and those that START_DEF lacks or holds with another master in colour")
+    parser.add_argument("--mark-spares", action="store_true",
+                        help="draw every cell in grey, and a red box around each spare-cell island")
     options = parser.parse_args()
 
     # read the views and the layout
@@ -330,6 +332,18 @@ def main():
         print(f"unit_image: against {options.mark_new}, {counts[(220, 0, 0)]} new cells in red and "
               f"{counts[(0, 70, 230)]} cells of another master in blue")
 
+    # Spare islands are a few um across, so each gets a solid box 2 um
+    # wider on every side than its cells.
+    islands = {}
+    if options.mark_spares:
+        for name, (master, x, y, orient) in cells.items():
+            if name.startswith("spare_"):
+                box = footprint(master, x, y, orient, sizes)
+                island = islands.setdefault(name.split("_")[1], list(box))
+                island[:] = [min(island[0], box[0]), min(island[1], box[1]), max(island[2], box[2]), max(island[3], box[3])]
+        print(f"unit_image: {len(islands)} spare-cell islands in red")
+    grey = options.mark_new or options.mark_spares
+
     # draw the cells, then the macros over them
     canvas = Canvas(die, options.pitch)
     macros = []
@@ -337,7 +351,7 @@ def main():
         box = footprint(master, x, y, orient, sizes)
         if master in blocks:
             macros.append((box, drawn[name]))
-        elif options.mark_new:
+        elif grey:
             if name not in marks:
                 canvas.cover(box, (200, 200, 200))
         else:
@@ -349,6 +363,8 @@ def main():
     for box, unit in macros:
         colour = colours[unit]
         canvas.fill(box, tuple((value + 255) // 2 for value in colour), tuple(value // 2 for value in colour))
+    for box in islands.values():
+        canvas.fill((box[0] - 2, box[1] - 2, box[2] + 2, box[3] + 2), (220, 0, 0), (120, 0, 0))
     canvas.outline((0, 0, 0))
 
     write_png(options.png_file, canvas)

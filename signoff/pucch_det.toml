@@ -6,9 +6,14 @@ design = "design.json"
 # give every tool twice its usual time at this size
 patience = 2
 
+# The repair round reads sign-off's parasitics of the routed layout before
+# it: -D layout=NAME names a DEF of the build folder.
+[vars]
+layout = "final"
+
 [files]
 synth = "build/flow/synth/synth.v"
-def = "build/flow/final.def"
+def = "build/flow/$layout.def"
 gds = "build/flow/final.gds"
 
 # modes
@@ -91,34 +96,44 @@ mode = "func"
 sources.VDD = [["M9", 15.760, 25.760], ["M9", 15.760, 65.760], ["M9", 15.760, 105.760], ["M9", 15.760, 145.760], ["M9", 15.760, 185.760], ["M9", 55.760, 25.760], ["M9", 55.760, 65.760], ["M9", 55.760, 105.760], ["M9", 55.760, 145.760], ["M9", 55.760, 185.760], ["M9", 95.760, 25.760], ["M9", 95.760, 65.760], ["M9", 95.760, 105.760], ["M9", 95.760, 145.760], ["M9", 95.760, 185.760], ["M9", 135.760, 25.760], ["M9", 135.760, 65.760], ["M9", 135.760, 105.760], ["M9", 135.760, 145.760], ["M9", 135.760, 185.760], ["M9", 175.760, 25.760], ["M9", 175.760, 65.760], ["M9", 175.760, 105.760], ["M9", 175.760, 145.760], ["M9", 175.760, 185.760], ["M9", 215.760, 25.760], ["M9", 215.760, 65.760], ["M9", 215.760, 105.760], ["M9", 215.760, 145.760], ["M9", 215.760, 185.760], ["M9", 255.760, 25.760], ["M9", 255.760, 65.760], ["M9", 255.760, 105.760], ["M9", 255.760, 145.760], ["M9", 255.760, 185.760], ["M9", 295.760, 25.760], ["M9", 295.760, 65.760], ["M9", 295.760, 105.760], ["M9", 295.760, 145.760], ["M9", 295.760, 185.760]]
 sources.VSS = [["M9", 12.160, 22.160], ["M9", 12.160, 62.160], ["M9", 12.160, 102.160], ["M9", 12.160, 142.160], ["M9", 12.160, 182.160], ["M9", 52.160, 22.160], ["M9", 52.160, 62.160], ["M9", 52.160, 102.160], ["M9", 52.160, 142.160], ["M9", 52.160, 182.160], ["M9", 92.160, 22.160], ["M9", 92.160, 62.160], ["M9", 92.160, 102.160], ["M9", 92.160, 142.160], ["M9", 92.160, 182.160], ["M9", 132.160, 22.160], ["M9", 132.160, 62.160], ["M9", 132.160, 102.160], ["M9", 132.160, 142.160], ["M9", 132.160, 182.160], ["M9", 172.160, 22.160], ["M9", 172.160, 62.160], ["M9", 172.160, 102.160], ["M9", 172.160, 142.160], ["M9", 172.160, 182.160], ["M9", 212.160, 22.160], ["M9", 212.160, 62.160], ["M9", 212.160, 102.160], ["M9", 212.160, 142.160], ["M9", 212.160, 182.160], ["M9", 252.160, 22.160], ["M9", 252.160, 62.160], ["M9", 252.160, 102.160], ["M9", 252.160, 142.160], ["M9", 252.160, 182.160], ["M9", 292.160, 22.160], ["M9", 292.160, 62.160], ["M9", 292.160, 102.160], ["M9", 292.160, 142.160], ["M9", 292.160, 182.160]]
 
-# views of release 1.1, committed in views/release_1.1/ and built by make views
+# hand-off views, committed in views/ and built by make views
 [[rebuilt]]
-committed = "views/release_1.1/pucch_det.lef"
+committed = "views/pucch_det.lef"
 built = "build/flow/views/pucch_det.lef"
 
 [[rebuilt]]
-committed = "views/release_1.1/pucch_det_slow.lib"
+committed = "views/pucch_det_slow.lib"
 built = "build/flow/views/pucch_det_slow.lib"
 
 [[rebuilt]]
-committed = "views/release_1.1/pucch_det_fast.lib"
+committed = "views/pucch_det_fast.lib"
 built = "build/flow/views/pucch_det_fast.lib"
 
 [[rebuilt]]
-committed = "views/release_1.1/pucch_det_func.sdc"
+committed = "views/pucch_det_func.sdc"
 built = "build/flow/views/pucch_det_func.sdc"
 
 [[rebuilt]]
-committed = "views/release_1.1/pucch_det_shift.sdc"
+committed = "views/pucch_det_shift.sdc"
 built = "build/flow/views/pucch_det_shift.sdc"
 
 [[rebuilt]]
-committed = "views/release_1.1/south_pins.csv"
+committed = "views/south_pins.csv"
 built = "build/flow/views/south_pins.csv"
 
 [[rebuilt]]
-committed = "views/release_1.1/north_pins.csv"
+committed = "views/north_pins.csv"
 built = "build/flow/views/north_pins.csv"
+
+# setup at SS and hold at FF, both modes, no worse than the sign-off of
+# release 1.2 (+26.6 ps and +8.8 ps)
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.026572
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.008816
 
 # faults of the project's own checks
 # Each damages a file of the last flow run in the copy and runs the check
@@ -170,6 +185,22 @@ name = "idle_srams_clocked"
 build = "python3 tests/faults/idle_sram_power.py build/power/idle.json"
 command = "make built-power-ratios"
 says = "ratios: FAIL idle with SRAMs is"
+
+# a spare cell taken out of its island, caught by the spare check
+[[fault]]
+name = "spare_buffer_removed"
+build = "python3 tests/faults/remove_spare.py build/flow/final.def"
+command = "make built-spares"
+says = "spares: FAIL"
+needs = ["build/flow/final.def"]
+
+# a surviving mutant of the sign-off draw in the whitening sums, caught by
+# the back-end unit test's RBs whose sums sit at a rounding point
+[[fault]]
+name = "mutant_8"
+patch = "tests/mutants/back_end/8.patch"
+command = "make unit-back-end"
+says = "FAIL 4 lanes, rounding set"
 
 # surviving mutants of the sign-off draw, each caught by the clock gating test
 [[fault]]
