@@ -21,7 +21,7 @@ runs=(
   "+test=eco_random +seed=7"
 )
 
-# Pick runs by name, for example: tools/simulator.sh eco_workload eco_errors
+# Pick runs by name without the prefix, for example: tools/simulator.sh workload errors
 if [ $# -gt 0 ]; then
   selected=()
   for name in "$@"; do
