@@ -339,8 +339,9 @@ power: $(BUILD)/13_final.odb
 # final layout
 .PHONY: power-analysis
 power-analysis: $(BUILD)/13_final.odb
+	@test -f $(POWER_WORK)/idle.saif || $(MAKE) power
 	scripts/power/analysis.sh --netlist $(BUILD)/final.v --spef $(BUILD)/final.spef \
-	  --work build/power_analysis --report $(BUILD)/reports/power_analysis.txt
+	  --work build/power_analysis --report $(BUILD)/reports/power_analysis.txt --activity $(POWER_WORK)
 
 # spare-cell islands against their table, on the final layout and, in CI,
 # on the stitched placement

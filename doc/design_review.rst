@@ -248,12 +248,13 @@ functional mode still holds it at 0.
 Review of release 1.2
 ---------------------
 
-Release 1.2 adds a sample exponent to the back end (see the specification,
+Release 1.2 added a sample exponent to the back end (see the specification,
 section Arithmetic), made as a functional ECO on the routed database of
-release 1.1. The change was reviewed in the same way, by reading only, from
-the requirements, the plan and the released RTL, model, back-end unit test,
-the flow's ECO stage and the run record of release 1.1. The model's proposal
-was run, and no flow. The review found three more cases.
+release 1.1. The sources of release 2.0 carry the change. It was reviewed in
+the same way, by reading only, from the requirements, the plan and the
+released RTL, model, back-end unit test, the flow's ECO stage and the run
+record of release 1.1. The model's proposal was run, and no flow. The review
+found three more cases, which the table gives as they stood for the ECO.
 
 .. list-table::
    :header-rows: 1
@@ -277,9 +278,11 @@ was run, and no flow. The review found three more cases.
      - The patched model generates the ECO's cases into new folders
        ``tests/cases/eco_*`` beside the locked ones, and the ECO's design
        file runs the unchanged testbench on them with the patched RTL. The
-       cases and testbench of release 1.1 stay locked.
-     - the twelve ``eco_*`` runs of the unchanged testbench on the patched
-       RTL, with the release 1.1 runs still passing
+       cases and testbench of release 1.1 stay locked. Release 2.0's design
+       description runs the same ``eco_*`` runs on its sources.
+     - the twelve ``eco_*`` runs of the unchanged testbench on the RTL of
+       release 1.2 and of the mainline, and the release 1.1 runs at its
+       release commit
    * - R15
      - ``h`` kept per slot is read after ``whiten`` has moved to the next RB.
        At ``NUM_MULT`` = 4 a task takes 8 cycles, and the last three tasks
@@ -301,9 +304,75 @@ was run, and no flow. The review found three more cases.
        go, and removing fill makes the ``[frozen]`` placement check report
        each removed filler.
      - low
-     - The ECO starts from the routed database before fill (the ECO stage's
-       output) and places fill again after it. The ``[frozen]`` comparison
-       starts from that same database.
+     - The ECO starts from the routed database before fill and places fill
+       again after it. The ``[frozen]`` comparison starts from that same
+       database. For release 1.2 that was the ECO stage's output, and on the
+       mainline it is the output of the repair round ahead of fill.
      - the ECO's run from the database before fill, and the ``[frozen]``
        placement item of its sign-off configuration with only the swept
        cells named as exceptions
+
+Review of release 2.0
+---------------------
+
+Release 2.0 implements release 1.2's function again from the RTL with
+spare-cell islands. Its plan was reviewed by reading only, from the
+requirements, the plan and the flow of release 1.1, before any run. The
+review found four cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R17
+     - Spare flops are stitched into the chains, so the islands exist when
+       the stitch stage runs, and its last loop removes every tie, buffer or
+       delay cell whose output has no load, dont_touch or not. About three
+       cells of each island would go without a message, and a later ECO
+       would find no buffer or delay cell for a hold or slew fix.
+     - high
+     - The islands are made after global placement and before stitching,
+       the stitch stage's sweep skips dont_touch and spare cells, and an
+       own check counts each island's cells by type against the table of
+       the physical design document.
+     - ``make spares-check`` on the final DEF and on the stitched placement
+       in CI, and sign-off's fault that removes a spare buffer (run r19)
+   * - R18
+     - A spare flop behind a unit clock gate can't capture while its unit
+       is idle, so a fix that wakes the unit or holds its gate open can't
+       use it. The register port's unit gate opens only after a write, and
+       the gates of ``sdft`` and ``grid_buf`` stay closed in reset, so a
+       flop behind them stays unknown until the unit's first job.
+     - high
+     - Every island has one flop on the ungated ``core_clk``, each
+       north-centre island one more on the ungated ``cfg_clk``, and the
+       others are behind unit gates that open in reset. The physical design
+       document lists each island's clocks, and the idle power check counts
+       the free-running flops.
+     - the clock report, which lists the spare flops by clock in both
+       modes, the spare check's clock trace, and the idle ratio of run r19
+   * - R19
+     - A regular 30 um grid through channel 0 falls on the SRAMs at the
+       other channels, so channels 1 and 3 get no island and the SRAM
+       write and read registers there lie 40 um or more from one.
+     - low
+     - A column of three islands stands on the centre line of every
+       channel between two grid SRAMs, and the grid covers the rest.
+     - the spare check's largest distance from a standard cell to an
+       island, 20.5 um on run r19
+   * - R20
+     - "Sized for the metal-only ECO" had no sizing case behind it, while
+       release 1.2's change needed 1,020 cells and 22 flops in about
+       4,900 um2, which the islands of one region could never carry.
+     - medium
+     - The physical design document derives the island's contents from the
+       largest metal-only change, about 40 gates and 4 flops within 30 um of
+       any point, which three islands hold, and sends a larger change
+       all-layer with the functional ECO tools.
+     - the physical design document, section Spare cells, and the spare
+       check's count of islands within 30 um of each cell

@@ -348,17 +348,17 @@ RB reads no rows, gives ``hypothesis`` 0 and ``metric`` 0 in each of its
 words, and sets ``MISSING`` once for the RB.
 
 The metric is the statistic of the strongest hypothesis in unsigned fixed
-point with four fraction bits, saturating at 2^32 - 1. In release 1.2 the
-samples of each RB are shifted up by the RB's sample exponent ``h`` before
-they are whitened. ``h`` is the number of sign bits that every sample of the
-RB has to spare, 0 to 7. The metric is then scaled by
+point with four fraction bits, saturating at 2^32 - 1. Since release 1.2
+the samples of each RB are shifted up by the RB's sample exponent ``h``
+before they are whitened. ``h`` is the number of sign bits that every sample
+of the RB has to spare, 0 to 7. The metric is then scaled by
 2^(38 - 2 wexp - b - 2h) in place of 2^(38 - 2 wexp - b), where ``b`` and
 ``wexp`` are the exponents of the RB's covariance and inverse factor. The
-metric keeps its units, so a threshold means the same in both releases. Its
+metric keeps its units, so a threshold means the same as in release 1.1. Its
 low bits can differ from release 1.1, and so can the hypothesis or the
 decision of a UE whose statistics lie close together or near its DTX limit.
 You must therefore take the expected words from the model of the release
-under test. The ports and the word formats are the same in both releases.
+under test. The ports and the word formats are those of release 1.1.
 
 Register port
 -------------

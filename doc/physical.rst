@@ -215,7 +215,7 @@ no unit was fenced.
 .. figure:: placed_units.png
    :width: 100%
 
-   Placed layout of run r15 coloured by unit, SRAMs at the top, south edge
+   Placed layout of run r19 coloured by unit, SRAMs at the top, south edge
    at the bottom. ``scripts/unit_image.py`` counts a logic cell in the unit
    whose registers it drives, because synthesis keeps unit names on
    registers, clock gates and SRAMs only.
@@ -393,40 +393,46 @@ placement as follows:
    them lie 123 to 182 um away (run r13). Left where placement put the
    nearest leaf, the table SRAMs' ``rclk`` arrived 45.7 ps early in run r07,
    beyond the 44.5 ps that the clock report allows (run r10).
+#. The same stage moves the clock pin of every port register that lies more
+   than 30 ps from its clock's mean, at either corner, to the tree net
+   within 60 um that brings it nearest the mean (``flow/port_clock.tcl``).
+   The port budgets count from the mean, and on run r19 the tree left
+   ``u_smp_port.smp_ready`` 54.8 ps late at SS, 50.4 ps after routing.
 #. The constraints are read again with the tree in place, so that the port
    budgets count from the mean clock arrival at the registers, and setup and
    hold are repaired.
 
-.. list-table:: Clock tree of run r15 (final layout, extracted)
+.. list-table:: Clock tree of run r19 (final layout, extracted)
    :header-rows: 1
    :widths: 50 25 25
 
    * - Figure
      - ``core_clk``
      - ``cfg_clk``
-   * - registers
-     - 30,125
-     - 377
+   * - registers, spare flops among them
+     - 30,405 (258)
+     - 403 (26)
    * - mean latency, slow / fast (ps)
-     - 325.2 / 191.8
-     - 142.8 / 82.9
+     - 298.8 / 176.3
+     - 146.3 / 84.6
    * - latency range, slow (ps)
-     - 298.6 to 347.5
-     - 134.4 to 149.2
+     - 262.4 to 358.4
+     - 135.9 to 154.0
    * - port registers from the mean, slow / fast (ps)
-     - -17.0 to +17.2 / -12.7 to +13.7
-     - -8.3 to +1.9 / -5.3 to +0.2
+     - -32.5 to +23.2 / -19.5 to +4.8
+     - -2.1 to +4.9 / -3.5 to +4.0
    * - SRAM clock pins from the mean, slow / fast (ps)
-     - -21.5 to +11.7 / -16.1 to +3.5
-     - +4.8 to +4.9 / -4.3 to -4.1
+     - -35.8 to +22.9 / -25.3 to -0.4
+     - +13.0 to +15.4 / +1.4 to +4.9
 
 The branch step aims every SRAM pin within 12 ps of the mean on placement
-parasitics, and all twelve were within 8.3 ps there. After routing, the
-seven grid SRAMs on taps of 120 um and more arrive 15.5 to 21.5 ps early at
-SS, because the router lays those long branches faster than the M5
-estimate, and the table read clocks 11.5 ps late. All stay well inside the
-44.5 ps that the clock report allows, and the same pins are listed, all
-clocked, in the shift mode (``make clock-report-shift``).
+parasitics. After routing, the grid SRAMs of pair 0 arrive 34.8 and 35.8 ps
+early at SS and those of pair 1 up to 22.9 ps late, because the router lays
+the long branches otherwise than the M5 estimate, and the table read clocks
+about 26 ps early (run r19). All stay inside the 44.5 ps that the clock
+report allows, and the same pins are listed, all clocked, in the shift mode
+(``make clock-report-shift``). The clock report also lists every spare flop
+by clock at both corners.
 
 Most hold repair falls on the scan inputs, where a chain joins flops of
 different gated branches. The HB delay cells, which the platform bars with
@@ -471,14 +477,29 @@ does, with the change allowed right at the clock edge, which the SRAM
 enables and the short branches of its tree missed by up to 105 ps at FF
 (run r13). It notes every cell before the
 repair, takes the wires off every net of a cell that was added, resized or
-moved, and routes these nets again. The final stage then fills the rows with
-decap and filler cells of both thresholds, extracts the parasitics again and
-writes the final layout.
+moved, and routes these nets again.
+
+The flow's own extraction reads setup about 15 ps worse and fast-corner
+hold up to 7 ps better than sign-off's, so the last repair is made on
+sign-off's own parasitics. The round (``flow/signoff_round.tcl``) has
+sign-off extract and time the ECO stage's layout (``signoff run
+signoff/pucch_det.toml --only slack -D layout=12_eco``), reads those
+parasitics at both corners and repairs on them. It first delays the clock of
+every register that misses the 30 ps setup margin where the paths ahead of
+it have at least twice the shortfall in hand, with one buffer on the
+register's clock net. After routing, the sdft rotation registers were
+clocked about 105 ps before the difference registers that feed them, and
+no repair of the logic moved those paths past +19 ps (run r19). It then
+repairs hold to 10 ps, the ``scan_en`` ends in shift, and setup to 30 ps,
+gives each scan enable pin under the hold margin a delay cell of its own,
+and routes what it changed as the ECO stage does. The final stage then
+fills the rows with decap and filler cells of both thresholds, extracts the
+parasitics again and writes the final layout.
 
 .. figure:: routed.png
    :width: 100%
 
-   Routed layout of run r15 with its signal wires on M2 to M7, supply left
+   Routed layout of run r19 with its signal wires on M2 to M7, supply left
    out.
 
 GDS and views
@@ -512,10 +533,9 @@ a layout stops the script.
    * - ``views/south_pins.csv``, ``views/north_pins.csv``
      - Pin order of each edge with direction, layer and position
 
-The files in ``views/`` are those of the ECO's layout of release 1.2, and
-``views/release_1.1/`` holds those of release 1.1. Both are committed, and
-sign-off's rebuilt check holds each to the one that ``make
-functional-eco-views`` or ``make views`` builds. The abstract is written by
+The files in ``views/`` are committed, and sign-off's rebuilt check holds
+each to the one that ``make views`` builds. The views of earlier releases
+are in their release commits. The abstract is written by
 ``flow/abstract.tcl``, which keeps the obstructions on the signal layers
 only, so that the chip grid can reach the straps on M8 and M9. The netlist,
 SPEF and GDS are rebuilt by make and not committed; the release notes give
@@ -527,38 +547,17 @@ times from the wrong corner. The views are written from a copy of
 ``constraints/func.sdc`` without ``set_driving_cell``, to avoid the driving
 cell being counted into every arc from a port.
 
-Functional ECO of release 1.2
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Functional ECO tools
+~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 changes the RTL after closure was paid for, so its change is
-laid onto the routed database of release 1.1 instead of a new flow run. The
-frozen sources and stages still build release 1.1, and
-``eco/functional_eco.mk`` builds the ECO in ``build/functional_eco``:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Target
-     - What you get
-   * - ``make functional-eco-source``
-     - The sources with ``eco/sample_exponent.patch`` applied, in
-       ``build/functional_eco/src``
-   * - ``make functional-eco-synth``
-     - The patched RTL synthesized with the flow's own script and settings
-   * - ``make functional-eco-patch``
-     - The patch: the cells that the database lacks, in
-       ``build/functional_eco/flow/patch.tcl``, with its counts in
-       ``reports/patch.txt``
-   * - ``make functional-eco-layout``
-     - The patch laid onto ``12_eco.odb`` of release 1.1, placed, repaired
-       and routed, as ``12_patch.odb``
-   * - ``make functional-eco-final``
-     - The repair rounds on sign-off's parasitics, then fill and the final
-       files, under the flow's own names
-   * - ``make functional-eco-views``
-     - The GDS and the hand-off views of the ECO's layout;
-       ``make functional-eco-views-commit`` copies the views into ``views/``
+A change too large for the spare cells is laid onto the routed database
+before fill as a functional ECO, with ``eco/functional_eco.mk``, as release
+1.2 laid the sample exponent onto release 1.1 (release 1.2, commit
+``9a12b19``). The tools start from the last repair round
+(``FINAL_START``), take the patch, the design description of the patched
+copy, its sign-off configuration and the prefix of its cases on make's
+command line, and leave the spare cells as they are. Their steps and
+targets are described in the guide in ``eco/``.
 
 No tool computes a functional patch, so ``scripts/eco_patch.py`` finds it.
 It reads the routed netlist before fill and the patched RTL's netlist, gives
@@ -570,40 +569,13 @@ ends. From each end it walks back through the new netlist and stops at the
 first net whose values an old net shares, in either polarity, so that the
 patch reuses the routed logic and holds only what the change needs. Old
 cells that nothing reads once the ends take their new nets are swept. A
-match by simulation is not a proof: sign-off's equivalence check proves the
-final netlist against the patched RTL's synthesis, and ``make
-functional-eco-equivalence-final`` proves it against the patched RTL.
+match by simulation is not a proof, so sign-off's equivalence check proves
+the final netlist against the patched RTL's synthesis.
 
-``flow/functional_eco.tcl`` starts from ``12_eco.odb`` before fill, because
-after fill no row has a free site (Design review of pucch_det, R16). It creates the
-patch's cells and nets, moves the changed pins onto their new nets, sweeps
-the dead cells and places every new cell at the mean of the cells that it
-connects to. A new flop becomes a scan flop of its size and threshold, is
-clocked from the nearest leaf net of the clock that the patched RTL gives it
-(the tree below the same clock gate), and is stitched into the chain ahead
-of its nearest scan flop behind that gate. The new cells are legalized with
-every old cell locked. Timing repair on estimated wires then sizes the new
-cells and buffers their nets with every old cell held as it is (dont_touch),
-since on estimated wires every path of the block looks late; old cells
-change only in the rounds on sign-off's parasitics. The touched nets are
-routed again incrementally.
-
-``flow/functional_eco_repair.tcl`` runs the repair rounds. Each round has
-sign-off extract and time the layout before it (``signoff run
-signoff/pucch_det_eco.toml --only slack -D layout=NAME``), reads sign-off's
-parasitics and repairs hold, the ``scan_en`` ends in shift and setup on
-them, under the same footprint rule, then routes what it changed. Release
-1.1's own stages read up to 11.4 ps more hold than sign-off at the grid
-SRAM write-data pins, which these rounds avoid. A round that finds nothing
-to change says so. The last round is saved as ``12_eco.odb`` in the ECO's
-folder, and the flow's own fill stage, GDS and view scripts run on it
-unchanged.
-
-The ECO's sign-off configuration, ``signoff/pucch_det_eco.toml``, includes
-the same locked limits and adds a ``[frozen]`` table that starts from the
-DEF of release 1.1's database before fill and keeps the ports, pins, pin
-order, outline, clock tree and placement. Its own targets, the cells added,
-removed and rerouted and the slack against release 1.1, are goals there.
+``flow/functional_eco.tcl`` lays the patch onto the database before fill,
+because after fill no row has a free site (Design review of pucch_det,
+R16), and ``flow/functional_eco_repair.tcl`` repairs it in rounds on
+sign-off's parasitics with every old cell held in its footprint.
 
 Sign-off
 ~~~~~~~~
@@ -613,11 +585,10 @@ layout, and no partition views enter it. ``make signoff-run`` runs every check
 of ``signoff/pucch_det.toml`` on ``final.def`` and ``final.gds``, in both
 modes and at every corner. On six cores it takes up to about 31 GB and
 about 90 minutes, on eight about 37 GB and an hour. Its DRC checks the GDS
-in a draw of windows that ``--seed`` changes. ``make signoff`` builds
-release 1.1 and its ECO, runs the project's own checks on the ECO's layout
-and then ``signoff/pucch_det_eco.toml`` at the release bars, where nothing
-may stand in ``signoff/pending``. ``make signoff-frozen`` does the same for
-the layout of release 1.1.
+in a draw of windows that ``--seed`` changes. ``make signoff`` builds the
+layout from the RTL, runs the project's own checks on it and then sign-off
+at the release bars, where nothing may stand in ``signoff/pending``.
+Releases 1.0 to 1.2 are built from their release commits in the same way.
 
 Timing budget
 ~~~~~~~~~~~~~
@@ -683,6 +654,135 @@ output nets of these buffers are named ``scan_link_N``, apart from the
 instances ``scan_hop_N``, because a net and an instance of one name are not
 legal Verilog.
 
+Spare cells
+~~~~~~~~~~~
+
+The layout carries spare-cell islands, so that a late fix can be made in
+metal alone. A fix of that kind rewires spare cells and changes no base
+layer, so filler, taps and every cell stay where they are.
+
+The islands are sized for the largest change that a metal-only ECO must
+carry: about 40 gates and 4 flops within 30 um of any cell. An island
+holds 16 gates and 4 flops, so three islands hold such a change. With the
+islands at most 30 um apart, 86% of the standard cells have three or more
+islands within 30 um, and the rest, along the core's edges and at the ends
+of the SRAM channels, have one or two there and reach a third within
+51 um (run r19, ``make spares-check``). A larger change, such as release 1.2's 1,020 cells and 22 flops in
+about 4,900 um2, needs the islands of a whole region and goes all-layer
+with the functional ECO tools (see Functional ECO tools).
+
+Each island holds the cells of ``flow/spare_island.csv``, in the types and
+threshold voltages that the synthesized netlist uses most in each group:
+
+.. list-table:: Contents of one island
+   :header-rows: 1
+   :widths: 20 35 10 35
+
+   * - Role
+     - Cell
+     - Count
+     - Inputs tied
+   * - tie-high
+     - ``TIEHIx1_ASAP7_75t_L``
+     - 1
+     -
+   * - tie-low
+     - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     -
+   * - flop
+     - ``SDFHx1_ASAP7_75t_L``
+     - 4
+     - D low
+   * - inverter
+     - ``INVx1_ASAP7_75t_L``
+     - 2
+     - low
+   * - strong inverter
+     - ``INVx2_ASAP7_75t_SL``
+     - 2
+     - low
+   * - buffer
+     - ``BUFx2_ASAP7_75t_L``
+     - 2
+     - low
+   * - strong buffer
+     - ``BUFx4_ASAP7_75t_L``
+     - 1
+     - low
+   * - NAND2
+     - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - high
+   * - NOR2
+     - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - low
+   * - AOI
+     - ``AOI21x1_ASAP7_75t_SL``
+     - 1
+     - low
+   * - OAI
+     - ``OAI22x1_ASAP7_75t_L``
+     - 1
+     - high
+   * - XOR2
+     - ``XOR2x2_ASAP7_75t_L``
+     - 1
+     - low
+   * - XNOR2
+     - ``XNOR2x2_ASAP7_75t_L``
+     - 1
+     - high
+   * - delay
+     - ``HB1xp67_ASAP7_75t_L``
+     - 1
+     - low
+
+An island is 22 cells and 2.99 um2, laid as four rows of at most 3.5 um.
+The spares stage (``flow/spares.tcl``) runs after global placement and
+before scan stitching. It finds the core, the rows and the macros by
+query, takes the band below the grid SRAMs and the north centre between
+their west and east groups, and lays a regular grid over the core, 11
+columns by 7 rows at 27.69 by 29.01 um. A point in the band or the north
+centre gets an island, moved to the nearest free place within 10 um if it
+falls on a macro keep-out. The grid misses SRAM channels 1 and 3, whose
+write and read registers stand 40 um or more from any grid point, so every
+channel between two grid SRAMs also gets a column of three islands on its
+centre line. That gives 44 islands in the band, 15 in the north centre and
+12 on the channels, 71 islands and 1,562 cells in all (212 um2). They are
+1.0% of the placed cells and add 0.34 points of utilization (run r19).
+Every standard cell of the final layout lies within 20.5 um of an island.
+
+Every input of a spare gate is tied to its own island's tie-low or tie-high
+cell, and every output is open. Spare gates, their ties and the tie nets are
+dont_touch, so that repair, buffering and sizing leave them. The stitch
+stage's last loop, which removes ties and buffers that drive nothing, skips
+every dont_touch cell and every ``spare_*`` instance, because otherwise
+each island would lose its buffers and delay cell without a message.
+
+Spare flops are not dont_touch, because a dont_touch flop stops the tree
+builder. Their D is tied low and their ``SE`` hangs on the scan enable of
+the other flops. They are stitched into the chain of their region like any
+scan flop, so that scan tests them. Their clocks follow what a fix may
+need. Flop 0 of every island is on the ungated ``core_clk``, because a fix
+that wakes a unit or holds its gate open must capture while the unit is
+idle. Flop 1 of every north-centre island is on the ungated ``cfg_clk``,
+because the register port's unit gate opens only after a write. The other
+flops are behind the unit gate of the island's region, the unit with the
+most cells within 15 um, where that gate opens in reset
+(``SPARE_GATED_UNITS``). The gates of ``sdft`` and ``grid_buf`` stay closed
+until their first job, so an island in their region takes the unit gate of
+the nearest unit whose gate opens in reset. Of the 284 spare flops, 71 run
+on ``core_clk`` and 15 on ``cfg_clk`` without a gate, and 198 are behind
+unit gates. Every free-running spare flop is counted in the power check's
+idle window (see the power analysis).
+
+.. include:: spare_islands.rst
+
+``make spare-table`` writes the table above from the final DEF, with the
+clock of each island's flops as the spare check traces it.
+
 Checks
 ~~~~~~
 
@@ -738,7 +838,15 @@ the run records).
        ``build/flow/reports/clock_report.txt``. Each must lie within the
        larger of 5% of the period and 30 ps of the mean (44.5 ps for
        ``core_clk``). Clock gates enabled from a port are listed but not
-       held to it, because they stand ahead of their registers.
+       held to it, because they stand ahead of their registers. Every
+       spare flop is listed with its clock, and one without a clock fails.
+   * - ``spares-check``
+     - ``scripts/check_spares.py`` on the final DEF: every island holds the
+       cells of ``flow/spare_island.csv``, every spare gate's inputs are on
+       its own island's ties and its outputs open, every spare flop has D
+       tied low, its clock as planned and its place in one chain; the
+       report gives the largest distance from a standard cell to an island.
+       CI runs it on the stitched placement.
    * - ``equivalence-final``
      - the final netlist equals the RTL
    * - ``four-state``

@@ -13,8 +13,8 @@ The block is one flat level on ASAP7. Its core clock runs at 1.125 GHz
 (889 ps) at the slow corner (SS, 0.63 V, 100 C). Everything that you see at
 the ports and registers is in the interface description, which a testbench can
 be built from alone. This document covers how the block is built and why its
-sizes are what they are. It describes release 1.2, and where release 1.1
-differs, the section says so.
+sizes are what they are. It describes release 2.0, whose function is that
+of release 1.2, and where release 1.1 differs, the section says so.
 
 Data flow
 ---------
@@ -204,13 +204,13 @@ metric carries it with four fraction bits.
 
 The LSB of z follows the sample LSB and not the level of the RB, so an RB
 with small samples keeps few bits of z, and its metric moves by a few percent
-with the rounding. Release 1.2 therefore shifts the samples of each RB up by
-its sample exponent ``h``, the sign bits that every sample of the RB has to
-spare, at most 7. The array whitens y 2^h, which still fits in 12 bits, so z
-keeps up to seven more bits of the RB's level, and ``glrt`` takes the 2h
-back out of the metric (see Decision in the back end's section). The metric
-keeps its units, so the DTX thresholds, the decision word and the ports are
-the same in both releases. Release 1.1 has no sample exponent, which is
+with the rounding. Since release 1.2 the block therefore shifts the samples
+of each RB up by its sample exponent ``h``, the sign bits that every sample
+of the RB has to spare, at most 7. The array whitens y 2^h, which still
+fits in 12 bits, so z keeps up to seven more bits of the RB's level, and
+``glrt`` takes the 2h back out of the metric (see Decision in the back end's
+section). The metric keeps its units, so the DTX thresholds, the decision
+word and the ports are the same in both releases. Release 1.1 has no sample exponent, which is
 h = 0 for every RB, and its metrics can differ from those of release 1.2 in
 the low bits and, near a DTX limit, in the decision.
 
@@ -232,17 +232,20 @@ throughput and latency figures above hold for both releases.
 RTL freeze
 ----------
 
-The RTL is frozen at the commit that keeps the back end's last two array
-reads inside their arrays, with ``NUM_MULT`` at 4. Its synthesis gives
-112,393 cells in 18,086 um2, and the outline that 53% starting utilization
-gives from it is fixed: a core of 304.560 x 203.040 um in a die of
-308.880 x 207.360 um (see Floorplan below). Later changes to the RTL or its
-tests are made as ECOs, with the frozen RTL and scripts left as they are.
+The RTL was frozen for release 1.0 at the commit that keeps the back end's
+last two array reads inside their arrays, with ``NUM_MULT`` at 4. Its
+synthesis gives 112,393 cells in 18,086 um2, and the outline that 53%
+starting utilization gives from it is fixed: a core of 304.560 x 203.040 um
+in a die of 308.880 x 207.360 um (see Floorplan below).
 
-The sample exponent of release 1.2 changes ``cov_acc``, ``mac_array`` and
-``glrt`` in this way. The frozen sources still build release 1.1, and the
-changes of release 1.2 are a patch that make applies to a copy of them
-(Specification of pucch_det, section Functional ECO of release 1.2).
+Release 1.2 delivered the sample exponent, which changes ``cov_acc``,
+``mac_array`` and ``glrt``, as a functional ECO on the routed database of
+release 1.1, while the frozen sources still built release 1.1. Release 2.0
+is a base-layer revision, and its sources carry the change, so the flow
+builds it from them directly. Releases 1.0, 1.1 and 1.2 are built from
+their release commits. A change after the tape-out of release 2.0 is made
+metal-only with the spare cells or, when it is too large for them, with the
+functional ECO tools (Specification of pucch_det, section Functional ECO tools).
 
 Power
 -----

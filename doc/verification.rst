@@ -19,19 +19,29 @@ run, feeds it through the model and writes the case files.
 Running the bench
 -----------------
 
-Regenerate the cases after any change to a model, then build and run.
+The bench runs on the cases in ``tests/cases/eco_NAME/``, which the model
+of release 1.2 wrote for the sample exponent that the sources now carry.
+They are locked, as are the cases of release 1.1 in ``tests/cases/NAME/``
+beside them, so neither set is written again in place. ``make
+cases-check`` writes every run from the model into the build folder
+(``model/gen_cases.py --cases DIR``, which names each folder with the
+``eco_`` prefix) and compares it with the committed folder, and CI runs it.
+Outside commands, this document names the runs without their prefix.
+
+Sign-off's bench check builds the bench and runs the twelve runs that
+``design.json`` lists:
 
 .. code-block:: sh
 
-   python3 model/gen_cases.py            # all runs, or name some
-   tb/run_verilator.sh                   # all runs, or name some
-   tools/simulator.sh                    # the same runs in the team's simulator
+   signoff run signoff/pucch_det.toml --only lock,design,bench -j 3 --out build/verif/bench
 
-Each script builds under ``build/bench/``, prints one line per run with its
-figures, and ends with a count of passed and failed runs. It exits non-zero if
-any run fails or no run took place. A run passes only if its last line is
-``BENCH PASS``. Any mismatch prints ``BENCH FAIL`` with the expected and the
-seen value and raises ``$error``.
+``make bench`` runs the same twelve runs in the team's simulator,
+four-state. A run passes only if its last line is ``BENCH PASS``. Any
+mismatch prints ``BENCH FAIL`` with the expected and the seen value and
+raises ``$error``. The locked Verilator script ``tb/run_verilator.sh``
+lists the unprefixed runs of release 1.1. On the mainline's RTL those runs
+fail at their first changed word (Design review of pucch_det, R14), so the
+script serves only a clone of release 1.1.
 
 The bench takes these plusargs.
 
@@ -57,10 +67,10 @@ The runs for sign-off are listed below, and each is given with
 
 .. code-block:: text
 
-   +test=workload      +test=one_symbol   +test=partial     +test=idle
-   +test=core_reset    +test=cfg_reset    +test=backpressure
-   +test=hopping       +test=all_shifts   +test=errors      +test=ports
-   +test=random +seed=7
+   +test=eco_workload      +test=eco_one_symbol   +test=eco_partial
+   +test=eco_idle          +test=eco_core_reset   +test=eco_cfg_reset
+   +test=eco_backpressure  +test=eco_hopping      +test=eco_all_shifts
+   +test=eco_errors        +test=eco_ports        +test=eco_random +seed=7
 
 Runs
 ----
@@ -268,9 +278,9 @@ Review findings
 Case files
 ----------
 
-Each run has a folder ``tests/cases/NAME/`` with three files that
-``model/gen_cases.py`` writes. Their first line says so. Do not edit them by
-hand.
+Each run has a folder ``tests/cases/eco_NAME/`` with three files that
+``model/gen_cases.py`` wrote. Their first line says so and names the run
+without its prefix. Do not edit them by hand.
 
 .. list-table::
    :header-rows: 1
@@ -295,12 +305,20 @@ the share of cycles left as gaps, a beat count for a partial RB-symbol, and
 an optional beat after which the bench cuts the stream with a core reset of
 60 cycles.
 
+The unprefixed folders hold the cases of release 1.1, which its release
+commit ``78ba4ec`` runs. Against them the sample exponent gives 1,286 of
+the 1,480 decision words of the twelve runs another metric (``workload``
+300 of 328, ``ports`` 18 of 66) and three DTX words another hypothesis
+field, and it changes no ACK or DTX flag.
+
 Coverage and mutants
 --------------------
 
 Sign-off measures line and branch coverage over the twelve runs and injects
-mutants into the RTL. The figures below come from the whole sign-off run of
-run r15 on the RTL of release 1.1. The same checks alone run as:
+mutants into the RTL. The figures below come from sign-off's function checks
+on the mainline's RTL. The draw of mutants gave the same figures and the
+same survivors as release 1.2's sign-off, which drew on the same RTL. The
+same checks alone run as:
 
 .. code-block:: sh
 
@@ -314,23 +332,28 @@ run r15 on the RTL of release 1.1. The same checks alone run as:
      - Result
      - Bar
    * - Lines
-     - 99.2% (2,341 of 2,359)
+     - 99.24% (2,364 of 2,382)
      - 90%
    * - Branches
-     - 98.5% (932 of 946)
+     - 98.44% (947 of 962)
      - 90%
    * - Mutants over all modules
-     - 29 of 30 caught (96.7%)
+     - 28 of 30 caught (93.3%)
      - 85%
    * - Mutants in control logic
      - 16 of 20 caught (80%)
      - 70%
 
-Before the runs were extended, the same bench reached 98.5% of lines and
-97.4% of branches, and caught 26 of the 30 mutants drawn over all modules.
-The extensions of ``backpressure``, ``all_shifts`` and ``errors`` reach ten
-more branches and catch three more mutants. All twelve runs take about 7 s
-in Verilator.
+No line or branch of the sample exponent is left uncovered. One mutant fell
+in it, a bit of the shifter at the store's read port, and ``ports``
+catches it. The twelve runs take about 6 s of simulation.
+
+On the RTL of release 1.1 (run r15) the same checks reached 99.2% of lines
+and 98.5% of branches and caught 29 of 30 mutants. Before the runs were
+extended, the bench had reached 98.5% of lines and 97.4% of branches there,
+and caught 26 of the 30 mutants drawn over all modules. The extensions of
+``backpressure``, ``all_shifts`` and ``errors`` reach ten more branches and
+catch three more mutants.
 
 The points that stay uncovered are listed in ``coverage/uncovered.txt`` of
 the run. One is excluded in ``signoff/pucch_det.toml``.
@@ -364,11 +387,13 @@ the run. One is excluded in ``signoff/pucch_det.toml``.
      - Numerical corners of the factorization that the covariances of the
        runs do not reach.
 
-Five mutants survive the bench in the last whole sign-off run, on the
-layout of run r15, the same five as on run r09. None of them changes a result word, so the bench cannot see them at the
-ports. The clock gating test below catches each of them. Every mutant is
-also kept as a patch of the RTL in ``tests/mutants/NUMBER.patch``, which
-plants it in a copy for ``patch -p1``.
+Six mutants survive the bench: the five that survived release 1.1's draw
+and mutant 8. None of them changes a result word of the twelve runs, so the
+bench cannot see them at the ports. The clock gating test below catches the
+five, and the back-end unit test catches mutant 8. Each is kept as a patch
+of the RTL that plants it in a copy for ``patch -p1``:
+``tests/mutants/NUMBER.patch`` for the five and
+``tests/mutants/back_end/8.patch`` for mutant 8.
 
 .. list-table::
    :header-rows: 1
@@ -377,28 +402,28 @@ plants it in a copy for ``patch -p1``.
    * - Mutant
      - Change
      - Why the bench misses it
-     - Caught by the gating test
+     - Caught by
    * - 15
      - Test enable of the ``cov_acc`` unit gate stuck at 1
      - The unit clock also runs in idle cycles. The registers behind it then
        load idle inputs that nothing reads, so no output changes.
-     - Test enable and back-end unit gate rules, in 12 of 12 runs:
-       ``clock gate u_cov_acc.u_unit_gate has its test enable at 1 while
-       scan_en is low``
+     - Gating test, test enable and back-end unit gate rules, in 12 of 12
+       runs: ``clock gate u_cov_acc.u_unit_gate has its test enable at 1
+       while scan_en is low``
    * - 111
      - ``cs_xform`` unit gate also opened while a job waits for
        ``store_ready``
      - As above.
-     - Transform unit gate rule, in 12 of 12 runs: ``cs_xform unit gate open
-       with nothing in flight``
+     - Gating test, transform unit gate rule, in 12 of 12 runs: ``cs_xform
+       unit gate open with nothing in flight``
    * - 95
      - ``cs_xform`` busy term without the row enables
      - The unit clock stops for one cycle after the last row of a job when
        nothing else is in flight, so the job's vectors leave one cycle later.
        Words and their order do not change, and the interface gives no
        cycle-exact result timing.
-     - Transform unit gate and vector timing rules, in 9 of 12 runs:
-       ``cs_xform: symbol 0 shift 0 left 6 edges after its last row,
+     - Gating test, transform unit gate and vector timing rules, in 9 of 12
+       runs: ``cs_xform: symbol 0 shift 0 left 6 edges after its last row,
        expected 5``. In ``partial``, ``workload`` and ``hopping`` the last
        row of every job arrives while an earlier symbol still drains.
    * - 93
@@ -407,9 +432,9 @@ plants it in a copy for ``patch -p1``.
        every cycle in which context 0 is neither started nor live. Every use
        of it is qualified by ``live`` or ``run``, so no run shows it at the
        ports. The equivalence checker gives no answer (see below).
-     - ``chol`` reset rule, in 12 of 12 runs: ``chol control register
-       ahead[0] is 2 after two reset edges, not 0``. The counter keeps the
-       value that it had when the first reset came.
+     - Gating test, ``chol`` reset rule, in 12 of 12 runs: ``chol control
+       register ahead[0] is 2 after two reset edges, not 0``. The counter
+       keeps the value that it had when the first reset came.
    * - 94
      - Gate enable of covariance term 8 stuck at 1
      - Term 8 then also adds the products of cycle 4 of other tasks. That
@@ -419,22 +444,37 @@ plants it in a copy for ``patch -p1``.
        of them holds them back until its factor is ready. A scan of 30 RB
        pairs, with the unused vectors moved over both symbols, never gave
        that order.
-     - Covariance term rule, in 12 of 12 runs: ``cov_acc term 8 gate open
-       with no covariance product for it``
+     - Gating test, covariance term rule, in 12 of 12 runs: ``cov_acc term
+       8 gate open with no covariance product for it``
+   * - 8
+     - Bit 2 of the whitening sum of output 7 (imaginary z of beam 3)
+       cleared ahead of its last product
+     - The sum loses 4 LSB only when the products before it set that bit,
+       and the rounding of z at bit 17 hides the loss unless the sum sits
+       just above a rounding point.
+     - Back-end unit test, ``rounding`` set, 5 of its 97 words wrong at 4
+       lanes and 1 at 8 and 12 lanes: ``FAIL 4 lanes, rounding set``
 
-You repeat the comparison with the command below. It runs the gating test
-on the clean RTL, which must pass, and then on a patched copy of the RTL for
-each patch, which must fail. The line of each mutant gives the number of
+You repeat the gating test's part with the command below. It runs the
+gating test on the clean RTL, which must pass, and then on a patched copy of
+the RTL for each patch in ``tests/mutants/``, which must fail. It does not
+run ``tests/mutants/back_end/``. The line of each mutant gives the number of
 runs that failed and the first failure, and a patch that the test does not
-catch fails the command. It took 7.5 minutes on three cores. Given a patch
-that changes only a comment, it reported the patch as not caught and failed.
+catch fails the command. It took about 4 minutes on three cores. Given a
+patch that changes only a comment, it reported the patch as not caught and
+failed.
 
 .. code-block:: sh
 
    tests/mutants/run.sh                  # all patches, or name some: 93 95
-   tests/mutants/run.sh --jobs 1         # build on one core, about 16 minutes
+   tests/mutants/run.sh --jobs 1         # build on one core
 
-Mutant 93 was also given to the equivalence checker, on ``chol`` alone:
+For mutant 8 you apply ``tests/mutants/back_end/8.patch`` with ``patch -p1``
+in a scratch clone and run ``make unit-back-end`` there, which must print
+``FAIL 4 lanes, rounding set``.
+
+Mutant 93 was also given to the equivalence checker, on ``chol`` alone
+(``chol`` is the same in releases 1.1 and 1.2):
 
 .. code-block:: sh
 
@@ -453,11 +493,12 @@ equivalent, and the reset rule of the gating test is what catches it. Given
 the patch of mutant 95 and ``cs_xform``, the same script reports a
 difference in 19 s.
 
-Three mutants of the earlier draw are now caught. The ``DROP`` event that
-reaches ``ERROR`` for two cycles instead of one fails the clear after a drop
-in ``errors``. A bit of Im R_32 stuck at 1 and a bit cleared in a whitening
-sum fail the crafted slot of ``all_shifts``. To repeat one mutant, run the
-command in ``mutants/runs/NUMBER.log.cmd`` of the sign-off output.
+Three mutants of release 1.1's earlier draw are caught since the runs were
+extended. The ``DROP`` event that reaches ``ERROR`` for two cycles instead
+of one fails the clear after a drop in ``errors``. A bit of Im R_32 stuck at
+1 and a bit cleared in a whitening sum fail the crafted slot of
+``all_shifts``. To repeat one mutant of a sign-off draw, run the command in
+``mutants/runs/NUMBER.log.cmd`` of the sign-off output.
 
 Clock gating test
 -----------------
@@ -474,23 +515,24 @@ below in every ``core_clk`` cycle. A monitor is bound into every instance of
 the clock gate cell model, and another into each SRAM wrapper for each clock
 pin of its macro, twelve in all.
 
-You run it from the top of the repository:
+You run it from the top of the repository, or as ``make gating``:
 
 .. code-block:: sh
 
-   tests/gating/run.sh                   # all twelve runs, or name some: idle partial
+   tests/gating/run.sh                   # all twelve runs, or name some: eco_idle eco_partial
    tests/gating/run.sh --rtl-dir DIR     # the RTL from another folder
+   tests/gating/run.sh --root DIR        # the cases from another project's root
    tests/gating/run.sh --build DIR --jobs 3
 
 The script builds the design, the bench and the wrapper in Verilator under
 ``build/gating/verilator/`` and replays the twelve runs of the bench with
-their cases from ``tests/cases/``. As in sign-off, every register powers up
-at all ones. Each run prints one line with its counts, and each failure is
-printed once as ``GATING FAIL`` with the time and the rule. A run passes
-only if the bench ends in ``BENCH PASS`` and the wrapper in ``GATING PASS``.
-The script ends with the count of passed and failed runs and ``gating:
-PASS`` or ``gating: FAIL``, and exits non-zero on any failure, a failed build
-or no run.
+their cases from ``tests/cases/eco_NAME/``. As in sign-off, every register
+powers up at all ones. Each run prints one line with its counts, and each
+failure is printed once as ``GATING FAIL`` with the time and the rule. A
+run passes only if the bench ends in ``BENCH PASS`` and the wrapper in
+``GATING PASS``. The script ends with the count of passed and failed runs
+and ``gating: PASS`` or ``gating: FAIL``, and exits non-zero on any
+failure, a failed build or no run.
 
 .. list-table::
    :header-rows: 1
@@ -552,8 +594,9 @@ or no run.
 On the current RTL all twelve runs pass, with 6.86 million checks and 1,030
 symbols timed (``tests/gating/run.sh``). Each run also prints the edges seen
 at the twelve SRAM clock pins, and a run without that line fails. The build
-takes about 50 s on three cores and the twelve runs about 15 s. Each of the five mutant patches makes
-the test fail, as the table of surviving mutants shows.
+takes about 50 s on three cores and the twelve runs about 15 s. Each of the
+five patches in ``tests/mutants/`` makes the test fail, as the table of
+surviving mutants shows.
 
 The patch ``tests/faults/sram_gate_open.patch`` ties the enable of the write
 clock gate in ``sram_table`` to 1, so the write clocks of both tables run in
@@ -580,6 +623,29 @@ The test has these limits.
   stops the build or leaves a pin unwatched, and the test fails.
 - ``core_reset`` has no idle window, because it offers beats as soon as
   the resets are released.
+
+Back-end unit test
+------------------
+
+The back-end unit test (``make unit-back-end``) runs the four units of the
+back end at 4, 8 and 12 lanes against the model (Specification of
+pucch_det, section Model and unit test). On the mainline it passes all 36
+of its checks, the scale check included: with the samples doubled and the
+noise floor times 4, all 266 decision words are equal bit for bit. Its
+``alternate`` set of back-to-back two-symbol RBs at h = 7 and h = 0 under
+full load checks that each whitening task carries the exponent of its own
+RB (Design review of pucch_det, R15). With the exponent read from the slot
+at the buffer write in place of the tag, that set fails 22 of its 181 words
+at each lane count. Its ``rounding`` set of 48 one-symbol RBs at h = 0,
+whose whitening sums sit just above a rounding point one output at a time,
+catches mutant 8.
+
+In release 1.1, which has no sample exponent, the scale check was a listed
+miss. One of the 266 decision words differed, and the metrics were up to
+4.89% apart against the check's 2% bar, because z is rounded at the sample
+LSB and not at the level of the RB (Specification of pucch_det, section
+Scale check). The bench's ``all_shifts`` run, whose scaled slot must give
+the same decisions, passed in release 1.1 and passes on the mainline.
 
 Faults planted by sign-off
 --------------------------
@@ -627,9 +693,17 @@ Makefile targets that rebuild no stage.
        SRAMs drew at idle in release 1.0 with their clocks free
      - power ratios
      - ``ratios: FAIL idle with SRAMs is``
+   * - ``spare_buffer_removed``
+     - A spare buffer taken out of its island in the routed DEF
+     - spare check
+     - ``spares: FAIL``
+   * - ``mutant_8``
+     - ``tests/mutants/back_end/8.patch``
+     - back-end unit test
+     - ``FAIL 4 lanes, rounding set``
    * - ``mutant_15``, ``mutant_93``, ``mutant_94``, ``mutant_95``,
        ``mutant_111``
-     - The surviving mutants above
+     - The patches in ``tests/mutants/``
      - clock gating test
      - The lines in the table of surviving mutants
    * - ``sram_gate_open``
@@ -638,12 +712,16 @@ Makefile targets that rebuild no stage.
      - ``SRAM clock u_alloc_tab.g_table[0].u_sram.u_macro/wclk: edge with
        its enable low``
 
+The spare check holds the spare-cell islands of the layout to their table
+(Specification of pucch_det, section Physical design).
+
 The power measurement checks two things about the SRAMs besides the
 standard-cell ratios (see the specification, section Power). The block's
 power with the SRAMs counted must be at idle at most 15% of the same at full
-load, and no SRAM clock pin may toggle in the idle window. On the activity of release 1.0, whose SRAM clocks were free, the
-ratio with the SRAMs read 64.9% and all twelve SRAM clock pins toggled, so
-both checks failed while the two standard-cell ratios passed.
+load, and no SRAM clock pin may toggle in the idle window. On the activity
+of release 1.0, whose SRAM clocks were free, the ratio with the SRAMs read
+64.9% and all twelve SRAM clock pins toggled, so both checks failed while
+the two standard-cell ratios passed.
 
 Limits
 ------
@@ -680,82 +758,3 @@ These points are not checked, or only loosely.
   cycles apart. A drop that reached the register side within 5 ps of a
   ``cfg_clk`` edge would break this, and the run could then fail without a
   design fault.
-
-Release 1.2
------------
-
-Release 1.2 adds the sample exponent as a patch to a copy of the sources
-(Specification of pucch_det, section Functional ECO of release 1.2). The testbench is the same file, and its
-cases come from the patched model, so that each run of release 1.2 reads
-``tests/cases/eco_RUN`` where release 1.1 reads ``tests/cases/RUN``. The
-design description ``eco/design.json`` runs the unchanged testbench on
-those folders with the patched RTL, in the same twelve runs, and
-``signoff/pucch_det_eco.toml`` judges them. ``make functional-eco-cases``
-writes the folders from the patched model. 1,286 of the 1,480 decision words
-of the twelve runs carry another metric than in release 1.1 (workload 300
-of 328, ports 18 of 66), three DTX words another hypothesis field, and no
-ACK or DTX flag changes.
-
-.. list-table:: Function checks of release 1.2, sign-off's ``--only`` runs
-   on ``signoff/pucch_det_eco.toml``
-   :header-rows: 1
-   :widths: 22 78
-
-   * - Check
-     - Result
-   * - lock, design, bench
-     - PASS, all twelve runs; RB interval 222 cycles, slot latency up to
-       10,257 cycles
-   * - coverage
-     - PASS, 99.24% of lines (2,364 of 2,382) and 98.44% of branches (947
-       of 962); no line or branch of the change is left uncovered
-   * - mutants
-     - PASS, 28 of 30 drawn and 16 of 20 in control logic caught. One
-       mutant fell in the new logic (a bit of the read port's shifter), and
-       the ``ports`` run catches it
-   * - faults
-     - PASS for the six surviving mutants, each caught by an own test
-
-The survivors of release 1.1's draw (15, 93, 94, 95 and 111) survive again,
-and the clock gating test catches each, as in release 1.1; their patches in
-``eco/mutants/`` change the copy's RTL. Survivor 8 of the new draw takes
-bit 2 out of one whitening sum ahead of its last product, which the rounding
-at bit 17 hides unless the RB's sums sit right at a rounding point. The
-back-end unit test of release 1.2 therefore has a set of 48 one-symbol RBs
-at h = 0 whose sums sit just above the rounding point, one output at a
-time, and the mutant fails five of its words.
-
-The back-end unit test of release 1.2 (``make functional-eco-unit-back-end``)
-passes all its checks at 4, 8 and 12 lanes, its scale check included: with
-the samples doubled and the noise floor times 4, all 266 decision words are
-equal bit for bit. Its set of back-to-back two-symbol RBs alternating h = 7
-and h = 0 under full load checks that each whitening task carries the
-exponent of its own RB (Design review of pucch_det, R15). With the exponent read from
-the slot at the buffer write in place of the tag, that set fails 22 of its
-181 words at each lane count.
-
-Known misses
-------------
-
-- In release 1.1 the back-end unit test (``tests/unit/back_end/run.py``)
-  fails one of its 24 checks, and release 1.2 removes the miss (see
-  Release 1.2 above). Its model check scales the samples by 2 and the noise floor by
-  4 over 266 decision words, and one decision differs, with metrics apart
-  by up to 4.89% against the check's 2% bar. The two runs are identical up
-  to the whitening sums, because the covariance grows by exactly 4 and the
-  block exponent by exactly 2, so the factorization receives the same
-  scaled covariance and returns the same factor in all 80 RBs. They part
-  where z is rounded to 16 bits, since its LSB follows the sample LSB and
-  not the level of the RB, and the rounding moves a hypothesis energy of
-  E z LSB^2 by about 0.58 / sqrt(E). The differing word is UE 2 of RB 61,
-  whose covariance is the noise floor alone (condition number 1.0) and
-  whose largest sample is 11. Its statistic of 253 lies below the DTX
-  limit of 260, as the doubled run reports, and the rounding of the plain
-  run lifts it to 266. The condition number over the set has a median of
-  1.0 and a largest value of 4,236, so the factorization does not cause the
-  miss. ``tests/unit/back_end/compare_scaled.py`` shows where the runs
-  part. A sample exponent ahead of the whitening removes the miss (all 266
-  words equal). It changes the arithmetic and three units, so it comes as
-  the functional ECO of release 1.2. The bench's
-  ``all_shifts`` run, whose scaled slot must give the same decisions,
-  passes.

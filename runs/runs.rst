@@ -228,6 +228,18 @@ run is that of its final layout.
      - +2.8 (sign-off, before the round)
      - 652 tracks on 599 edges
      - 1,158 by the router
+   * - r19_
+     - release 1.2's function in the sources, spare-cell islands, repair
+       round on sign-off's parasitics
+     - final layout, SIGNOFF PASS recorded, release 2.0
+     - 111,834
+     - 152,286
+     - 18,088
+     - +21.5 (sign-off +30.2)
+     - 0
+     - +11.7 (sign-off +9.4 in shift)
+     - 0
+     - 0 by the router, 0 by sign-off in the draws of the release notes
 
 
 .. _r01: r01_first_flow.rst
@@ -248,6 +260,7 @@ run is that of its final layout.
 .. _r16: r16_sram_branch_retune.rst
 .. _r17: r17_functional_eco.rst
 .. _r18: r18_like_patch.rst
+.. _r19: r19_spare_cells.rst
 
 Std-cell area is what the floorplan stage measures on the synthesized netlist,
 before the scan swap. Overflow is that of global routing beyond the real

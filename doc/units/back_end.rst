@@ -150,11 +150,11 @@ of two vector buffers while the current one runs, covariance tasks before
 whitening tasks, so that the factorization gets its input as early as
 possible.
 
-In release 1.2 the array shifts the samples of whitening tasks at the store's
-read port. When it takes a task from the store and captures the store's read
-slot, it also captures a 3-bit tag: the slot's ``h`` for a whitening task and
-0 for a covariance task. The vector buffer then loads the store's read data
-with each 12-bit sample shifted left by the tag. The tag comes from a flop
+Since release 1.2 the array shifts the samples of whitening tasks at the
+store's read port. When it takes a task from the store and captures the
+store's read slot, it also captures a 3-bit tag: the slot's ``h`` for a
+whitening task and 0 for a covariance task. The vector buffer then loads
+the store's read data with each 12-bit sample shifted left by the tag. The tag comes from a flop
 and the shifter sits ahead of the buffer, so the multipliers' operand paths
 and the task timing are as in release 1.1. Why the shift uses the tag and
 not the slot's ``h`` is given in the section Arithmetic.
@@ -401,10 +401,8 @@ Model and unit test
 returns the decision words of one job, ``end_word(half, slot, words,
 missed)`` the end-of-slot word, and ``reference_statistics(job, vecs)`` the
 statistic of every hypothesis in floating point. It calls ``factor()`` of
-``model/chol.py`` for W. The model of release 1.2 is the patched copy that
-``make functional-eco-source`` writes to ``build/functional_eco/src``, in
-which ``sample_exponent(job, vecs)`` returns ``h`` and ``detect_rb`` whitens
-y 2^h.
+``model/chol.py`` for W. ``sample_exponent(job, vecs)`` returns ``h``,
+and ``detect_rb`` whitens y 2^h.
 
 ``python3 tests/unit/back_end/run.py`` generates the cases from the model,
 builds the testbench at 4, 8 and 12 lanes and runs them. The testbench wires
@@ -412,9 +410,7 @@ the four units as the top does, with a stand-in for ``chol`` that checks
 every R' against the model and returns the model's W after ``L`` cycles
 (``+chol_latency``, ``+chol_interval``), or with ``rtl/chol.sv`` under
 ``--real-chol``. ``--factor FILE`` takes ``factor()`` from another file.
-For release 1.2 you run the copy's runner,
-``python3 build/functional_eco/src/tests/unit/back_end/run.py``, which takes
-the RTL and the model of that copy.
+``make unit-back-end`` runs it with its build in ``build/back_end``.
 
 .. list-table:: Unit test checks
    :header-rows: 1
@@ -433,15 +429,15 @@ the RTL and the model of that copy.
    * - ``scale``, ``scaled``
      - 80 RBs, then the same RBs with samples x2 and noise floor x4. Every
        decision field must match and the metrics agree within 2%
-   * - ``alternate`` (release 1.2)
+   * - ``alternate``
      - Back-to-back RBs alternating h = 7 and h = 0 under sustained load,
        without vector gaps and with the result side always ready, at 4, 8
        and 12 lanes. The last tasks of each RB must be shifted by their own
        RB's ``h`` (Design review of pucch_det, R15)
-   * - ``quiet`` (release 1.2)
+   * - ``quiet``
      - RBs at h = 7: all zero, noise floor only, and one symbol, with and
        without vector gaps
-   * - ``rounding`` (release 1.2)
+   * - ``rounding``
      - 48 one-symbol RBs at h = 0 whose whitening sums each sit just above
        a rounding point of z, one output at a time, so that a wrong low bit
        of a sum changes the word
@@ -453,8 +449,8 @@ the RTL and the model of that copy.
 
 Every word is compared bit for bit, and the result side fails on a word
 pushed without a credit. With ``factor()`` of ``model/chol.py``, the two model
-checks of ``run.py`` give these results. In release 1.1 the scale check is a
-listed miss, which the next section explains.
+checks of ``run.py`` give these results. In release 1.1 the scale check was
+a listed miss, which the next section explains.
 
 .. list-table:: Model checks of the unit test
    :header-rows: 1
@@ -462,7 +458,7 @@ listed miss, which the next section explains.
 
    * - Check
      - Release 1.1
-     - Release 1.2
+     - Since release 1.2
    * - Scale, 266 decision words
      - 1 word differs, metrics up to 4.89% apart, fails
      - no word differs, metrics within 0.00%, passes
@@ -495,15 +491,17 @@ runs by about 0.65 / sqrt(E).
 For E near 1,000 that is 2%, the size of the check's bar, so a UE whose
 statistic lies within a few percent of its DTX limit can change its decision.
 
-``python3 tests/unit/back_end/compare_scaled.py`` runs both cases of the
-check through the model of release 1.1 stage by stage. It finds every one of
-the 80 RBs equal up to the whitening sums, 77 of them parting at the rounding
-of z, and 3 equal throughout. The differing word and the largest metric
-difference both come from RB 61. Its covariance is the noise floor alone
-(``nvec`` = 1, condition number 1.0), its largest sample is 11, and one z LSB
-is 1/8 of a whitened unit.
+``python3 tests/unit/back_end/compare_scaled.py`` traces both cases of the
+check stage by stage without the sample exponent. It finds every one of the
+80 RBs equal up to the whitening sums, 77 of them parting at the rounding of
+z, and 3 equal throughout. It takes the decision words from the model, so
+on the mainline it reports no differing word. Run at release 1.1's commit,
+it finds the differing word and the largest metric difference both in
+RB 61. Its covariance is the noise floor alone (``nvec`` = 1, condition
+number 1.0), its largest sample is 11, and one z LSB is 1/8 of a whitened
+unit.
 
-.. list-table:: RB 61 in the scale check, ``compare_scaled.py``
+.. list-table:: RB 61 in the scale check of release 1.1, ``compare_scaled.py``
    :header-rows: 1
    :widths: 10 18 18 18 12 12 12
 
@@ -550,7 +548,7 @@ and stay equal through z. That holds for every RB of the check unless all of
 its samples lie in -8 to 7, where ``h`` is capped at 7 in both runs and they
 part as in release 1.1. ``compare_scaled.py --sample-exponent 7`` adds the
 check with ``h`` to its output. All 266 words are then equal bit for bit, as
-the unit test of release 1.2 expects.
+the unit test expects.
 
 Note that without ``h`` the check passes or fails with its draw. With
 ``--seed 3``, ``5`` and ``7`` and ``--count 200``, 0, 1 and 3 decision words

@@ -10,6 +10,7 @@ work=build/power_analysis
 report=""
 activity=""
 label=""
+prefix=eco_
 while [ $# -gt 0 ]; do
   case $1 in
     --netlist) netlist=$2; shift 2 ;;
@@ -18,7 +19,8 @@ while [ $# -gt 0 ]; do
     --report) report=$2; shift 2 ;;
     --activity) activity=$2; shift 2 ;;
     --label) label=$2; shift 2 ;;
-    *) echo "usage: $0 [--netlist FILE] [--spef FILE] [--work DIR] [--report FILE] [--activity DIR] [--label TEXT]"; exit 1 ;;
+    --case-prefix) prefix=$2; shift 2 ;;
+    *) echo "usage: $0 [--netlist FILE] [--spef FILE] [--work DIR] [--report FILE] [--activity DIR] [--label TEXT] [--case-prefix PREFIX]"; exit 1 ;;
   esac
 done
 report=${report:-$work/power_analysis.txt}
@@ -52,7 +54,7 @@ if [ -n "$activity" ]; then
     cp "$activity/$load.saif" "$work/$load.saif"
   done
 else
-  scripts/power/measure.sh --netlist "$netlist" --spef "$spef" --work "$work" --activity-only
+  scripts/power/measure.sh --netlist "$netlist" --spef "$spef" --work "$work" --activity-only --case-prefix "$prefix"
 fi
 
 # the partial load and idle again with every clock gate open
