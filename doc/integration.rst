@@ -10,35 +10,66 @@ unrelated ``cfg_clk`` of 5 ns. It is one flat level on ASAP7 with ten SRAMs
 and full scan, and you integrate it from its abstract, its timing views and
 its netlist.
 
-These notes describe release 1.2, the layout of run r17. Release 1.2 is a
-functional ECO that adds a sample exponent, laid onto the routed database of
-release 1.1 (run r15). The notes of release 1.1 are kept in its release commit,
-``78ba4ec`` (``git show 78ba4ec:doc/integration.rst``). The ECO moved no pin,
-strap or outline, so the abstract and the pin tables of release 1.2 are byte
-for byte those of release 1.1. The timing views, the SDC of each mode and the
-netlist are new.
+These notes describe release 2.0, the layout of run r19. Release 2.0 is a
+base-layer revision. The sample exponent, which release 1.2 delivered as a
+functional ECO on the routed database of release 1.1, is now in the RTL,
+and the block was placed and routed again from the RTL with the flow of
+release 1.1. Two things were added to that flow: islands of spare cells for
+a later metal-only fix (see Spare cells for a later ECO below), and a
+repair round on sign-off's own parasitics. The notes of releases 1.2, 1.1
+and 1.0 are kept in their release commits, ``9a12b19``, ``78ba4ec`` and
+``1459509`` (for example ``git show 9a12b19:doc/integration.rst``).
 
-The ports, registers and word formats are the same in both releases. Release
-1.2 shifts the samples of each RB up by its sample exponent ``h`` before the
-whitening and takes 2h back out of the metric, so the metric keeps its units
-and a DTX threshold means the same in both releases. The low bits of the
-metric can differ from release 1.1, and so can the hypothesis or the
-decision of a UE whose statistics lie close together or near its DTX limit.
-Expected words must therefore come from the model of release 1.2
-(Interface of pucch_det, section Results, and Specification of pucch_det,
-section Arithmetic). The change removes the back-end unit test's listed miss
-of release 1.1. With the samples doubled and the noise floor times 4, all 266
-decision words are now equal (Verification of pucch_det, section Release 1.2).
+Release 2.0 is pin compatible with release 1.2 and drops into its place in
+your floorplan. The outline, the pins and their order, the macro places and
+the power grid are those of release 1.2, and ``views/pucch_det.lef``,
+``views/south_pins.csv`` and ``views/north_pins.csv`` are byte for byte
+those of release 1.2 (and of release 1.1). Your placement, pin routes and
+supply straps therefore stay as they are. The following views are new and
+must replace those of release 1.2:
+
+.. list-table:: Views that change from release 1.2
+   :header-rows: 1
+   :widths: 34 66
+
+   * - View
+     - What changes for you
+   * - ``pucch_det_slow.lib``, ``pucch_det_fast.lib``
+     - new arcs, pin capacitances and clock-tree delays (see Clocks)
+   * - ``pucch_det_func.sdc``, ``pucch_det_shift.sdc``
+     - written from the new layout, with new reference registers
+   * - netlist
+     - synthesized, placed and routed again, with 1,562 spare cells added
+       and longer scan chains (see Scan)
+
+The 30,514 registers keep the names that the RTL gives them, as in release
+1.2. Every other cell is new, and a numbered or buffer name of release 1.2
+may now name another cell or none. Anything of yours that names a cell
+inside the block, such as a flat timing exception, a waiver or a test
+pattern, must therefore be made again from the new netlist.
+
+The ports, registers and word formats are those of release 1.2, and so is
+the function. The testbench runs on the same model and the same cases.
+Release 1.2 shifts the samples of each RB up by its sample exponent ``h``
+before the whitening and takes 2h back out of the metric, so the metric
+keeps its units and a DTX threshold means the same as in release 1.1. The
+low bits of the metric can differ from release 1.1, and so can the
+hypothesis or the decision of a UE whose statistics lie close together or
+near its DTX limit. Expected words must therefore come from the model of
+release 1.2 or 2.0, which are the same (Interface of pucch_det, section
+Results, and Specification of pucch_det, section Arithmetic). With the
+samples doubled and the noise floor times 4, all 266 decision words are
+equal (Verification of pucch_det, section Back-end unit test).
 
 This page gives what you need to place, route, time, power and test the two
-instances. Each figure names the run that made it. Where a figure of run r15
-is kept, it is one that the ECO did not change or one that was not measured
-again on run r17, and the text says which.
+instances. Each figure names the run that made it. Where a figure was not
+measured again on run r19, the text says so and gives the run that
+measured it.
 
 Outline and orientation
 -----------------------
 
-.. list-table:: Outline (run r17; die, core and layers unchanged from run r15)
+.. list-table:: Outline (run r19; die, core and layers unchanged from release 1.2)
    :header-rows: 1
    :widths: 35 65
 
@@ -51,8 +82,8 @@ Outline and orientation
    * - origin
      - lower-left corner of the die
    * - contents
-     - 150,443 cells and ten SRAMs, 57.5% of the core (run r15: 144,163
-       cells, 56.6%)
+     - 152,286 cells, 1,562 of them spare cells, and ten SRAMs, 57.8% of
+       the core (run r17: 150,443 cells, 57.5%)
    * - signal routing inside
      - M2 to M7
    * - supply pins
@@ -60,14 +91,13 @@ Outline and orientation
    * - obstructions in the abstract
      - M1 to M7, over the whole die
 
-The abstract among the hand-off views (``pucch_det.lef``) obstructs M1 to M7
-over the whole die. M8 and M9 carry nothing of the block but its supply
-straps, which are its supply pins, so your grid lands on them and your
-signals may cross the block on M8 and M9 between them. The ECO's final
-stage also leaves the router's raw abstract
-(``build/functional_eco/flow/final.lef``), which obstructs M8, M9 and the
-implant layers as well. It is not a hand-off view, so use
-``views/pucch_det.lef``.
+The abstract among the hand-off views (``views/pucch_det.lef``) obstructs
+M1 to M7 over the whole die. M8 and M9 carry nothing of the block but its
+supply straps, which are its supply pins, so your grid lands on them and
+your signals may cross the block on M8 and M9 between them. The flow also
+leaves the router's raw abstract (``build/flow/final.lef``), which
+obstructs M8, M9 and the implant layers as well. It is not a hand-off
+view, so use ``views/pucch_det.lef``.
 
 Place the block R0 or MY. Both keep its SRAMs in R0 and MY, the only
 orientations that the block's floorplan rules allow them, and both keep the
@@ -103,7 +133,7 @@ All 440 signal pins are on M5 at the die edge, 0.024 um wide and 0.084 um
 deep. The east and west edges have no pins. Positions below are those of R0,
 from the die's west edge to the pin centre.
 
-.. list-table:: Pin rows (run r17; unchanged from run r15)
+.. list-table:: Pin rows (run r19; unchanged since release 1.1)
    :header-rows: 1
    :widths: 14 10 18 20 38
 
@@ -186,8 +216,15 @@ from the die's west edge to the pin centre.
 
 ``views/south_pins.csv`` and ``views/north_pins.csv`` list every pin of
 each edge with its position, direction, layer and x in R0. They are written
-from the final DEF of run r17 and checked against the two order files, and
-they equal those of release 1.1 (``views/release_1.1/``) byte for byte.
+from the final DEF of run r19 and checked against the two order files, and
+they equal those of releases 1.2 and 1.1 byte for byte. To confirm that a
+new abstract keeps the pins of release 1.2, compare it with
+``scripts/lef_compare.py``, which holds the outline and every pin's name,
+direction, use, layer and shape equal:
+
+.. code-block:: sh
+
+   python3 scripts/lef_compare.py <(git show 9a12b19:views/pucch_det.lef) views/pucch_det.lef
 
 Power grid
 ----------
@@ -198,7 +235,7 @@ have. These straps are the block's supply pins. Your M8 and M9 straps must lie
 exactly over them. The chip's grid pitch is not fixed yet, and a pitch other
 than 40 um needs a new block grid.
 
-.. list-table:: Supply straps, R0 (run r17; unchanged from run r15)
+.. list-table:: Supply straps, R0 (run r19; unchanged since release 1.1)
    :header-rows: 1
    :widths: 16 18 66
 
@@ -221,18 +258,17 @@ than 40 um needs a new block grid.
 The first straps stand 20 um (M8, ``M8_OFFSET``) and 10 um (M9,
 ``M9_OFFSET``) from the core's lower and west edges, and the two straps of a
 pair are 2.0 um apart edge to edge. These offsets put the top M8 pair over
-the table SRAMs in the north centre, where the drop is worst.
+the table SRAMs in the north centre.
 
 The static drop analysis fed each net as your grid will, with an ideal supply
 at every point where an M8 strap of the net crosses an M9 strap of the same
 net. That is 40 points per net, eight columns by five rows, at the VSS
 crossings (12.16 + 40i, 22.16 + 40j) and the VDD crossings
 (15.76 + 40i, 25.76 + 40j) in um. The points are listed under ``[power]``
-in ``signoff/pucch_det_eco.toml``, the same as in ``signoff/pucch_det.toml``
-of release 1.1. The figures below hold only if your grid feeds every one of
-them.
+in ``signoff/pucch_det.toml``, the same points as in releases 1.2 and 1.1.
+The figures below hold only if your grid feeds every one of them.
 
-.. list-table:: Static drop at the typical corner, 0.7 V (run r17)
+.. list-table:: Static drop at the typical corner, 0.7 V (run r19)
    :header-rows: 1
    :widths: 16 20 20 44
 
@@ -241,24 +277,26 @@ them.
      - Share of the supply
      - Left to the chip of the 3% limit
    * - VSS
-     - 6.72 mV
-     - 0.96%
-     - 2.04% (14.3 mV)
+     - 7.00 mV
+     - 1.00%
+     - 2.00% (14.0 mV)
    * - VDD
-     - 6.73 mV
-     - 0.96%
-     - 2.04% (14.3 mV)
+     - 7.23 mV
+     - 1.03%
+     - 1.97% (13.8 mV)
 
 The limit of 3% per rail holds from the chip's supply to each cell, and the
 drop in the chip grid adds to the drop inside the block. The block used the
 share above, so the chip grid may lose at most the rest between its supply and
-the block's feed points. The worst point of both nets is at grid SRAM pair 3,
-half 0, in the east of the north row. Run r15 gave the same drops at the
-same point. The analysis counted 4 mW for each active grid SRAM and 1 mW for
-each table SRAM on top of the SRAMs' Liberty power, and sign-off's own
-workload. On that workload the block draws 53.2 mW with its SRAM clocks
-gated (run r17, 53.0 mW in run r15), against 84.2 mW in release 1.0 (run
-r12, 2.10% on VSS).
+the block's feed points. The worst point of both nets is at
+``sram_clock_buffer_8`` (235.3, 204.9 um), at the north end of the SRAM
+channel between the two grid SRAMs of pair 2. Release 1.2 dropped
+6.72 mV on VSS and 6.73 mV on VDD (0.96%, run r17), with its worst point at
+grid SRAM pair 3, half 0. The analysis counted 4 mW for each active grid SRAM and 1 mW
+for each table SRAM on top of the SRAMs' Liberty power, and sign-off's own
+workload. On that workload the block draws 53.97 mW with its SRAM clocks
+gated (run r19), against 53.2 mW in release 1.2 (run r17) and 84.2 mW in
+release 1.0 (run r12, 2.10% on VSS).
 
 Clocks
 ------
@@ -266,7 +304,7 @@ Clocks
 Both clock pins are in the north centre, and both trees have their roots
 there. The two clocks are asynchronous to each other.
 
-.. list-table:: Clocks (run r17, final layout, extracted)
+.. list-table:: Clocks (run r19, final layout, extracted)
    :header-rows: 1
    :widths: 44 28 28
 
@@ -282,43 +320,52 @@ there. The two clocks are asynchronous to each other.
    * - uncertainty, setup and hold
      - 27 ps and 8 ps
      - 27 ps and 8 ps
-   * - registers
-     - 30,147
-     - 377
+   * - registers, spare flops included
+     - 30,405 (258 spare)
+     - 403 (26 spare)
    * - mean insertion delay, SS and FF
-     - 328.4 ps and 193.7 ps
-     - 142.8 ps and 82.9 ps
+     - 298.8 ps and 176.3 ps
+     - 146.3 ps and 84.6 ps
    * - insertion delay, all registers, SS
-     - 299.9 to 355.3 ps
-     - 134.4 to 149.2 ps
+     - 262.4 to 358.4 ps
+     - 135.9 to 154.0 ps
    * - port registers from the mean, SS
-     - -19.7 to +14.5 ps (431 registers)
-     - -8.3 to +1.8 ps (93 registers)
+     - -32.5 to +23.2 ps (431 registers)
+     - -2.1 to +4.9 ps (93 registers)
    * - port registers from the mean, FF
-     - -14.1 to +12.1 ps
-     - -5.3 to +0.1 ps
+     - -19.5 to +4.8 ps
+     - -3.5 to +4.0 ps
    * - allowed spread at the port registers
      - 44.5 ps
      - 250 ps
    * - SRAM clock pins from the mean, SS
-     - -24.3 to +8.9 ps
-     - +4.8 and +4.9 ps
+     - -35.8 to +22.9 ps
+     - +13.0 and +15.4 ps
    * - pin capacitance in the timing views, SS and FF
-     - 9.13 fF and 9.59 fF
-     - 5.29 fF and 5.75 fF
+     - 13.32 fF and 13.78 fF
+     - 5.78 fF and 6.24 fF
    * - expected driver
      - ``BUFx4_ASAP7_75t_L``
      - ``BUFx4_ASAP7_75t_L``
 
-The insertion and spread figures come from the clock reports of run r17,
-``build/functional_eco/flow/reports/clock_report.txt`` and
-``clock_report_shift.txt``, which give the same arrivals in both modes and
-hold every port register and SRAM clock pin against its clock's mean. The
-22 flops that the ECO added are among the ``core_clk`` registers, which were
-30,125 in run r15. The mean insertion delay of ``core_clk`` is 3.2 ps longer
-at SS than in run r15 (325.2 ps), and that of ``cfg_clk`` is unchanged. The
-pin capacitances are read from ``pucch_det_slow.lib`` and
-``pucch_det_fast.lib`` of run r17. The constraints drive every input,
+The insertion and spread figures come from the clock reports of run r19,
+``build/flow/reports/clock_report.txt`` and ``clock_report_shift.txt``,
+which give the same arrivals in both modes and hold every port register and
+SRAM clock pin against its clock's mean. The means count the spare flops,
+which the reports list apart and hold to no limit. Against release 1.2
+(run r17) the mean insertion delay at SS is 29.6 ps shorter on
+``core_clk`` (328.4 ps) and 3.5 ps longer on ``cfg_clk`` (142.8 ps), and
+the port registers of ``core_clk`` lie further from the mean (-19.7 to
++14.5 ps in run r17), still inside the 44.5 ps. Sign-off's clock check, on
+its own extraction of run r19, puts the mean arrival of ``core_clk`` at
+302.2 ps (SS) and 178.9 ps (FF) and that of ``cfg_clk`` at 145.9 ps and
+84.6 ps, and finds its worst port register 33.4 ps from the mean
+(``u_core_rst.stage1_n``, SS).
+
+The clock pin capacitances are read from ``pucch_det_slow.lib`` and
+``pucch_det_fast.lib`` of run r19. They are larger than in release 1.2
+(9.13 and 9.59 fF on ``core_clk``, 5.29 and 5.75 fF on ``cfg_clk``), so
+check the slew of your drivers again. The constraints drive every input,
 the clock pins included, from a ``BUFx4_ASAP7_75t_L`` (``set_driving_cell``)
 and load every output with 5 fF. Drive the clock pins at least as strongly,
 because the trees were built and timed with that slew at the pin. Cells and
@@ -328,17 +375,19 @@ The port budgets below count from the mean clock arrival at the block's
 registers, not from the clock pin. Balance your tree to the block's registers
 by giving each clock pin the insertion delay above as a pin delay in your
 tree builder, so that the neighbor's flops are clocked together with the
-block's port registers at both corners.
+block's port registers at both corners. The ``core_clk`` pin delays of
+release 1.2 are 29.6 ps (SS) and 17.4 ps (FF) too long for release 2.0, so
+update them.
 
 The sample edge registers' clock gate takes ``smp_valid`` in its own cycle.
-The gate is clocked 118.2 ps ahead of the mean register at SS (run r17), and
+The gate is clocked 113.8 ps ahead of the mean register at SS (run r19), and
 the clock report lists it without holding it to the spread. Its timing is in
 the views and is met within the budget below.
 
 Port budgets and timing views
 -----------------------------
 
-.. list-table:: Port budgets, functional mode (``constraints/func.sdc``)
+.. list-table:: Port budgets, functional mode (``constraints/func.sdc``, unchanged from release 1.2)
    :header-rows: 1
    :widths: 40 14 16 30
 
@@ -384,30 +433,44 @@ of the 10 ns period, on the clock of its port or chain. A minimum delay of 0
 means that the block's hold checks expect a signal to change no earlier than
 the mean clock arrival at the block's registers. A neighbor whose flops are
 clocked with the block's registers meets that with any clock-to-output delay.
-The layout meets every budget at both corners in both modes. In sign-off of
-run r17, setup is +26.6 ps at SS in the functional mode and +5.49 ns in
-shift. Hold is +10.0 ps at FF in the functional mode and +8.8 ps in shift,
-at a ``scan_en`` end. Release 1.1 had setup +21.8 ps at SS and hold +2.9 ps
-at FF in both modes (sign-off, run r15). On the worst paths of run r17 (the
-flow's timer on sign-off's parasitics, Release notes of pucch_det, section
-Release 1.2, Figures against the specification), every south input keeps at
-least 128.9 ps of its budget at SS (``res_ready``) and every south output at
-least 126.7 ps (``res_data``). The register port on ``cfg_clk`` keeps
-+1.98 ns of setup and +10.6 ps of hold.
+The layout meets every budget at both corners in both modes.
 
-The hand-off views of run r17 (``make functional-eco-views``) hold a
-timing view at SS, ``pucch_det_slow.lib``, and one at FF,
-``pucch_det_fast.lib``, each written in a session with only its corner
-loaded. They do not carry the budgets as numbers. They carry what the
-layout does at each pin: setup and hold arcs from every input to its clock
-pin, clock-to-output arcs, pin capacitances, the limits on transition and
-load, and the minimum period and pulse width of each clock pin, all measured
-from the clock pin with the block's insertion delay inside. They were
-written from a copy of the functional constraints without
-``set_driving_cell``, so that no driver is counted into the arcs and your
-own drivers apply through the input transition of each table. A path that
-keeps within the budget above meets the views when your tree is balanced as
-described under Clocks.
+.. list-table:: Worst slack in sign-off (run r19, against run r17)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Check
+     - Functional mode
+     - Scan shift
+     - Run r17, worst mode
+   * - setup at SS
+     - +30.2 ps
+     - +5.60 ns
+     - +26.6 ps
+   * - hold at FF
+     - +11.9 ps
+     - +9.4 ps, at a ``scan_en`` end
+     - +8.8 ps
+
+Release 1.1 had setup +21.8 ps at SS and hold +2.9 ps at FF in both modes
+(sign-off, run r15). On sign-off's worst paths of run r19 at SS, the south
+inputs keep at least +129.0 ps of setup (``res_ready``) and the south
+outputs at least +216.9 ps (``res_data[18]``). The register port keeps at
+least +1.95 ns of setup at SS on its inputs and +2.29 ns on its outputs,
+and +13.5 ps of hold at FF (``cfg_wdata``).
+
+The hand-off views of run r19 (``make views``) hold a timing view at SS,
+``pucch_det_slow.lib``, and one at FF, ``pucch_det_fast.lib``, each written
+in a session with only its corner loaded. They do not carry the budgets as
+numbers. They carry what the layout does at each pin: setup and hold arcs
+from every input to its clock pin, clock-to-output arcs, pin capacitances,
+the limits on transition and load, and the minimum period and pulse width
+of each clock pin, all measured from the clock pin with the block's
+insertion delay inside. They were written from a copy of the functional
+constraints without ``set_driving_cell``, so that no driver is counted into
+the arcs and your own drivers apply through the input transition of each
+table. A path that keeps within the budget above meets the views when your
+tree is balanced as described under Clocks.
 
 ``make view-timing`` times every port from its clock's edge at the port,
 on the flat layout and on the view alone. On run r15 the views lay within
@@ -415,16 +478,21 @@ on the flat layout and on the view alone. On run r15 the views lay within
 carry no derate, so apply your own 5% on-chip variation to the block as to
 your cells. Without it the clock-to-output arcs were up to 32 ps (SS) and
 18 ps (FF) optimistic against the block's sign-off on run r09. Neither
-comparison was repeated on the views of run r17. With an ideal clock at the
-block, the timer takes the view's clock-tree delay off the arcs, so time the
-chip with propagated clocks.
+comparison was repeated on the views of run r17 or run r19. With an ideal
+clock at the block, the timer takes the view's clock-tree delay off the
+arcs, so time the chip with propagated clocks.
 
 The block is flat, so its sign-off timing is the flat timing of this layout.
 If you time the chip flat, read the block's constraints of each mode as they
 were applied to the final layout (``pucch_det_func.sdc`` and
-``pucch_det_shift.sdc`` among the views). They hold the crossing exceptions
-(sign-off counts 29 exceptions on 540 endpoints in run r17, as in run r15),
-which a flat run of the chip needs and the Liberty views do not show.
+``pucch_det_shift.sdc`` among the views). They hold the crossing
+exceptions, which a flat run of the chip needs and the Liberty views do not
+show (sign-off counts 29 exceptions on 540 endpoints in run r19, as in runs
+r17 and r15). The input and output delays in them refer to a register near
+the mean clock arrival of each clock (``-reference_pin``). On run r19 the
+register of ``cfg_clk`` is a spare flop, ``spare_n05r06_flop_1``, so the
+reference must move before a later fix takes that flop (see Spare cells
+for a later ECO).
 
 Resets
 ------
@@ -466,43 +534,75 @@ Scan
 
 Every flop is a scan flop, and the flops are stitched into nine chains by
 placement. Each chain stays on one clock and ends on a flop with a reset, so
-``scan_out`` is known after reset in functional mode.
+``scan_out`` is known after reset in functional mode. The spare flops are
+stitched into the chains of their clocks like any other flop.
 
-.. list-table:: Scan chains (run r17)
+.. list-table:: Scan chains (run r19)
    :header-rows: 1
-   :widths: 30 30 40
+   :widths: 20 20 20 20 20
 
-   * - Chains
+   * - Chain
      - Clock
      - Flops
-   * - 0, 2, 5
+     - Spare flops
+     - Output
+   * - 0
      - ``core_clk``
-     - 3,765 each
-   * - 1, 6, 7
+     - 3,800
+     - 44
+     - not inverted
+   * - 1
      - ``core_clk``
-     - 3,764 each
+     - 3,799
+     - 25
+     - inverted
+   * - 2
+     - ``core_clk``
+     - 3,800
+     - 21
+     - not inverted
    * - 3
      - ``core_clk``
-     - 3,770
+     - 3,799
+     - 21
+     - inverted
    * - 4
      - ``core_clk``
-     - 3,780
+     - 3,799
+     - 25
+     - inverted
+   * - 5
+     - ``core_clk``
+     - 3,800
+     - 25
+     - not inverted
+   * - 6
+     - ``core_clk``
+     - 3,799
+     - 25
+     - inverted
+   * - 7
+     - ``core_clk``
+     - 3,799
+     - 72
+     - inverted
    * - 8
      - ``cfg_clk``
-     - 377
+     - 403
+     - 26
+     - inverted
 
-The chain report of run r17
-(``build/functional_eco/flow/reports/scan_chains.txt``) lists each chain in
-shift order, 30,514 flops in all. The ECO's 22 new scan flops joined
-existing chains, 6 on chain 3 and 16 on chain 4, each ahead of its nearest
-scan flop behind the same clock gate. The other chains hold the flops of run
-r15, whose report listed 30,492 flops with 3,764 on chains 3 and 4. Each
-flop shifts its QN into the next, so a chain's output is the input inverted
-once per flop and once per inverter on its links. Take the polarity from the
-netlist of release 1.2, because the new flops changed chains 3 and 4.
+The chain report of run r19 (``build/flow/reports/scan_chains.txt``) lists
+each chain in shift order, 30,798 flops in all, of which 284 are spare
+flops. Release 1.2 shifted 30,514 flops with 377 on the ``cfg_clk``
+chain, so your test patterns must be generated again from the netlist of
+release 2.0. Each flop shifts its QN into the next, so a chain's output is
+the input inverted once per flop and once per inverter on its links. The
+last column gives the polarity that the scan shift check
+(``tests/scan_shift``) found on the final netlist of run r19.
 
 Shift with ``scan_en`` at 1 and both clocks at 10 ns (100 MHz). A load of
-the longest chain then takes 3,780 shifts, 37.80 us. ``scan_en`` at 1 opens
+the longest chain then takes 3,800 shifts, 38.00 us. ``scan_en`` at 1 opens
 every clock gate, the SRAM clock gates included, and holds the enables of all
 ten SRAMs low, so the SRAMs are clocked but not written or read during shift.
 In functional mode ``scan_en`` must be 0.
@@ -510,25 +610,27 @@ In functional mode ``scan_en`` must be 0.
 ``scan_en`` enters through a buffer at its pin (``scan_enable_input``) and
 drives the ``SE`` pins of the flops through a buffer of its own
 (``scan_enable_buffer``) and a tree apart from the clock gates' test enables
-and the SRAM enables. The final netlist of run r17 has 815 buffers and
-inverters behind ``scan_en``, up to 21 levels deep, that feed 30,514 flops,
-496 clock gates and the twelve SRAM enable gates. Of these, 785 are those of
-run r15, and 30 are the hold buffers that the ECO's repair round put on scan
-enable pins.
+and the SRAM enable gates. The final netlist of run r19 has 725 buffers and
+inverters behind ``scan_en``, up to 23 levels deep, that feed 30,798 flops,
+496 clock gates and the twelve SRAM enable gates. Of these, 25 are the delay
+cells that the repair round on sign-off's parasitics put on scan enable
+pins under its 10 ps hold margin. Run r17 had 815 of them, up to 21 levels
+deep.
 
 The shift constraints time a change of ``scan_en`` at every pin that it
 reaches, so both turns between shift and capture are checked, on the 10 ns
 scan clock with 30% of it (3 ns) as the input budget. Change ``scan_en`` no
 earlier than the mean clock arrival at the block's registers, as any other
-input, and let it settle before the next edge. On run r17 the worst shift
-path, from ``scan_en`` to the ``SE`` of ``u_cfg_regs.cfg_rdata[22]``, keeps
-+5.49 ns of setup at SS over the 3 ns budget (sign-off). A change may
-therefore reach the pin up to 8.4 ns after the mean clock arrival of one
-edge and still be taken at the next. The slowest path from the pin to a
-flop's ``SE`` took 1,236 ps at SS on run r15 (the flow's timer). Its delay
-on run r17 was not measured, because only a timer run on the layout gives it.
-Both clocks may keep running through the change. Capture with ``scan_en`` at
-0 is timed by the functional constraints, where ``scan_en`` is held at 0.
+input, and let it settle before the next edge. On run r19 the worst shift
+path, from ``scan_en`` to the ``SE`` of
+``u_cov_acc.g_store_slot[2].g_store_entry[19].entry_data[50]``, keeps
++5.60 ns of setup at SS over the 3 ns budget (sign-off). A change may
+therefore reach the pin up to 8.6 ns after the mean clock arrival of one
+edge and still be taken at the next. The slowest path in sign-off's report
+takes 1,272 ps at SS from the pin to a flop's ``SE`` (run r19), against
+1,236 ps on run r15 (the flow's timer). Both clocks may keep running
+through the change. Capture with ``scan_en`` at 0 is timed by the
+functional constraints, where ``scan_en`` is held at 0.
 
 Registers
 ---------
@@ -546,10 +648,10 @@ Clock-domain crossings
 
 Every crossing between ``core_clk`` and ``cfg_clk`` goes through a wrapper
 or is qualified by one. Sign-off's crossing check holds the block to the
-schemes below (``signoff/pucch_det_eco.toml``, with the same schemes as
-release 1.1) and passed all 11 of its items on run r17, as on run r15. It
-does not see the crossing inside the two-clock table SRAM, which ownership
-keeps safe.
+schemes below (``signoff/pucch_det.toml``, with the same schemes as
+releases 1.2 and 1.1). On run r19 it found 137 crossings and passed all 11
+of its items, as it did on runs r17 and r15. It does not see the crossing
+inside the two-clock table SRAM, which ownership keeps safe.
 
 .. list-table:: Crossings
    :header-rows: 1
@@ -592,7 +694,7 @@ latency and has no hold check. The reasons are given in the specification
 Power
 -----
 
-.. list-table:: Power at the typical corner, one instance (run r17)
+.. list-table:: Power at the typical corner, one instance (run r19)
    :header-rows: 1
    :widths: 46 24 30
 
@@ -601,51 +703,201 @@ Power
      - Measured
    * - standard cells, full load
      -
-     - 19.846 mW
+     - 20.654 mW
    * - standard cells, idle (clocks running, no PUCCH)
      - at most 15% of full load
-     - 7.4%
+     - 9.0%
    * - standard cells, one RB per 1,280 cycles
      - at most 25% of full load
-     - 20.9%
+     - 22.2%
    * - SRAMs, full load, partial load and idle
      -
      - 1.995, 1.403 and 1.289 mW, estimates
    * - block with the SRAMs, idle against full load
      - at most 15%
-     - 12.7% (2.766 of 21.842 mW), an estimate
+     - 13.9% (3.139 of 22.649 mW), an estimate
    * - SRAM clock edges in the idle window
      - none
      - none at any of the twelve pins
    * - sign-off's power figure, its own workload
      -
-     - 53.2 mW, an estimate
-   * - standard-cell leakage at SS, idle
+     - 53.97 mW, an estimate
+   * - standard-cell leakage, idle
      -
-     - 4.25 mW (0.575 mW at the typical corner)
+     - 0.555 mW (4.14 mW at SS)
    * - static drop, VSS and VDD
      - at most 3% per rail
-     - 0.96% and 0.96%
+     - 1.00% and 1.03%
 
 The two instances draw twice these figures. Sign-off's power figure and the
-static drop come from sign-off's run on run r17, the leakage from the power
-analysis, and the rest from the power check
-(``build/functional_eco/power/summary.txt``). Release 1.1 drew 19.594 mW in
-its standard cells at full load, with 7.2% at idle, 20.8% at partial load
-and 12.5% with the SRAMs at idle (run r15). The ECO adds 0.252 mW at full
-load, most of it in the repair buffers of its timing repair. The power
-analysis document (Power analysis of pucch_det) gives the figures by unit
-and group, the leakage at the slow corner and what the clock gates save, and
-how they were measured. The static drop and the share of it left to the chip
-are under Power grid above.
+static drop come from sign-off's run on run r19, and the rest from the power
+check (``make power``, ``build/power/summary.txt``) on the final netlist and
+parasitics of run r19. The slow-corner leakage comes from the power
+analysis of run r19 (4.25 mW in run r17). Release 1.2 drew 19.846 mW in
+its standard cells at full load, with 7.4% at idle, 20.9% at partial load
+and 12.7% with the SRAMs at idle (run r17). At idle the standard cells of
+run r19 draw 1.850 mW against 1.477 mW in run r17. The rise is in the clock
+network (0.989 against 0.701 mW) and the sequential cells (0.460 against
+0.353 mW), because the 86 spare flops on ungated clocks and the tree
+branches that reach every island keep running when the units are idle. The
+power analysis document (Power analysis of pucch_det) gives the figures by
+unit and group, the leakage at the slow corner and what the clock gates
+save, and how they were measured. The static drop and the share of it left
+to the chip are under Power grid above.
+
+Spare cells for a later ECO
+---------------------------
+
+The layout carries 71 islands of spare cells, so that a later fix can be
+made in metal alone. Release 2.1 is planned as such a fix. It will rewire
+these cells and change no base layer, so the base layers of release 2.0
+stay valid, and the abstract and pin tables stay as they are. Every island
+holds the same 22 cells, 1,562 cells and 212 um2 in all:
+
+.. list-table:: Contents of one island (``flow/spare_island.csv``)
+   :header-rows: 1
+   :widths: 22 38 10 30
+
+   * - Role
+     - Cell
+     - Count
+     - Inputs tied
+   * - tie-high, tie-low
+     - ``TIEHIx1_ASAP7_75t_L``, ``TIELOx1_ASAP7_75t_L``
+     - 1 each
+     -
+   * - flop
+     - ``SDFHx1_ASAP7_75t_L``
+     - 4
+     - D low
+   * - inverter
+     - ``INVx1_ASAP7_75t_L``, ``INVx2_ASAP7_75t_SL``
+     - 2 each
+     - low
+   * - buffer
+     - ``BUFx2_ASAP7_75t_L``, ``BUFx4_ASAP7_75t_L``
+     - 2 and 1
+     - low
+   * - NAND2, NOR2
+     - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``
+     - 2 each
+     - high, low
+   * - AOI, OAI
+     - ``AOI21x1_ASAP7_75t_SL``, ``OAI22x1_ASAP7_75t_L``
+     - 1 each
+     - low, high
+   * - XOR2, XNOR2
+     - ``XOR2x2_ASAP7_75t_L``, ``XNOR2x2_ASAP7_75t_L``
+     - 1 each
+     - low, high
+   * - delay
+     - ``HB1xp67_ASAP7_75t_L``
+     - 1
+     - low
+
+The instances are named ``spare_ISLAND_ROLE_INDEX`` (for example
+``spare_c0k0_buffer_0`` or ``spare_n05r06_flop_1``), and each island's tie
+nets are ``spare_ISLAND_low`` and ``spare_ISLAND_high``. Every input of a
+spare gate is tied to its own island's tie cell, and every output is open.
+The spare flops have D tied low and ``SE`` on the scan enable of the other
+flops, and they are in the scan chains (see Scan). The physical design
+document (Physical design of pucch_det, section Spare cells) explains how
+the islands were sized and laid.
+
+The islands stand on a grid about 28 by 29 um over the band below the grid
+SRAMs (44 islands, named ``g``) and over the north centre between the grid
+SRAMs (15, named ``n``), and three stand on the centre line of each SRAM
+channel (12, named ``c``). The table below gives the centre of every island
+in R0, from the die's lower-left corner, and the clock of each of its four
+flops, from the final DEF of run r19. In MY an island at x lies at
+308.880 - x from the instance's west edge.
+
+The spare flops are clocked so that a fix can capture whether or not its
+unit is running:
+
+.. list-table:: Spare flop clocks (run r19)
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - Flop
+     - Clock
+     - Flops
+   * - flop 0 of every island
+     - ``core_clk``, ungated
+     - 71
+   * - flop 1 of every north-centre island
+     - ``cfg_clk``, ungated
+     - 15
+   * - the others
+     - behind the unit gate of the island's region, a gate that opens in
+       reset, on ``core_clk`` (187) or ``cfg_clk`` (11)
+     - 198
+
+The clock reports list the spare flops without a limit, because they time
+only their scan paths. At SS they lie from -36.3 to +49.1 ps of the mean on
+``core_clk`` and from -10.4 to +4.6 ps on ``cfg_clk`` (run r19). A fix
+that takes a spare flop into a functional path must be timed with the
+arrival of that flop, which can lie outside the 44.5 ps that the port
+registers keep.
+
+.. include:: spare_islands.rst
+
+The spare check on the final DEF of run r19
+(``build/flow/reports/spares_check.txt``) finds every island complete,
+tied, open and clocked as above:
+
+.. list-table:: Reach of the islands (run r19)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - largest distance from a standard cell to an island
+     - 20.5 um
+   * - cells with three or more islands within 30 um
+     - 85.9%
+   * - cells with only one island within 30 um
+     - 948 (0.6%)
+   * - largest distance from a cell to its third island
+     - 50.9 um
+
+The cells with one or two islands within 30 um lie along the core's edges
+and at the north ends of the SRAM channels.
+
+A metal-only fix fits the islands when it needs no more than about 40
+gates and 4 flops within 30 um of the logic that it changes, which three
+islands hold. A larger change goes all-layer with the functional ECO tools
+of the project (Physical design of pucch_det, section Functional ECO
+tools), as release 1.2 did.
+
+Your flow must keep every spare cell. The spare gates and ties drive
+nothing, and the netlist does not carry their dont_touch, so a flow that
+reads the block's netlist (for flat timing, test or a chip-level netlist)
+would remove or resize them. In such a flow you must:
+
+- set dont_touch on every ``spare_*`` instance other than the flops, and on
+  the ``spare_*_low`` and ``spare_*_high`` nets,
+- turn off every sweep of unloaded cells and nets for the block's
+  instances,
+- keep the spare flops in their chains.
+
+The spare flops are left without dont_touch in the block, because a
+dont_touch flop stops the tree builder. Note also that the constraints of
+both modes refer the ``cfg_clk`` port budgets to ``spare_n05r06_flop_1``.
+Before a fix rewires that flop, move the ``-reference_pin`` of those
+budgets to another ``cfg_clk`` register near the mean, because the budgets
+would otherwise follow the flop's new clock.
 
 Known limitations and open items
 --------------------------------
 
-The project's own checks pass on run r17, the equivalence of the final
-netlist with the patched RTL included, and sign-off's whole run on it
-(``signoff/pucch_det_eco.toml``) ends SIGNOFF PASS with 31 checks passed (second whole run of r17).
-These points are open or limited, each with its reason.
+The project's own checks pass on run r19, the power check, both clock
+reports, the equivalence of the final netlist with the RTL, the four-state
+and scan shift checks and the spare check included. Sign-off's whole run
+on it (``signoff/pucch_det.toml``) ends SIGNOFF PASS with 30 checks passed
+and four not applicable (frozen, antenna, levels, record), and setup and
+hold no worse than release 1.2's sign-off. These points are open or
+limited, each with its reason.
 
 .. list-table::
    :header-rows: 1
@@ -653,31 +905,38 @@ These points are open or limited, each with its reason.
 
    * - Item
      - State and reason
-   * - Equivalence reference
-     - Sign-off proves the final netlist against the patched RTL
-       synthesized like release 1.1, whose unchanged logic maps as in the
-       database. Against the flow's own synthesis of the patched RTL, from
-       which the patch comes, the proof left the next states of 195 of
-       30,526 registers of the DFT and the transform undecided (run r17,
-       first sign-off run). The project's own equivalence check proves the
-       final netlist equal to the patched RTL.
+   * - Equivalence with the RTL
+     - Sign-off proves every output, register, clock, reset and SRAM input
+       of the final netlist equal to the synthesized netlist. Against the
+       RTL it proves 29,421 of 30,656 register next states, and the other
+       1,235 (diagonal values of ``u_chol``) rest on 64 random runs of
+       20,000 cycles with no difference (run r19). The project's own
+       equivalence check proves the final netlist equal to the RTL with
+       ``scan_en`` held at 0.
    * - Mutant 93
-     - In sign-off's run on release 1.2, the bench catches 28 of the 30
-       mutants of the draw and 16 of the 20 in control logic. The six that
-       it does not catch, five of them survivors of release 1.1's draw, are
-       caught by the clock gating test or the back-end unit test
-       (Verification of pucch_det, section Release 1.2). Mutant 93, the
-       look-ahead counter reset of the factorization, is caught only after
-       a power-up at all ones, and the equivalence checker's proof that it
-       changes no output ended with no answer.
+     - In sign-off's run on release 2.0, the bench catches 28 of the 30
+       mutants of the draw and 16 of the 20 in control logic, the figures
+       and survivors of release 1.2. The six that it does not catch
+       (8, 15, 93, 94, 95 and 111) are caught by the clock gating test or
+       the back-end unit test, and sign-off's faults check confirms each
+       (Verification of pucch_det, section Coverage and mutants). Mutant
+       93, the look-ahead counter reset of the factorization, is caught
+       only after a power-up at all ones, and the equivalence checker's
+       proof that it changes no output ended with no answer.
    * - SRAM clock branches
      - The SRAM branch step holds every SRAM clock pin within 12 ps of its
-       clock's mean register latency on placement parasitics. After routing,
-       seven grid SRAMs on long taps arrive 18.3 to 24.3 ps early at SS
-       (run r17, against 15.5 to 21.5 ps in run r15), inside the 44.5 ps of
-       the clock report but outside the step's 12 ps. The eighth grid SRAM
-       and the table read clocks arrive 8.1 to 8.9 ps late (run r17), and
-       the table read clocks were 11.5 to 11.7 ps late in run r15.
+       clock's mean register latency on placement parasitics. After
+       routing, seven ``core_clk`` SRAM clock pins lie outside that at SS
+       (run r19). The grid SRAMs of pair 0 arrive 35.8 and 34.8 ps early,
+       against at most 24.3 ps in run r17, because the router lays their
+       long branches faster than the estimate. The table read clocks
+       arrive 25.8 and 27.1 ps early, one more grid SRAM 24.4 ps early, and
+       two grid SRAMs 15.6 and 22.9 ps late. All lie inside the 44.5 ps of
+       the clock report.
+   * - Spare flops
+     - The clock reports hold the spare flops to no limit, and the
+       ``cfg_clk`` port budgets refer to one of them (see Spare cells for a
+       later ECO). The ungated spare flops raise idle power (see Power).
    * - Typical-only SRAM views
      - The kit has SRAM views at the typical corner only. SRAM timing at SS
        and FF uses them with a 10% derate, and SRAM power and the drop
@@ -686,32 +945,32 @@ These points are open or limited, each with its reason.
      - The kit has no layout for either SRAM, so both are empty cells in
        the block's GDS. Your merge, DRC and LVS must supply them.
    * - Cell count
-     - 150,443 cells in the final layout of run r17 against about 50,000
-       planned, about three times the plan. Most of the registers are in the
-       covariance unit's vector store and the transform's accumulators, and
-       the outline grew with them. Run r15 had 144,163 cells. The ECO
-       added 6,640 cells and removed 360 (sign-off's frozen comparison, run
-       r17), and most of the added cells are hold and repair buffers of its
-       timing repair (Power analysis of pucch_det). Utilization is 57.5% in
-       run r17 against 56.6% in run r15.
+     - 152,286 cells in the final layout of run r19, 1,562 of them spare
+       cells, against about 50,000 planned, about three times the plan.
+       Most of the registers are in the covariance unit's vector store and
+       the transform's accumulators, and the outline grew with them.
+       Synthesis gives 111,834 cells (run r19). Utilization is 57.8%,
+       against 57.5% in run r17.
    * - Hold margin
-     - Hold is +8.8 ps at FF in sign-off, after the 8 ps hold uncertainty,
-       at a ``scan_en`` end in shift, and +10.0 ps in the functional mode
-       (run r17). Release 1.1 kept +2.9 ps (run r15) and release 1.0
-       +5.7 ps (run r12). The flow of release 1.1 repaired hold to 10 ps on
-       its own extraction, which at FF was up to 11.4 ps optimistic against
-       sign-off at the grid SRAMs' write-data pins (run r15). The ECO's
-       repair round read sign-off's parasitics instead and repaired hold to
-       10 ps on them, padding 30 scan enable pins that stood under that
-       margin.
+     - The worst hold in sign-off, at a ``scan_en`` end in shift at FF
+       (see Port budgets and timing views), counts after the 8 ps hold
+       uncertainty. Release 1.0 kept +5.7 ps (run r12). The repair round
+       of run r19 repaired hold to 10 ps on sign-off's parasitics of the
+       layout before it and gave 25 scan enable pins under that margin a
+       delay cell each. The final layout keeps the worst ``scan_en`` end
+       0.6 ps under that margin.
    * - DRC
      - Sign-off's DRC judges a draw of 131 of the die's 651 windows, and
-       markers in the 12 to 14 rules that stock blocks also break are not
-       judged. On run r17 five draws (seeds 0 to 4) passed with no
-       violation, covering 350 of the windows and 331 of the 454 that hold
-       the ECO's cells or wires (Release notes of pucch_det, section
-       Release 1.2, DRC with other windows). The kit has no LVS deck and no
+       markers in the 14 rules that stock blocks also break are not
+       judged. On run r19 sign-off's own draw and a second draw (seed 1)
+       passed with no violation. Further draws and the windows that hold
+       the islands are counted in the release notes (Release notes of
+       pucch_det, section Release 2.0). The kit has no LVS deck and no
        antenna rules, so the abstract has no antenna data.
    * - Power corners
      - Power is measured at the typical corner only, without glitches, and
-       scan shift power is not measured.
+       scan shift power is not measured. The slow corner gives leakage
+       alone.
+   * - Timing views
+     - The views were not compared with the flat timing of the layout on
+       run r17 or run r19 (see Port budgets and timing views).

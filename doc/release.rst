@@ -1,6 +1,326 @@
 Release notes of pucch_det
 ==========================
 
+Release 2.0
+-----------
+
+Release 2.0 of ``pucch_det`` is the layout of run r19: release 1.2's
+function implemented again from the RTL, with spare-cell islands designed
+into the floorplan and a repair round on sign-off's parasitics. ``make
+signoff`` builds it from the RTL to GDS, runs the project's own checks and
+signs it off at the release bars. The release commit is the one that
+carries these notes. Releases 1.2 (``9a12b19``), 1.1 (``78ba4ec``) and 1.0
+(``1459509``) stay buildable from their release commits, and their notes
+follow unchanged below.
+
+Changes from release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- **Function in the sources.** The sample exponent, a patch laid onto
+  release 1.1's database in release 1.2, is now in ``rtl/``, the model, the
+  gating test and the back-end unit test, text for text the patched copy
+  that release 1.2 synthesized. The testbench is unchanged and runs on
+  release 1.2's cases (``tests/cases/eco_*``), which are locked beside
+  release 1.1's. Coverage and mutants are drawn on the mainline and give
+  release 1.2's figures and survivors. ``eco/`` keeps the functional ECO
+  scripts as tools for a later all-layer change, without a patch.
+- **Base layers.** The block is placed and routed again from the RTL with
+  the flow of release 1.1, so every cell and wire is new. The outline,
+  pins, pin order, macro places and power grid are release 1.2's, and the
+  LEF abstract and the pin tables are equal to release 1.2's byte for byte
+  (``scripts/lef_compare.py``). The chip's floorplan takes 2.0 in place of
+  1.2.
+- **Spare cells.** 71 islands of 22 cells (1,562 cells, 212 um2, 0.34
+  points of utilization) on a grid at most 30 um apart over the band and
+  the north centre and in a column of three on each SRAM channel, sized for
+  a metal-only change of about 40 gates and 4 flops within 30 um. Gates are
+  tied, open and dont_touch; flops are stitched, with one on the ungated
+  ``core_clk`` in every island, one on the ungated ``cfg_clk`` in each
+  north-centre island, and the rest behind unit gates that open in reset
+  (Specification of pucch_det, section Spare cells).
+- **Repair round on sign-off's parasitics.** After the ECO stage sign-off
+  extracts and times the routed layout, and the round repairs on those
+  wires: it first delays the clock of registers that miss the 30 ps setup
+  margin where the paths ahead have twice the shortfall in hand, then
+  repairs hold to 10 ps and setup to 30 ps. A port register more than
+  30 ps from its clock's mean latency moves to a nearer tree net at the
+  tree stage.
+- **Checks.** ``scripts/check_spares.py`` checks every island on the
+  stitched placement in CI and on the final DEF in ``make signoff``, with a
+  fault of sign-off's configuration that removes a spare buffer. The clock
+  report lists the spare flops by clock in both modes. ``make cases-check``
+  compares the committed cases with the model's in CI.
+
+Islands
+~~~~~~~
+
+The spare check on the final DEF of run r19 (``make spares-check``)
+passes: 71 islands, 44 in the band, 15 in the north centre and 12 on the
+SRAM channels, each with the 22 cells of its table, inputs tied, outputs
+open and flops clocked and stitched as planned. Every standard cell lies
+within 20.5 um of an island. The physical design document lists every
+island's place and the clocks of its flops.
+
+.. list-table:: Spare cells by type (run r19)
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Cell
+     - Count
+     - Area (um2)
+   * - ``AOI21x1_ASAP7_75t_SL``
+     - 71
+     - 8.28
+   * - ``BUFx2_ASAP7_75t_L``
+     - 142
+     - 10.35
+   * - ``BUFx4_ASAP7_75t_L``
+     - 71
+     - 7.25
+   * - ``HB1xp67_ASAP7_75t_L``
+     - 71
+     - 4.14
+   * - ``INVx1_ASAP7_75t_L``
+     - 142
+     - 6.21
+   * - ``INVx2_ASAP7_75t_SL``
+     - 142
+     - 8.28
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 142
+     - 12.42
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 142
+     - 12.42
+   * - ``OAI22x1_ASAP7_75t_L``
+     - 71
+     - 10.35
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 284
+     - 103.52
+   * - ``TIEHIx1_ASAP7_75t_L``
+     - 71
+     - 3.11
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 71
+     - 3.11
+   * - ``XNOR2x2_ASAP7_75t_L``
+     - 71
+     - 11.39
+   * - ``XOR2x2_ASAP7_75t_L``
+     - 71
+     - 11.39
+   * - all
+     - 1,562
+     - 212.21
+
+Of the 284 spare flops, 71 run on the ungated ``core_clk`` and 15 on the
+ungated ``cfg_clk``; 187 are behind ``core_clk`` unit gates and 11 behind
+the ``cfg_regs`` unit gate, all of which open in reset.
+
+Views
+~~~~~
+
+The views in ``views/`` are those of run r19, committed and rebuilt bit for
+bit by ``make views``. The LEF abstract and the pin tables are those of
+release 1.2; the Liberty views and the SDC of each mode are new.
+
+.. list-table:: Committed views (run r19)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - SHA-256
+   * - ``pucch_det.lef``
+     - ``0f3b21231866e05b60de433cd64a900c42b5232effa8fa2aab20ad286aa8ce96``
+   * - ``pucch_det_slow.lib``
+     - ``cb78d4758a876a2092ad5d1edb9e10c083f226b5eabd63b58b0569a020e89737``
+   * - ``pucch_det_fast.lib``
+     - ``cd8ba8dbd8e9843d176a9cf7093ca9578f44b9294d9773773e99e24f48669910``
+   * - ``pucch_det_func.sdc``
+     - ``56425e92e45941077aa5b27a32028eced9e21b5d357221026977d70050385061``
+   * - ``pucch_det_shift.sdc``
+     - ``2f1986345beb144f00b38fca05e1d3a81eb04fe274b3392511deaf018d65f66b``
+   * - ``south_pins.csv``
+     - ``611864ba20cbf9ca71a4746b6720cbaccac0f20fdcb9b35e79505154452b9dfd``
+   * - ``north_pins.csv``
+     - ``261dda816564d17bf4b834f314439122d89cf00e2115dd9cf5ccda171a685743``
+
+.. list-table:: Rebuilt files (run r19)
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``build/flow/final.v``
+     - 26,963,492
+     - ``bae89f3b86ca4d7ad71c9107d8b6d835a6ac515026c6de7a96fc67907efca08b``
+   * - ``build/flow/final.spef``
+     - 175,076,302
+     - ``5933d4f2eaadb01b52098b03a914676ab60826d8901e1c4b5440334420e9c991``
+   * - ``build/flow/final.def``
+     - 175,969,198
+     - ``c7597ee7215d382ee9dd3e7e6e55f29e70e06d12d848563885f7b8f7eeeca3a5``
+   * - ``build/flow/final.gds``
+     - 192,772,552
+     - ``018ff7cf00bcd9369f537c2ee10deeee7366c38f3b6526bca9d4760b7144ac90``
+   * - ``build/flow/synth/synth.v``
+     - 15,682,313
+     - ``70538a44b4fa76498a1b134281c3a757ce7a9a74ec5890aad37f5b9da731db87``
+
+The synthesized netlist is that of release 1.2's patch synthesis, since
+the RTL and the script are the same. The GDS carries the time at which it
+was written, so a rebuild gives another checksum for it alone.
+
+Sign-off
+~~~~~~~~
+
+The whole run ``make signoff-run SIGNOFF_FLAGS=--record`` on the layout
+of run r19, on six cores, ended in about 50 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS pucch_det: 30 passed; not applicable: frozen, antenna, levels, record
+   figures: synth_cells=1.1183e+05 cell_area_um2=23704 power_mw=53.971 setup_slack_ns=0.030189 hold_slack_ns=0.00944
+
+Its 19 figures are recorded in ``runs/signoff.csv``. Every goal of the
+configuration passes, the setup and hold goals of release 1.2's sign-off
+among them, and every fault of the own checks fails its check, the removed
+spare buffer included. The equivalence check proves the final netlist,
+spare cells and all, against the RTL's synthesis with no point left open
+and no waiver. Before it, the own checks of ``make signoff`` passed on the
+same layout: power ratios, clock report in both modes, equivalence with the
+RTL, four-state, scan shift through all nine chains with the 284 spare
+flops, spare check, SLVT share, utilization and clock gating.
+
+.. list-table:: Figures against the targets (run r19)
+   :header-rows: 1
+   :widths: 34 30 22 14
+
+   * - Target
+     - Bar
+     - Release 2.0
+     - Release 1.2
+   * - Setup at SS, both modes
+     - 0, and at least release 1.2's
+     - +30.2 ps
+     - +26.6 ps
+   * - Hold at FF and SS, both modes
+     - 0, and at least release 1.2's
+     - +9.4 ps (shift), +11.9 ps (func)
+     - +8.8 ps, +10.0 ps
+   * - Routing
+     - no violation, nothing above M7
+     - 0 violations, 0 opens, 0 shorts
+     - the same
+   * - Static IR drop
+     - at most 3% per rail
+     - 1.03% VDD, 1.00% VSS
+     - 0.96%
+   * - Port register clocks at SS
+     - within 44.45 ps of the mean
+     - 33.4 ps
+     - 19.7 ps (own check)
+   * - Clock slew at registers
+     - at most 60 ps
+     - 52.6 ps
+     - passed
+   * - Synthesized cells
+     - at most 150,000
+     - 111,834
+     - 111,020
+   * - Outline and pins
+     - those of release 1.2
+     - equal
+     - not applicable
+   * - Spare cells
+     - islands 30 um apart, 40 gates and 4 flops
+     - 71 islands, 20.5 um at most to one
+     - none
+   * - Idle, partial, idle with SRAMs
+     - 15%, 25%, 15% of full load
+     - 9.0%, 22.2%, 13.9%
+     - 7.4%, 20.9%, 12.7%
+   * - SLVT share
+     - at most 35%
+     - 15.0%
+     - 15.0%
+   * - Utilization
+     - 51% to 62%
+     - 57.7%
+     - 57.5%
+   * - RB interval, slot latency
+     - 256 and 12,000 cycles
+     - 222 and 10,257
+     - the same
+   * - Coverage, lines and branches
+     - 90%
+     - 99.2%, 98.4%
+     - the same
+   * - Mutants, all and control
+     - 85%, 70%
+     - 28 of 30, 16 of 20
+     - the same
+
+
+DRC with other windows
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's DRC runs the kit's deck on a draw of 131 of the die's 651
+windows, and ``--seed`` draws others. Besides the draw of the whole run
+(seed 0), draws with other seeds ran on the layout of run r19, each with
+``signoff run signoff/pucch_det.toml --only drc --seed N`` into its own
+folder. The spare cells lie in 103 windows of 10 um
+(``scripts/spare_windows.py``).
+
+.. list-table:: DRC draws on the layout of release 2.0 (run r19)
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Draw
+     - Windows
+     - With spare cells
+     - Result
+   * - seed 0 (whole run)
+     - 131
+     - 23
+     - pass, 0 violations
+   * - seed 1
+     - 131
+     - 29
+     - pass, 0 violations
+   * - both
+     - 221 of 651
+     - 42 of 103
+     - pass
+
+Each draw also reports 85,122 to 87,069 markers in 14 rules that stock
+blocks break too, which sign-off does not judge.
+
+Open items
+~~~~~~~~~~
+
+- Mutant 93 is caught by an assertion of the clock gating test after a
+  power-up at all ones, and the equivalence checker's proof of it ended
+  with no answer, as in releases 1.1 and 1.2.
+- The block is about three times the planned 50,000 cells.
+- After routing the grid SRAMs of pair 0 arrive up to 35.8 ps early at SS
+  (24.3 ps in release 1.2), inside the clock report's 44.5 ps but not the
+  branch step's 12 ps.
+- The SRAM views are typical only, so SRAM timing, the SRAM power, the
+  idle ratio with the SRAMs counted and the drop analysis are estimates.
+- Sign-off's DRC draws reached 42 of the 103 windows that hold spare
+  cells; the others were not checked by the deck.
+- The flow's own extraction reads setup about 9 ps worse and hold about
+  2 ps better than sign-off's on the final layout.
+- Idle power is 9.0% of full load, against 7.4% in release 1.2 and the
+  plan's estimate of about 7.9%, because the ungated spare flops and the
+  tree that reaches every island run at idle (Power analysis of pucch_det).
+- The islands hold three or more within 30 um for 86% of the cells. At the
+  core's edges and the north ends of the SRAM channels a change of 40
+  gates needs an island up to 51 um away.
+
 Release 1.2
 -----------
 
