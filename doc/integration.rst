@@ -962,10 +962,10 @@ limited, each with its reason.
    * - DRC
      - Sign-off's DRC judges a draw of 131 of the die's 651 windows, and
        markers in the 14 rules that stock blocks also break are not
-       judged. On run r19 sign-off's own draw and a second draw (seed 1)
-       passed with no violation. Further draws and the windows that hold
-       the islands are counted in the release notes (Release notes of
-       pucch_det, section Release 2.0). The kit has no LVS deck and no
+       judged. On the layout of release 2.0 five draws (seeds 0 to 4)
+       passed with no violation, covering 345 of the windows and 65 of
+       the 103 that hold the islands (Release notes of pucch_det, section
+       Release 2.0, DRC with other windows). The kit has no LVS deck and no
        antenna rules, so the abstract has no antenna data.
    * - Power corners
      - Power is measured at the typical corner only, without glitches, and

@@ -194,6 +194,25 @@ same layout: power ratios, clock report in both modes, equivalence with the
 RTL, four-state, scan shift through all nine chains with the 284 spare
 flops, spare check, SLVT share, utilization and clock gating.
 
+The release run is ``make signoff`` in a fresh clone of the release
+commit, ``5425dad``, beside the locked copy, with an empty build folder.
+It rebuilt release 2.0 from the RTL to GDS, ran every own check with a
+pass and ended at the release bars in 66 minutes (the flow on eight
+threads, sign-off on six jobs):
+
+.. code-block:: text
+
+   SIGNOFF PASS pucch_det: 31 passed; not applicable: frozen, antenna, levels
+
+The record check passed with its 21 figures equal to ``runs/signoff.csv``.
+The synthesized and final netlists, the SPEF and the DEF equal the
+rebuilt files above byte for byte, and so do the seven views that it
+rebuilt. On the way,
+the repair round's ``--only slack`` run on the ECO stage's layout passed
+its slack check (SIGNOFF PARTIAL, the other checks not run). ``.ci/run``
+passed on the same commit, in a clean clone with an empty home folder, in
+8.4 minutes.
+
 .. list-table:: Figures against the targets (run r19)
    :header-rows: 1
    :widths: 34 30 22 14
@@ -269,12 +288,12 @@ DRC with other windows
 
 Sign-off's DRC runs the kit's deck on a draw of 131 of the die's 651
 windows, and ``--seed`` draws others. Besides the draw of the whole run
-(seed 0), draws with other seeds ran on the layout of run r19, each with
-``signoff run signoff/pucch_det.toml --only drc --seed N`` into its own
-folder. The spare cells lie in 103 windows of 10 um
-(``scripts/spare_windows.py``).
+(seed 0), draws with seeds 1 to 4 ran on the layout of the release run
+(byte for byte that of run r19), each with ``signoff run
+signoff/pucch_det.toml --only drc --seed N`` into its own folder. The
+spare cells lie in 103 windows of 10 um (``scripts/spare_windows.py``).
 
-.. list-table:: DRC draws on the layout of release 2.0 (run r19)
+.. list-table:: DRC draws on the layout of release 2.0 (release run)
    :header-rows: 1
    :widths: 30 20 25 25
 
@@ -290,12 +309,24 @@ folder. The spare cells lie in 103 windows of 10 um
      - 131
      - 29
      - pass, 0 violations
-   * - both
-     - 221 of 651
-     - 42 of 103
+   * - seed 2
+     - 131
+     - 21
+     - pass, 0 violations
+   * - seed 3
+     - 131
+     - 21
+     - pass, 0 violations
+   * - seed 4
+     - 131
+     - 27
+     - pass, 0 violations
+   * - all five
+     - 345 of 651
+     - 65 of 103
      - pass
 
-Each draw also reports 85,122 to 87,069 markers in 14 rules that stock
+Each draw also reports 85,122 to 91,559 markers in 14 rules that stock
 blocks break too, which sign-off does not judge.
 
 Open items
@@ -310,8 +341,9 @@ Open items
   branch step's 12 ps.
 - The SRAM views are typical only, so SRAM timing, the SRAM power, the
   idle ratio with the SRAMs counted and the drop analysis are estimates.
-- Sign-off's DRC draws reached 42 of the 103 windows that hold spare
-  cells; the others were not checked by the deck.
+- Sign-off's DRC draws with seeds 0 to 4 reached 345 of the 651 windows
+  and 65 of the 103 that hold spare cells; the other 38 were not checked
+  by the deck.
 - The flow's own extraction reads setup about 9 ps worse and hold about
   2 ps better than sign-off's on the final layout.
 - Idle power is 9.0% of full load, against 7.4% in release 1.2 and the

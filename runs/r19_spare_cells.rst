@@ -213,12 +213,22 @@ the router lays their long branches faster than the M5 estimate.
 Unchecked or open
 -----------------
 
-- The DRC draws of sign-off cover part of the layout's windows. The draws
-  with seeds 0 to 4 and the windows that hold islands are counted in the
-  release notes.
+- The DRC draws of sign-off cover part of the layout's windows. Draws with
+  seeds 0 to 4 on the release run's layout (byte for byte this run's DEF)
+  passed with no violation and covered 345 of the 651 windows and 65 of
+  the 103 that hold islands; the other 38 island windows were not drawn.
 - The SRAM views are typical only, so SRAM timing, SRAM power and the static
   drop are estimates.
 - The grid SRAM clocks of pair 0 arrive up to 35.8 ps early after routing.
 - Idle power rises from 7.4% of full load in release 1.2 to the figure in
   the power analysis, because the ungated spare flops and the tree that
   reaches them run in idle.
+
+Release run
+-----------
+
+``make signoff`` in a fresh clone of the release commit ``5425dad``, with
+an empty build folder, rebuilt this layout byte for byte (synthesized and
+final netlists, SPEF, DEF and the seven views), passed every own check and
+ended SIGNOFF PASS with 31 checks passed in 66 minutes, its recorded
+figures equal to ``runs/signoff.csv``.
