@@ -577,6 +577,43 @@ because after fill no row has a free site (Design review of pucch_det,
 R16), and ``flow/functional_eco_repair.tcl`` repairs it in rounds on
 sign-off's parasitics with every old cell held in its footprint.
 
+Metal-only ECO tools
+~~~~~~~~~~~~~~~~~~~~
+
+A change that the spare cells can carry is made in metal alone on the final
+layout with ``eco/metal_eco.mk``, as release 2.1 adds the sequence group
+check to release 2.0. You write the change as a patch of the sources, which
+the functional ECO tools apply to a copy and synthesize like the mainline
+for the equivalence reference, and as a change list: a short file of the
+spare gates and flops that the change needs, the nets of the start that
+each input reads, and the old pins that move to another net. The guide in
+``eco/`` describes its format and targets.
+
+The start is the mainline's final DEF and GDS, rebuilt by make. The stage
+stops unless both equal the digests of the released masks, one for each GDS
+layer and one for the DEF's components (``scripts/mask_digest.py``), so a
+rebuild that differs from the masks that were made is never edited.
+``flow/metal_eco.tcl`` takes for each gate of the list the nearest free spare
+of its role, clears its dont_touch, moves its inputs from the island's ties
+to the listed nets and gives its output a new net, and takes the wires off
+every net whose pins changed. ``flow/metal_eco_route.tcl`` then routes only
+those nets, in a scratch session read from that DEF in which every other net
+is held as special wiring with its own shapes. The router's incremental
+mode cannot be used, because it also moves neighbours and clock trunks.
+The routed nets are spliced back into the DEF (``scripts/def_splice.py``),
+and ``flow/metal_eco_final.tcl`` extracts, times and writes the final files
+with the fillers where release 2.0 placed them. The route keeps to M2 to
+M5 (``MECO_TOP_LAYER``), so that V5 and every layer above stay as they were.
+A held route that fails is not retried with other nets free: you change the
+change list or its spares.
+
+Before you write a change list, ``make metal-eco-spare-count`` counts the
+free spares of each role within 30 um of the cells that its ``near`` line
+names. A change fits when, for every role, it needs no more than the
+islands within reach hold (see Spare cells). A change that needs more, or a
+flop on a clock that no island near it carries, goes all-layer with the
+functional ECO tools.
+
 Sign-off
 ~~~~~~~~
 
@@ -670,6 +707,17 @@ of the SRAM channels, have one or two there and reach a third within
 51 um (run r19, ``make spares-check``). A larger change, such as release 1.2's 1,020 cells and 22 flops in
 about 4,900 um2, needs the islands of a whole region and goes all-layer
 with the functional ECO tools (see Functional ECO tools).
+
+The bound holds for each cell type, not only for the total. Three islands
+within 30 um hold 6 NAND2, 6 NOR2, 3 AOI21, 3 OAI22, 3 XOR2 and 3 XNOR2
+cells, 12 inverters, 9 buffers and 3 delay cells, and 12 flops, of which 3
+are on the ungated ``core_clk`` and, in the north centre, 3 on the ungated
+``cfg_clk``. An AOI21 or OAI22 with an input tied serves as a NAND2 or
+NOR2, and an XOR2 with an input tied high as an inverter, so a change can
+shift some of its gates between types. A change whose count of any type
+exceeds what the islands in reach hold after such shifts goes all-layer,
+whatever its total. Release 2.1 needed 4 NAND2, 3 NOR2, 1 AOI21, 2 OAI22,
+3 inverters and one flop on ``cfg_clk`` from two islands (run r20).
 
 Each island holds the cells of ``flow/spare_island.csv``, in the types and
 threshold voltages that the synthesized netlist uses most in each group:

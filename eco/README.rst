@@ -1,5 +1,97 @@
+ECO tools
+=========
+
+A change after tape-out is made in one of two ways. A change that the
+spare-cell islands can carry, at most about 40 gates and 4 flops within
+30 um of one point and within each cell type's count (see the physical
+design document, section Spare cells), is made in metal alone with the
+metal-only ECO tools, on the masks of the release it changes. A larger
+change goes all-layer with the functional ECO tools. Both start from a
+patch of the sources, which the functional ECO tools apply to a copy.
+
+Metal-only ECO tools
+--------------------
+
+``metal_eco.mk`` reconnects spare cells of the mainline's final layout, as
+a change list says, and routes only the nets that it touches. The patched
+copy of the sources, its cases and its reference synthesis come from the
+targets below (``functional-eco-source``, ``functional-eco-cases`` and
+``functional-eco-reference``), with the settings that the Makefile gives
+for the current change. Release 2.1's are ``eco/group_check.patch``,
+``eco/design.json``, ``signoff/pucch_det_group.toml`` and the case prefix
+``grp_``.
+
+The change list (``MECO_CHANGES``, ``eco/group_check.changes`` for release
+2.1) has one statement a line, and ``#`` starts a comment:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Statement
+     - Meaning
+   * - ``near CELL ...``
+     - The cells of the start that the change rewires. Every spare is taken
+       nearest to their centre, and the spare count looks within 30 um of
+       them.
+   * - ``gate NAME ROLE PIN=NET ...``
+     - One spare gate of a role of ``flow/spare_island.csv``, with every
+       input pin given. Its output drives a new net named ``NAME``.
+   * - ``flop NAME D=NET``
+     - Flop 1 of a north-centre island, the one on ungated ``cfg_clk``. It
+       keeps its clock, scan enable and scan chain, and its QN net is
+       ``out:NAME``.
+   * - ``move CELL/PIN NET``
+     - An input pin of the start moved to another net.
+
+A net is ``net:NAME`` for a net of the start, ``out:NAME`` for the output
+of a gate or flop of the list, or ``tie:low`` and ``tie:high`` for the
+island's own tie (for a pin of the start, the nearest island's). A spare
+gate's input that the list gives as a tie keeps a tie, and logic that the
+change no longer needs stays in place with an input moved to a tie.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Target
+     - What you get
+   * - ``metal-eco-digests``
+     - ``eco/release_2.0_masks.txt``, the digests of the released layout's
+       GDS layers and DEF components, from a rebuild whose final DEF has
+       the release's SHA-256. Written once for a release and committed.
+   * - ``metal-eco-spare-count``
+     - The free spares of each role near the change, from the start
+   * - ``metal-eco-connect``
+     - The start checked against the digests (it stops on any difference),
+       then ``eco_connected.def`` with the spares connected, and the lists
+       of touched nets and used spares in ``build/metal_eco/flow``
+   * - ``metal-eco-route``
+     - The touched nets routed with every other net held, and spliced back
+       into ``eco.def``
+   * - ``metal-eco-final``
+     - Extraction, timing reports (``13_eco_paths.txt`` for the change's
+       paths) and the final files
+   * - ``metal-eco-views``
+     - The GDS and the hand-off views; ``metal-eco-views-commit`` copies
+       the views into ``views/``
+   * - ``metal-eco-checks``
+     - The project's own checks on the ECO's layout, the mask list and the
+       spare check with the used spares among them
+   * - ``metal-eco-signoff-run``
+     - Sign-off of ``FECO_CONFIG``; give ``MECO_SIGNOFF_FLAGS=--release``
+       at the release bars
+   * - ``metal-eco-paths``, ``metal-eco-image``
+     - The worst paths in each mode and corner, and a picture with the used
+       spares in red and the new wires in blue
+
+The tools refuse nothing on size by themselves. A change list that asks for
+a role that no island near it has left stops the connect step, and a held
+route that fails stops the route step. Either means that the change is too
+large for the islands there, and it goes all-layer.
+
 Functional ECO tools
-====================
+--------------------
 
 These tools lay a change of the RTL onto the mainline's routed database
 after tape-out, as an all-layer ECO. They are meant for a change that the
@@ -27,7 +119,7 @@ the registers, and the layout steps keep the spare cells in place like
 every other cell of the start.
 
 What a change needs
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 You give four settings on make's command line. The makefiles are read
 beside the project's own:
@@ -76,7 +168,7 @@ cases therefore go beside them under the new prefix, written by the patched
 model. You must not edit them by hand, and you commit them with the patch.
 
 Targets
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -120,7 +212,7 @@ Targets
 picture with the new cells in red.
 
 Release 1.2 as an example
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.2 added the sample exponent to the back end with these tools,
 laid onto the routed database of release 1.1. Its patch, design

@@ -9,16 +9,16 @@
 
 FECO_DIR = build/functional_eco
 FECO_SRC = $(FECO_DIR)/src
-FECO_PATCH =
-FECO_DESIGN_JSON =
-FECO_CONFIG =
-FECO_CASE_PREFIX =
+FECO_PATCH ?=
+FECO_DESIGN_JSON ?=
+FECO_CONFIG ?=
+FECO_CASE_PREFIX ?=
 feco_settings = $(if $(and $(FECO_PATCH),$(FECO_DESIGN_JSON),$(FECO_CONFIG),$(FECO_CASE_PREFIX)),, \
   $(error functional eco: give FECO_PATCH, FECO_DESIGN_JSON, FECO_CONFIG and FECO_CASE_PREFIX))
 FECO_KEYS = $(FECO_DIR)/keys
 FECO_SYNTH = $(FECO_DIR)/synth
 FECO_RTL_FILES = $(shell python3 scripts/design_files.py $(FECO_DESIGN_JSON))
-FECO_COPIED = rtl model tests tb scripts design.json
+FECO_COPIED = rtl model tests tb scripts doc design.json
 FECO_CASE_RUNS = workload one_symbol partial idle core_reset cfg_reset backpressure hopping all_shifts errors ports random
 
 .PHONY: functional-eco-source functional-eco-cases functional-eco-synth

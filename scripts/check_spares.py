@@ -374,7 +374,7 @@ def centre(component, macros):
     return x + width / 2, y + height / 2
 
 
-def check_island(island, cells, roles, netlist, members, problems):
+def check_island(island, cells, roles, netlist, members, problems, used=frozenset()):
     kind = island[0]
     for role, entry in roles.items():
         for index in range(entry["count"]):
@@ -400,7 +400,7 @@ def check_island(island, cells, roles, netlist, members, problems):
             continue
         ties[level] = net
         others = [inst for inst, pin in netlist.nets[net] if inst != name and not inst.startswith(f"spare_{island}_")]
-        if others:
+        if others and name not in used:
             problems.append(f"tie-{level} net {net} of island {island} reaches {len(others)} pins outside it, "
                             f"such as {others[0]}")
         if len(netlist.drivers(net)) != 1:
@@ -411,6 +411,15 @@ def check_island(island, cells, roles, netlist, members, problems):
         if role in TIES.values() or role == FLOP_ROLE or role not in roles:
             continue
         macro = netlist.macros[netlist.master(name)]
+        if name in used:
+            for pin in sorted(macro["outputs"]):
+                net = netlist.pin_net(name, pin)
+                if net is None or len(netlist.nets[net]) < 2:
+                    problems.append(f"{name} is used by the change, but its {pin} drives nothing")
+            for pin in sorted(macro["inputs"]):
+                if netlist.pin_net(name, pin) is None:
+                    problems.append(f"{name} is used by the change, but its {pin} is open")
+            continue
         level = roles[role]["inputs"]
         for pin in sorted(macro["inputs"]):
             net = netlist.pin_net(name, pin)
@@ -429,7 +438,13 @@ def check_island(island, cells, roles, netlist, members, problems):
             clocks.append("missing")
             continue
         net = netlist.pin_net(name, "D")
-        if net is None or net != ties.get("low"):
+        if name in used:
+            if net is None or net in ties.values():
+                problems.append(f"{name} is used by the change, but its D is on {net or 'no net'}")
+            output = netlist.pin_net(name, "QN")
+            if output is None or len(netlist.nets[output]) < 3:
+                problems.append(f"{name} is used by the change, but its QN reaches no logic beside the chain")
+        elif net is None or net != ties.get("low"):
             problems.append(f"{name} D is on {net or 'no net'}, not the island's tie-low net")
         if not netlist.enabled(name):
             problems.append(f"{name} SE does not follow {SCAN_ENABLE} through buffers")
@@ -495,6 +510,7 @@ def main():
     parser.add_argument("--report", help="file for the island report, else standard output")
     parser.add_argument("--no-chains", action="store_true", help="skip the scan chains (before stitching)")
     parser.add_argument("--island-table", help="reStructuredText table of the islands, for the documents")
+    parser.add_argument("--used", help="spares that a metal-only change connected, one a line")
     args = parser.parse_args()
 
     # The LEF list takes every name after --lef, the DEF's included when it comes last.
@@ -523,6 +539,16 @@ def main():
     netlist = Netlist(design, macros)
     problems = []
 
+    # read the spares that a change used
+    used = set()
+    if args.used:
+        with open(args.used) as handle:
+            used = {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
+        unknown = sorted(name for name in used if name not in components)
+        if unknown:
+            problems.append(f"{len(unknown)} used spares are not in the layout, such as {unknown[0]}")
+        log(f"{len(used)} spares used by a change in {args.used}")
+
     # find the islands
     islands = parse_spares(components, roles, problems)
     spare_count = sum(len(cells) for cells in islands.values())
@@ -542,11 +568,12 @@ def main():
     rows = []
     for island in sorted(islands):
         cells = islands[island]
-        clocks = check_island(island, cells, roles, netlist, members, problems)
+        clocks = check_island(island, cells, roles, netlist, members, problems, used)
         points = [centre(components[name], macros) for name in cells.values()]
         x = sum(point[0] for point in points) / len(points) / units
         y = sum(point[1] for point in points) / len(points) / units
-        rows.append((island, KINDS[island[0]], x, y, len(cells), clocks))
+        taken = sorted(f"{role}_{index}" for (role, index), name in cells.items() if name in used)
+        rows.append((island, KINDS[island[0]], x, y, len(cells), clocks, taken))
     log(f"{len(rows)} islands checked")
 
     # measure the reach of the islands
@@ -591,8 +618,20 @@ def main():
     area = {master: count * macros[master]["size"][0] * macros[master]["size"][1] for master, count in masters.items()}
     lines = [f"Spare-cell islands of {args.def_file}", ""]
     lines.append(f"{'island':<8} {'kind':<8} {'x um':>9} {'y um':>9} {'cells':>6}  flop clocks")
-    for island, kind, x, y, count, clocks in rows:
+    for island, kind, x, y, count, clocks, taken in rows:
         lines.append(f"{island:<8} {kind:<8} {x:9.2f} {y:9.2f} {count:6d}  {', '.join(clocks)}")
+    if used:
+        lines += ["", "Spares used by the change, and what their islands have left", ""]
+        role_names = list(roles)
+        widths = [max(len(role), 3) for role in role_names]
+        lines.append(f"{'island':<8} " + " ".join(f"{role:>{width}}" for role, width in zip(role_names, widths))
+                     + "  used")
+        for island, kind, x, y, count, clocks, taken in rows:
+            if not taken:
+                continue
+            left = collections.Counter(role for (role, index), name in islands[island].items() if name not in used)
+            lines.append(f"{island:<8} " + " ".join(f"{left[role]:{width}d}" for role, width in zip(role_names, widths))
+                         + "  " + ", ".join(taken))
     lines += ["", f"{'master':<26} {'cells':>7} {'area um2':>10}"]
     for master in sorted(masters):
         lines.append(f"{master:<26} {masters[master]:7d} {area[master]:10.2f}")
@@ -619,10 +658,11 @@ def main():
         with open(args.island_table, "w") as handle:
             handle.write(f".. Written by scripts/check_spares.py (make spare-table) from {args.def_file}; do not edit.\n\n")
             handle.write(".. list-table:: Spare-cell islands of the final layout\n   :header-rows: 1\n"
-                         "   :widths: 10 10 10 10 60\n\n")
-            for cells in (["Island", "Kind", "x (um)", "y (um)", "Flop clocks"],) + tuple(
-                    [island, kind, f"{x:.1f}", f"{y:.1f}", ", ".join(clocks)]
-                    for island, kind, x, y, count, clocks in rows):
+                         + ("   :widths: 8 8 8 8 44 24\n\n" if used else "   :widths: 10 10 10 10 60\n\n"))
+            header = ["Island", "Kind", "x (um)", "y (um)", "Flop clocks"] + (["Used by the change"] if used else [])
+            for cells in (header,) + tuple(
+                    [island, kind, f"{x:.1f}", f"{y:.1f}", ", ".join(clocks)] + ([", ".join(taken) or "none"] if used else [])
+                    for island, kind, x, y, count, clocks, taken in rows):
                 handle.write("   * - " + "\n     - ".join(cells) + "\n")
         log(f"island table in {args.island_table}")
     else:
@@ -634,7 +674,8 @@ def main():
     if problems:
         print(f"spares: FAIL, {len(problems)} problem{'s' if len(problems) > 1 else ''}")
         return 1
-    print(f"spares: PASS, {len(rows)} islands, {spare_count} cells, largest distance {farthest[0]:.2f} um")
+    changed = f", {len(used)} used by a change" if args.used else ""
+    print(f"spares: PASS, {len(rows)} islands, {spare_count} cells{changed}, largest distance {farthest[0]:.2f} um")
     return 0
 
 

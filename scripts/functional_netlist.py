@@ -5,6 +5,7 @@ import re
 import sys
 
 SCAN_FLOP = re.compile(r"(\n\s*SDFH\w+\s+(?:\\\S+|\S+)\s+\()([^;]*?)(\);)", re.S)
+TIE_CELL = re.compile(r"\n\s*TIE(HI|LO)\w+\s+(?:\\\S+|\S+)\s+\(\s*\.([HL])\s*\(\s*((?:\\\S+\s)|[^\s)]+)\s*\)\s*\);")
 
 
 def drop_port(text, port):
@@ -44,15 +45,32 @@ def tie_open_scan_inputs(text):
     return SCAN_FLOP.sub(tie, text), count
 
 
+def tie_cells_to_constants(text):
+    # The kit's Liberty gives the tie cells' outputs no function, so the
+    # equivalence tool would read a tie-high as undriven. The copy drives
+    # each tie net from a constant instead.
+    count = 0
+
+    def constant(match):
+        nonlocal count
+        count += 1
+        value = "1'b1" if match.group(1) == "HI" else "1'b0"
+        return f"\n  assign {match.group(3).strip()} = {value};"
+
+    return TIE_CELL.sub(constant, text), count
+
+
 def main():
     source, target = sys.argv[1:3]
     with open(source) as handle:
         text = handle.read()
     text = drop_port(text, "scan_out")
     text, tied = tie_open_scan_inputs(text)
+    text, constants = tie_cells_to_constants(text)
     with open(target, "w") as handle:
         handle.write(text)
-    print(f"functional_netlist: wrote {target} without scan_out, {tied} open scan inputs tied low")
+    print(f"functional_netlist: wrote {target} without scan_out, {tied} open scan inputs tied low, "
+          f"{constants} tie cells as constants")
 
 
 if __name__ == "__main__":

@@ -129,6 +129,38 @@ def read_def(path):
     return cells, nets, die, fillers
 
 
+def read_wires(path, names, scale):
+    """Centre lines of the routed segments of the given nets, in um"""
+    segments = []
+    with open(path) as handle:
+        for tokens in statements(handle, "NETS"):
+            if tokens[1].replace("\\", "") not in names:
+                continue
+            point = None
+            index = tokens.index("ROUTED") if "ROUTED" in tokens else len(tokens)
+            while index < len(tokens):
+                token = tokens[index]
+                if token in ("ROUTED", "NEW", "FIXED", "COVER"):
+                    point = None
+                    index += 2
+                    continue
+                if token == "RECT":
+                    index = tokens.index(")", index) + 1
+                    continue
+                if token == "(":
+                    end = tokens.index(")", index)
+                    x, y = tokens[index + 1], tokens[index + 2]
+                    x = point[0] if x == "*" else float(x) / scale
+                    y = point[1] if y == "*" else float(y) / scale
+                    if point is not None:
+                        segments.append((point, (x, y)))
+                    point = (x, y)
+                    index = end + 1
+                    continue
+                index += 1
+    return segments
+
+
 def unit_by_name(name):
     if FLOW_CELL.match(name):
         return NO_UNIT
@@ -188,6 +220,15 @@ def attribute(cells, nets, outputs):
     numbered = [name for name in cells if named[name] is None]
     by_load = sum(1 for name in numbered if drawn[name] != NO_UNIT)
     return drawn, by_load, len(numbered) - by_load
+
+
+def scale_of(path):
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                return float(words[3])
+    fail(f"{path} gives no UNITS")
 
 
 def footprint(master, x, y, orient, sizes):
@@ -292,6 +333,11 @@ def main():
                         help="draw every cell in grey, and those that START_DEF lacks or holds with another master in colour")
     parser.add_argument("--mark-spares", action="store_true",
                         help="draw every cell in grey, and a red box around each spare-cell island")
+    parser.add_argument("--mark-used", metavar="LIST",
+                        help="draw every cell in grey, and the cells of LIST (first word of a line) in red")
+    parser.add_argument("--mark-nets", metavar="LIST", help="draw the wires of the nets of LIST in blue")
+    parser.add_argument("--window", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="draw only this part of the die, in um")
     options = parser.parse_args()
 
     # read the views and the layout
@@ -332,6 +378,17 @@ def main():
         print(f"unit_image: against {options.mark_new}, {counts[(220, 0, 0)]} new cells in red and "
               f"{counts[(0, 70, 230)]} cells of another master in blue")
 
+    # cells that a metal-only change used
+    if options.mark_used:
+        with open(options.mark_used) as handle:
+            used = {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
+        missing = sorted(used - set(cells))
+        if missing:
+            fail(f"{len(missing)} cells of {options.mark_used} are not in the layout, such as {missing[0]}")
+        for name in used:
+            marks[name] = (220, 0, 0)
+        print(f"unit_image: {len(used)} cells of {options.mark_used} in red")
+
     # Spare islands are a few um across, so each gets a solid box 2 um
     # wider on every side than its cells.
     islands = {}
@@ -342,9 +399,11 @@ def main():
                 island = islands.setdefault(name.split("_")[1], list(box))
                 island[:] = [min(island[0], box[0]), min(island[1], box[1]), max(island[2], box[2]), max(island[3], box[3])]
         print(f"unit_image: {len(islands)} spare-cell islands in red")
-    grey = options.mark_new or options.mark_spares
+    grey = options.mark_new or options.mark_spares or options.mark_used
 
     # draw the cells, then the macros over them
+    if options.window:
+        die = options.window
     canvas = Canvas(die, options.pitch)
     macros = []
     for name, (master, x, y, orient) in cells.items():
@@ -365,6 +424,19 @@ def main():
         canvas.fill(box, tuple((value + 255) // 2 for value in colour), tuple(value // 2 for value in colour))
     for box in islands.values():
         canvas.fill((box[0] - 2, box[1] - 2, box[2] + 2, box[3] + 2), (220, 0, 0), (120, 0, 0))
+
+    # wires of the marked nets, a pixel wide over everything else
+    if options.mark_nets:
+        with open(options.mark_nets) as handle:
+            names = {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
+        segments = read_wires(options.def_file, names, scale_of(options.def_file))
+        if not segments:
+            fail(f"no wires of the nets of {options.mark_nets} in {options.def_file}")
+        half = options.pitch / 2
+        for (x0, y0), (x1, y1) in segments:
+            box = (min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half, max(y0, y1) + half)
+            canvas.fill(box, (0, 70, 230), (0, 70, 230))
+        print(f"unit_image: {len(segments)} wire segments of {len(names)} nets in blue")
     canvas.outline((0, 0, 0))
 
     write_png(options.png_file, canvas)

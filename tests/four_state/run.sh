@@ -43,8 +43,14 @@ for file in $(python3 scripts/design_files.py design.json); do
   fi
   echo "$path" >> "$rtl_list"
 done
+# A patched copy of the sources brings its own bench, for the ID it reads.
+bench=tests/four_state/four_state_tb.sv
+if [ -n "${replace[$bench]:-}" ]; then
+  echo "four state: $bench replaced by ${replace[$bench]}"
+  bench=${replace[$bench]}
+fi
 ls tb/cells/*.sv tb/macros/*.sv >> "$rtl_list"
-echo tests/four_state/four_state_tb.sv >> "$rtl_list"
+echo "$bench" >> "$rtl_list"
 
 verdict=0
 
@@ -62,7 +68,7 @@ if [ -n "$netlist" ]; then
   echo "four state: netlist $netlist"
   python3 tests/scan_shift/cell_models.py "$work/cells.sv"
   netlist_list=$work/netlist.f
-  printf '%s\n' "$work/cells.sv" tb/cells/*.sv tb/macros/*.sv "$netlist" tests/four_state/four_state_tb.sv > "$netlist_list"
+  printf '%s\n' "$work/cells.sv" tb/cells/*.sv tb/macros/*.sv "$netlist" "$bench" > "$netlist_list"
   tools/four_state.sh "$netlist_list" "$work/netlist" "$work/netlist.log" || verdict=1
   grep -q '^four state: PASS' "$work/netlist.log" || verdict=1
 fi
