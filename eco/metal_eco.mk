@@ -145,6 +145,12 @@ metal-eco-built-spares:
 	$(SPARE_CHECK) --used $(MECO_BUILD)/eco_used_spares.txt --report $(MECO_BUILD)/reports/spares_check.txt \
 	  $(MECO_BUILD)/final.def
 
+# island table of the integration notes, with the spares that the change used
+.PHONY: metal-eco-spare-table
+metal-eco-spare-table: $(MECO_BUILD)/13_final.odb
+	$(SPARE_CHECK) --used $(MECO_BUILD)/eco_used_spares.txt --report $(MECO_BUILD)/reports/spares_check.txt \
+	  --island-table doc/spare_islands_eco.rst $(MECO_BUILD)/final.def
+
 # outline and pins of the ECO's abstract equal to the mainline's
 metal-eco-lef-compare: $(MECO_VIEWS)/$(DESIGN_TOP).lef $(VIEWS)/$(DESIGN_TOP).lef
 	python3 scripts/lef_compare.py $(VIEWS)/$(DESIGN_TOP).lef $(MECO_VIEWS)/$(DESIGN_TOP).lef

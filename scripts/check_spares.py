@@ -656,7 +656,8 @@ def main():
         log(f"report in {args.report}")
     if args.island_table:
         with open(args.island_table, "w") as handle:
-            handle.write(f".. Written by scripts/check_spares.py (make spare-table) from {args.def_file}; do not edit.\n\n")
+            target = "make metal-eco-spare-table" if used else "make spare-table"
+            handle.write(f".. Written by scripts/check_spares.py ({target}) from {args.def_file}; do not edit.\n\n")
             handle.write(".. list-table:: Spare-cell islands of the final layout\n   :header-rows: 1\n"
                          + ("   :widths: 8 8 8 8 44 24\n\n" if used else "   :widths: 10 10 10 10 60\n\n"))
             header = ["Island", "Kind", "x (um)", "y (um)", "Flop clocks"] + (["Used by the change"] if used else [])

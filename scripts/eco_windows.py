@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""10 um windows that hold the functional ECO's cells or wires, and those that DRC drew"""
+"""10 um windows that hold an ECO's cells or wires, and those that DRC drew"""
 
 import argparse
 import re
@@ -72,7 +72,7 @@ def window(x, y):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("start", help="DEF of release 1.1 before fill")
+    parser.add_argument("start", help="DEF of the ECO's start")
     parser.add_argument("final", help="DEF of the ECO's layout")
     parser.add_argument("runs", nargs="*", help="sign-off output folders of DRC runs")
     arguments = parser.parse_args()

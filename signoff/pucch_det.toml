@@ -96,33 +96,34 @@ mode = "func"
 sources.VDD = [["M9", 15.760, 25.760], ["M9", 15.760, 65.760], ["M9", 15.760, 105.760], ["M9", 15.760, 145.760], ["M9", 15.760, 185.760], ["M9", 55.760, 25.760], ["M9", 55.760, 65.760], ["M9", 55.760, 105.760], ["M9", 55.760, 145.760], ["M9", 55.760, 185.760], ["M9", 95.760, 25.760], ["M9", 95.760, 65.760], ["M9", 95.760, 105.760], ["M9", 95.760, 145.760], ["M9", 95.760, 185.760], ["M9", 135.760, 25.760], ["M9", 135.760, 65.760], ["M9", 135.760, 105.760], ["M9", 135.760, 145.760], ["M9", 135.760, 185.760], ["M9", 175.760, 25.760], ["M9", 175.760, 65.760], ["M9", 175.760, 105.760], ["M9", 175.760, 145.760], ["M9", 175.760, 185.760], ["M9", 215.760, 25.760], ["M9", 215.760, 65.760], ["M9", 215.760, 105.760], ["M9", 215.760, 145.760], ["M9", 215.760, 185.760], ["M9", 255.760, 25.760], ["M9", 255.760, 65.760], ["M9", 255.760, 105.760], ["M9", 255.760, 145.760], ["M9", 255.760, 185.760], ["M9", 295.760, 25.760], ["M9", 295.760, 65.760], ["M9", 295.760, 105.760], ["M9", 295.760, 145.760], ["M9", 295.760, 185.760]]
 sources.VSS = [["M9", 12.160, 22.160], ["M9", 12.160, 62.160], ["M9", 12.160, 102.160], ["M9", 12.160, 142.160], ["M9", 12.160, 182.160], ["M9", 52.160, 22.160], ["M9", 52.160, 62.160], ["M9", 52.160, 102.160], ["M9", 52.160, 142.160], ["M9", 52.160, 182.160], ["M9", 92.160, 22.160], ["M9", 92.160, 62.160], ["M9", 92.160, 102.160], ["M9", 92.160, 142.160], ["M9", 92.160, 182.160], ["M9", 132.160, 22.160], ["M9", 132.160, 62.160], ["M9", 132.160, 102.160], ["M9", 132.160, 142.160], ["M9", 132.160, 182.160], ["M9", 172.160, 22.160], ["M9", 172.160, 62.160], ["M9", 172.160, 102.160], ["M9", 172.160, 142.160], ["M9", 172.160, 182.160], ["M9", 212.160, 22.160], ["M9", 212.160, 62.160], ["M9", 212.160, 102.160], ["M9", 212.160, 142.160], ["M9", 212.160, 182.160], ["M9", 252.160, 22.160], ["M9", 252.160, 62.160], ["M9", 252.160, 102.160], ["M9", 252.160, 142.160], ["M9", 252.160, 182.160], ["M9", 292.160, 22.160], ["M9", 292.160, 62.160], ["M9", 292.160, 102.160], ["M9", 292.160, 142.160], ["M9", 292.160, 182.160]]
 
-# hand-off views, committed in views/ and built by make views
+# hand-off views of release 2.0, committed in views/release_2.0 and built
+# by make views
 [[rebuilt]]
-committed = "views/pucch_det.lef"
+committed = "views/release_2.0/pucch_det.lef"
 built = "build/flow/views/pucch_det.lef"
 
 [[rebuilt]]
-committed = "views/pucch_det_slow.lib"
+committed = "views/release_2.0/pucch_det_slow.lib"
 built = "build/flow/views/pucch_det_slow.lib"
 
 [[rebuilt]]
-committed = "views/pucch_det_fast.lib"
+committed = "views/release_2.0/pucch_det_fast.lib"
 built = "build/flow/views/pucch_det_fast.lib"
 
 [[rebuilt]]
-committed = "views/pucch_det_func.sdc"
+committed = "views/release_2.0/pucch_det_func.sdc"
 built = "build/flow/views/pucch_det_func.sdc"
 
 [[rebuilt]]
-committed = "views/pucch_det_shift.sdc"
+committed = "views/release_2.0/pucch_det_shift.sdc"
 built = "build/flow/views/pucch_det_shift.sdc"
 
 [[rebuilt]]
-committed = "views/south_pins.csv"
+committed = "views/release_2.0/south_pins.csv"
 built = "build/flow/views/south_pins.csv"
 
 [[rebuilt]]
-committed = "views/north_pins.csv"
+committed = "views/release_2.0/north_pins.csv"
 built = "build/flow/views/north_pins.csv"
 
 # setup at SS and hold at FF, both modes, no worse than the sign-off of

@@ -27,7 +27,9 @@ def main():
                 section = None
 
             # move the first logic cell that is placed on one line
-            elif section == "COMPONENTS" and moved is None and words[:1] == ["-"] and not words[2].startswith(("FILLER", "TAP")):
+            elif (section == "COMPONENTS" and moved is None and words[:1] == ["-"]
+                  and not words[1].startswith(("FILLER", "TAP", "PHY"))
+                  and not words[2].startswith(("FILLER", "DECAP", "TAPCELL"))):
                 match = PLACED.search(line)
                 if match and line.rstrip().endswith(";"):
                     x = int(match.group(2)) + args.step
