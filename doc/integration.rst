@@ -10,61 +10,65 @@ unrelated ``cfg_clk`` of 5 ns. It is one flat level on ASAP7 with ten SRAMs
 and full scan, and you integrate it from its abstract, its timing views and
 its netlist.
 
-These notes describe release 2.0, the layout of run r19. Release 2.0 is a
-base-layer revision. The sample exponent, which release 1.2 delivered as a
-functional ECO on the routed database of release 1.1, is now in the RTL,
-and the block was placed and routed again from the RTL with the flow of
-release 1.1. Two things were added to that flow: islands of spare cells for
-a later metal-only fix (see Spare cells for a later ECO below), and a
-repair round on sign-off's own parasitics. The notes of releases 1.2, 1.1
-and 1.0 are kept in their release commits, ``9a12b19``, ``78ba4ec`` and
-``1459509`` (for example ``git show 9a12b19:doc/integration.rst``).
+These notes describe release 2.1, the layout of run r20. Release 2.1 is a
+metal-only ECO on the masks of release 2.0: it adds ``ERROR`` bit 9,
+``GROUP``, set by a taken table write of sequence group 30 or 31 to word 0
+of an entry, and ``ID`` reads 0x50430002 (Interface of pucch_det, section
+Registers). Everything else, the function included, is release 2.0's. The
+notes of releases 2.0, 1.2, 1.1 and 1.0 are kept in their release commits,
+``5425dad``, ``9a12b19``, ``78ba4ec`` and ``1459509`` (for example ``git
+show 5425dad:doc/integration.rst``).
 
-Release 2.0 is pin compatible with release 1.2 and drops into its place in
-your floorplan. The outline, the pins and their order, the macro places and
-the power grid are those of release 1.2, and ``views/pucch_det.lef``,
-``views/south_pins.csv`` and ``views/north_pins.csv`` are byte for byte
-those of release 1.2 (and of release 1.1). Your placement, pin routes and
-supply straps therefore stay as they are. The following views are new and
-must replace those of release 1.2:
+Release 2.1 changes nothing below M1. Its base masks are release 2.0's, as
+the mask list of run r20 shows against the digests of the released layout,
+and masks M1 to M5 and V1 to V4 are new (Release notes of pucch_det,
+section Masks). No cell was added, removed, moved or resized, so the
+placement, the fillers, the clock tree and the scan chains are release
+2.0's. The outline, the pins and their order, the macro places and the
+power grid are unchanged, ``views/south_pins.csv`` and
+``views/north_pins.csv`` are byte for byte those of release 2.0, and the
+LEF abstract has the same outline and pins. Your placement, pin routes and
+supply straps therefore stay as they are. These views change:
 
-.. list-table:: Views that change from release 1.2
+.. list-table:: Views that change from release 2.0
    :header-rows: 1
    :widths: 34 66
 
    * - View
      - What changes for you
    * - ``pucch_det_slow.lib``, ``pucch_det_fast.lib``
-     - new arcs, pin capacitances and clock-tree delays (see Clocks)
+     - written from the new layout; the arcs from and to the register port
+       can differ by the new wires' loads
    * - ``pucch_det_func.sdc``, ``pucch_det_shift.sdc``
-     - written from the new layout, with new reference registers
+     - written from the new layout
    * - netlist
-     - synthesized, placed and routed again, with 1,562 spare cells added
-       and longer scan chains (see Scan)
+     - 15 spare cells reconnected and one old input retied (see Spare cells
+       for a later ECO); every instance name of release 2.0 stands
+   * - software
+     - reads 0x50430002 from ``ID`` and may read and clear ``ERROR`` bit 9
 
-The 30,514 registers keep the names that the RTL gives them, as in release
-1.2. Every other cell is new, and a numbered or buffer name of release 1.2
-may now name another cell or none. Anything of yours that names a cell
-inside the block, such as a flat timing exception, a waiver or a test
-pattern, must therefore be made again from the new netlist.
+A cell name of release 2.0 names the same cell in release 2.1, so flat
+timing exceptions, waivers and test patterns of release 2.0 stay valid.
+The register ``u_cfg_regs.error[9]`` of the RTL is the spare flop
+``spare_n04r06_flop_1`` in the netlist, which keeps its place in the
+``cfg_clk`` scan chain.
 
-The ports, registers and word formats are those of release 1.2, and so is
-the function. The testbench runs on the same model and the same cases.
-Release 1.2 shifts the samples of each RB up by its sample exponent ``h``
-before the whitening and takes 2h back out of the metric, so the metric
-keeps its units and a DTX threshold means the same as in release 1.1. The
-low bits of the metric can differ from release 1.1, and so can the
-hypothesis or the decision of a UE whose statistics lie close together or
-near its DTX limit. Expected words must therefore come from the model of
-release 1.2 or 2.0, which are the same (Interface of pucch_det, section
-Results, and Specification of pucch_det, section Arithmetic). With the
-samples doubled and the noise floor times 4, all 266 decision words are
-equal (Verification of pucch_det, section Back-end unit test).
+Release 2.0 itself was a base-layer revision: the sample exponent of
+release 1.2 in the RTL, placed and routed again from the RTL with spare-cell
+islands and a repair round on sign-off's parasitics. The ports, registers
+and word formats other than those above are release 1.2's, and so is the
+function. Release 1.2 shifts the samples of each RB up by its sample
+exponent ``h`` before the whitening and takes 2h back out of the metric,
+so the metric keeps its units and a DTX threshold means the same as in
+release 1.1. Expected words must therefore come from the model of release
+1.2 or later (Interface of pucch_det, section Results, and Specification
+of pucch_det, section Arithmetic).
 
 This page gives what you need to place, route, time, power and test the two
 instances. Each figure names the run that made it. Where a figure was not
-measured again on run r19, the text says so and gives the run that
-measured it.
+measured again on run r20, the text says so and gives the run that
+measured it; a figure of run r19 on cells and wires that the ECO left alone
+stands for release 2.1 too.
 
 Outline and orientation
 -----------------------
@@ -749,10 +753,10 @@ Spare cells for a later ECO
 ---------------------------
 
 The layout carries 71 islands of spare cells, so that a later fix can be
-made in metal alone. Release 2.1 is planned as such a fix. It will rewire
-these cells and change no base layer, so the base layers of release 2.0
-stay valid, and the abstract and pin tables stay as they are. Every island
-holds the same 22 cells, 1,562 cells and 212 um2 in all:
+made in metal alone. Release 2.1 is the first such fix: it rewired 15
+cells of islands n04r06 and n05r06 and the tie-high of n04r06, and changed
+no base layer. Every island holds the same 22 cells, 1,562 cells and
+212 um2 in all:
 
 .. list-table:: Contents of one island (``flow/spare_island.csv``)
    :header-rows: 1
@@ -840,7 +844,24 @@ that takes a spare flop into a functional path must be timed with the
 arrival of that flop, which can lie outside the 44.5 ps that the port
 registers keep.
 
-.. include:: spare_islands.rst
+.. include:: spare_islands_eco.rst
+
+The last column names the cells that release 2.1 used. They are connected
+as ``eco/group_check.changes`` says, and the spare check of run r20 checks
+them as used and every other spare as tied and open. Near ``cfg_regs``,
+islands n04r06 and n05r06 have no NAND2, NOR2 or OAI22 left:
+
+.. list-table:: Spares left in the islands that release 2.1 used (run r20)
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Island
+     - Left
+   * - n04r06
+     - 2 INVx2, 3 buffers, XOR2, XNOR2, delay cell, flops 0, 2 and 3, tie-low
+   * - n05r06
+     - AOI21, 1 INVx1, 2 INVx2, 3 buffers, XOR2, XNOR2, delay cell, 4 flops,
+       both ties
 
 The spare check on the final DEF of run r19
 (``build/flow/reports/spares_check.txt``) finds every island complete,
@@ -884,20 +905,24 @@ would remove or resize them. In such a flow you must:
 The spare flops are left without dont_touch in the block, because a
 dont_touch flop stops the tree builder. Note also that the constraints of
 both modes refer the ``cfg_clk`` port budgets to ``spare_n05r06_flop_1``.
-Before a fix rewires that flop, move the ``-reference_pin`` of those
-budgets to another ``cfg_clk`` register near the mean, because the budgets
-would otherwise follow the flop's new clock.
+Release 2.1 left that flop alone. Before a fix rewires it, move the
+``-reference_pin`` of those budgets to another ``cfg_clk`` register near the
+mean, because the budgets would otherwise follow the flop's new clock.
+A flow of yours that keeps the spares must keep the 16 cells of release
+2.1 too: they now drive logic, and the dont_touch that the block's flow set
+on the spare gates was cleared on them.
 
 Known limitations and open items
 --------------------------------
 
-The project's own checks pass on run r19, the power check, both clock
-reports, the equivalence of the final netlist with the RTL, the four-state
-and scan shift checks and the spare check included. Sign-off's whole run
-on it (``signoff/pucch_det.toml``) ends SIGNOFF PASS with 30 checks passed
-and four not applicable (frozen, antenna, levels, record), and setup and
-hold no worse than release 1.2's sign-off. These points are open or
-limited, each with its reason.
+The project's own checks pass on run r20, the mask list, the spare check,
+the LEF compare, the power check, both clock reports, the four-state and
+scan shift checks included. Sign-off's whole run on it
+(``signoff/pucch_det_group.toml``) ends SIGNOFF PASS with 31 checks passed
+and setup and hold no worse than release 2.0's sign-off. These points are open or
+limited, each with its reason. The rows below on release 2.0's layout
+stand for release 2.1, whose cells and other wires are those of release
+2.0.
 
 .. list-table::
    :header-rows: 1
@@ -905,6 +930,16 @@ limited, each with its reason.
 
    * - Item
      - State and reason
+   * - Equivalence of release 2.1
+     - Sign-off proves the final netlist of run r20 equal to the patched RTL
+       synthesized like release 2.0, with no point left open. The project's
+       own equivalence check gives no answer on it (run r20), so it is not
+       among the ECO's own checks.
+   * - ``GROUP`` and the mutant draw
+     - No mutant of the draw fell on the new lines. Three hand mutants
+       (the word select dropped, bits [18:16] alone compared, the bit
+       cleared on a core reset) each fail the testbench's ``grp_errors``
+       run.
    * - Equivalence with the RTL
      - Sign-off proves every output, register, clock, reset and SRAM input
        of the final netlist equal to the synthesized netlist. Against the

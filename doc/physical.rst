@@ -604,8 +604,12 @@ The routed nets are spliced back into the DEF (``scripts/def_splice.py``),
 and ``flow/metal_eco_final.tcl`` extracts, times and writes the final files
 with the fillers where release 2.0 placed them. The route keeps to M2 to
 M5 (``MECO_TOP_LAYER``), so that V5 and every layer above stay as they were.
-A held route that fails is not retried with other nets free: you change the
-change list or its spares.
+It also lays blockages around the clock ports, ``scan_en`` and the ungated
+clock trunks, 0.3 um wide and up to two layers above and below their
+wires, from M3 up, because a new wire beside, under or across a trunk adds
+to its capacitance and moves the clock of every register below it, which
+no added cell may repair (run r20). A held route that fails is not retried
+with other nets free: you change the change list or its spares.
 
 Before you write a change list, ``make metal-eco-spare-count`` counts the
 free spares of each role within 30 um of the cells that its ``near`` line
@@ -716,7 +720,7 @@ are on the ungated ``core_clk`` and, in the north centre, 3 on the ungated
 NOR2, and an XOR2 with an input tied high as an inverter, so a change can
 shift some of its gates between types. A change whose count of any type
 exceeds what the islands in reach hold after such shifts goes all-layer,
-whatever its total. Release 2.1 needed 4 NAND2, 3 NOR2, 1 AOI21, 2 OAI22,
+whatever its total. Release 2.1 needed 4 NAND2, 4 NOR2, 1 AOI21, 2 OAI22,
 3 inverters and one flop on ``cfg_clk`` from two islands (run r20).
 
 Each island holds the cells of ``flow/spare_island.csv``, in the types and

@@ -1,6 +1,319 @@
 Release notes of pucch_det
 ==========================
 
+Release 2.1
+-----------
+
+Release 2.1 of ``pucch_det`` is the layout of run r20: release 2.0's masks
+with a change in metal alone. It reports a sequence group outside 0 to 29
+in a table write and raises the revision in ``ID``. ``make signoff``
+rebuilds release 2.0 from the RTL, checks it against the digests of the
+masks that release 2.0 made, makes the ECO on it with the spare cells and
+signs off both at the release bars. The release commit is the one that
+carries these notes. Release 2.0 (``5425dad``) and releases 1.2
+(``9a12b19``), 1.1 (``78ba4ec``) and 1.0 (``1459509``) stay buildable from
+their release commits, and their notes follow unchanged below.
+
+Changes from release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- **Sequence group check.** The allocation table's group field is 5 bits
+  wide and the specification defines groups 0 to 29. Release 2.0 took a
+  write of group 30 or 31 without a sign and folded it onto group 0 or 1,
+  so a misprogrammed entry gave decisions against another base sequence.
+  ``ERROR`` bit 9, ``GROUP``, is now set by a taken table write to word 0
+  of an entry whose bits [18:14] hold 30 or 31. The entry is written and
+  used as before. A write refused with ``TABLE_OWNED`` does not set it, a
+  write of 1 and the register reset clear it, and a core reset leaves it
+  (Interface of pucch_det, section Registers).
+- **Revision.** ``ID`` reads 0x50430002. Every other register, port and
+  result word is unchanged.
+- **Metal only.** The change is 14 spare gates and one spare flop of
+  islands n04r06 and n05r06, reconnected in place, and one input of an old
+  gate moved to a tie. No cell was added, removed, moved or resized, and
+  only the 33 touched nets were routed again. The mainline's sources stay
+  those of release 2.0; the change stands as a patch in ``eco/`` with its
+  own cases (``tests/cases/grp_*``), change list and sign-off
+  configuration (``signoff/pucch_det_group.toml``).
+- **Tools.** The metal-only ECO tools (``eco/metal_eco.mk``) check the
+  start against the released masks, connect the spares of a change list,
+  route the touched nets with every other net held and the clock ports and
+  trunks kept clear, and list the changed masks (``eco/README.rst``).
+
+Masks
+~~~~~
+
+The mask list compares the GDS of release 2.1 with the digests of release
+2.0 (``eco/release_2.0_masks.txt``), written from a rebuild whose final DEF
+had release 2.0's SHA-256. Every layer below M1 is equal, and nine masks
+change:
+
+.. list-table:: Changed masks
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Layers
+     - Change
+   * - M1, V1
+     - enclosures and vias of the new connections to the cells' pins
+   * - M2, V2, M3, V3, M4, V4
+     - the wires of the 33 touched nets
+   * - M5
+     - old wires of four touched nets removed
+   * - V5 and above
+     - unchanged
+
+Spare cells
+~~~~~~~~~~~
+
+The change used these spares; every other spare stands as release 2.0
+left it, and the integration notes mark the two islands.
+
+.. list-table:: Spares used by release 2.1
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Island
+     - Used
+     - Left
+   * - n04r06
+     - 2 NAND2, 2 NOR2, AOI21, OAI22, 2 INVx1, flop 1, tie-high
+     - 2 INVx2, 3 buffers, XOR2, XNOR2, delay cell, flops 0, 2 and 3
+   * - n05r06
+     - 2 NAND2, 2 NOR2, OAI22, 1 INVx1
+     - AOI21, 1 INVx1, 2 INVx2, 3 buffers, XOR2, XNOR2, delay cell, 4 flops
+
+The tie-high of n04r06 now also holds one input of ``_121019_``, where the
+read of ``ID`` bit 0 used to enter. The new ``GROUP`` register is
+``spare_n04r06_flop_1``, on the ungated ``cfg_clk``, in its old place in
+the ``cfg_clk`` scan chain.
+
+Views
+~~~~~
+
+The views in ``views/`` are those of run r20, rebuilt bit for bit by
+``make metal-eco-views``; release 2.0's are kept in
+``views/release_2.0/``. The pin tables are release 2.0's byte for byte,
+and the LEF abstract has the same outline and pins (``scripts/lef_compare.py``),
+with the supply pins listed first. The Liberty views and the SDC of each
+mode are new.
+
+.. list-table:: Committed views (run r20)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - SHA-256
+   * - ``pucch_det.lef``
+     - ``ed43128a7d97e83bdd889fc119e613c6c1f3b9ac831a5613ac7bdac256df53a3``
+   * - ``pucch_det_slow.lib``
+     - ``84dc3a12d5a792ab73851f4ecca80ac557a79b965571cef38d791809a9b208eb``
+   * - ``pucch_det_fast.lib``
+     - ``f35996605327a59ac318fa35ad828a4311af859428aed04202cf92949a926d28``
+   * - ``pucch_det_func.sdc``
+     - ``0f1f5a9f5792ec906ae2742615b3f7418dfd47c3340e026ad7820c3608ffabcc``
+   * - ``pucch_det_shift.sdc``
+     - ``2443e24f0b06bb08aa39c1394373a94cacd51fd71a9693a278190f656d2d2edb``
+   * - ``south_pins.csv``
+     - ``611864ba20cbf9ca71a4746b6720cbaccac0f20fdcb9b35e79505154452b9dfd``
+   * - ``north_pins.csv``
+     - ``261dda816564d17bf4b834f314439122d89cf00e2115dd9cf5ccda171a685743``
+
+.. list-table:: Rebuilt files (run r20)
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``build/metal_eco/flow/final.v``
+     - 26,963,891
+     - ``046fd2b0345ccb0bb5b3d9f7218863714d83fd45a836709a323d08c99afbfb65``
+   * - ``build/metal_eco/flow/final.def``
+     - 176,031,440
+     - ``c9d5fe54eca71c2448be09c09654aa4c0549ac2dbe0227c697efb04c83bbac47``
+   * - ``build/metal_eco/flow/final.spef``
+     - 202,442,871
+     - ``c45ab6a3f9bd4c57c73559691335e9af0ccba4b283da6adbbfebaced288fa4c1``
+   * - ``build/functional_eco/reference/synth.v``
+     - 15,746,001
+     - ``b2c1a02c0d0f856a2a00975ec693b360b8776578fa0690e0271c6deb8d9af898``
+
+The GDS carries the time at which it was written, so its mask digests,
+not its checksum, are what the mask list compares.
+
+Sign-off
+~~~~~~~~
+
+The whole run ``make metal-eco-signoff-run MECO_SIGNOFF_FLAGS=--record`` on
+the layout of run r20, on eight jobs, ended in about 40 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS pucch_det_group: 31 passed; not applicable: antenna, levels, record
+   figures: synth_cells=1.1264e+05 cell_area_um2=23704 power_mw=53.972 setup_slack_ns=0.030189 hold_slack_ns=0.009605
+
+Its 19 figures are recorded in ``runs/signoff.csv``. Every goal of the
+configuration passes: cells added, removed, resized and moved all 0, nets
+rerouted 33, the touched nets of the change list, and setup and hold at
+least release 2.0's. Every fault of the own checks fails its check, the
+start with a moved cell, the shape on the fin layer, the unlisted used
+spare and the three hand mutants of the new lines among them. The
+equivalence check proves the final netlist against the patched RTL
+synthesized like release 2.0 with no point left open. Before it, the own
+checks of ``make metal-eco-checks`` passed on the same layout: mask list,
+spare check with the used spares, LEF compare, power ratios, clock report
+in both modes, four-state, scan shift through all nine chains, SLVT share,
+utilization and clock gating.
+
+The release run is ``make signoff`` in a fresh clone of the release
+commit, beside the locked copy, with an empty build folder. It rebuilds
+release 2.0 from the RTL, checks it against the digests of its masks,
+signs it off, makes the ECO, runs its own checks and signs it off at the
+release bars.
+
+.. list-table:: Figures against the targets (run r20)
+   :header-rows: 1
+   :widths: 34 30 22 14
+
+   * - Target
+     - Bar
+     - Release 2.1
+     - Release 2.0
+   * - Setup at SS, both modes
+     - 0, and at least release 2.0's
+     - +30.189 ps
+     - +30.189 ps
+   * - Hold at FF and SS, both modes
+     - 0, and at least release 2.0's
+     - +9.605 ps (shift)
+     - +9.440 ps
+   * - Cells added, removed, resized, moved
+     - 0 each
+     - 0, 0, 0, 0
+     - not applicable
+   * - Nets routed again
+     - the touched nets of the change list
+     - 33 of 33
+     - not applicable
+   * - Layers below M1
+     - equal to release 2.0's masks
+     - equal
+     - not applicable
+   * - Routing
+     - no violation, nothing above M7
+     - 0 violations, 0 opens, 0 shorts
+     - the same
+   * - Static IR drop
+     - at most 3% per rail
+     - 1.03% VDD, 1.00% VSS
+     - the same
+   * - Port register clocks at SS
+     - within 44.45 ps of the mean
+     - both clock reports pass
+     - 33.4 ps
+   * - Synthesized cells
+     - at most 150,000
+     - 112,644 (reference)
+     - 111,834
+   * - Outline and pins
+     - those of release 2.0
+     - equal
+     - those of release 1.2
+   * - Idle, partial, idle with SRAMs
+     - 15%, 25%, 15% of full load
+     - 9.0%, 22.2%, 13.9%
+     - the same
+   * - SLVT share
+     - at most 35%
+     - 15.0%
+     - 15.0%
+   * - Utilization
+     - 51% to 62%
+     - 57.8%
+     - 57.7%
+   * - RB interval, slot latency
+     - 256 and 12,000 cycles
+     - 222 and 10,257
+     - the same
+   * - Coverage, lines and branches
+     - 90%
+     - 99.2%, 98.4%
+     - the same
+   * - Mutants, all and control
+     - 85%, 70%
+     - 28 of 30, 16 of 20
+     - the same
+
+The reference synthesis of the patched RTL has 810 cells more than
+release 2.0's synthesis, a difference whose cause was not traced. It serves
+only as the reference of the equivalence proof; the layout holds release
+2.0's cells and its spares.
+
+DRC with other windows
+~~~~~~~~~~~~~~~~~~~~~~
+
+The wires of the 33 touched nets lie in 12 windows of 10 um
+(``scripts/eco_windows.py``). Besides the draw of the whole run (seed 0),
+draws with seeds 1 to 4 ran on the same layout, each with ``signoff run
+signoff/pucch_det_group.toml --only drc --seed N`` into its own folder.
+
+.. list-table:: DRC draws on the layout of release 2.1 (run r20)
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Draw
+     - Windows
+     - With the ECO's wires
+     - Result
+   * - seed 0 (whole run)
+     - 131
+     - 5
+     - pass, 0 violations
+   * - seed 1
+     - 131
+     - 3
+     - pass, 0 violations
+   * - seed 2
+     - 131
+     - 1
+     - pass, 0 violations
+   * - seed 3
+     - 131
+     - 2
+     - pass, 0 violations
+   * - seed 4
+     - 131
+     - 2
+     - pass, 0 violations
+   * - all five
+     - 346 of 651
+     - 8 of 12
+     - pass
+
+Each draw also reports 85,122 to 91,573 markers in 14 rules that stock
+blocks break too, which sign-off does not judge. Four of the 12 windows
+that hold the ECO's wires were in no draw; the router reported no
+violation of a touched net in them.
+
+Open items
+~~~~~~~~~~
+
+- The equivalence tool of the project's own check gives no answer on the
+  ECO's netlist against the patched RTL in every set-up tried (run r20), so
+  only sign-off's proof against the reference synthesis stands; it closes
+  with no point open.
+- No drawn mutant of the patched copy fell on the new lines. The three
+  hand mutants of design review R24, each caught by ``grp_errors``, and
+  the copy's ``cfg_regs`` unit test cover them.
+- Islands n04r06 and n05r06 have no NAND2, NOR2 or OAI22 left, so a later
+  fix near ``cfg_regs`` draws on n04r05, n05r05 and n03r06 or turns AOI21
+  and XOR2 cells to those uses.
+- Release 2.0's open items stand: mutant 93, typical-only SRAM views, the
+  grid SRAM clocks of pair 0 up to 35.8 ps early, the flow's extraction
+  about 9 ps pessimistic on setup, idle power at 9.0% of full load, and
+  DRC windows outside the draws.
+
 Release 2.0
 -----------
 

@@ -240,6 +240,19 @@ run is that of its final layout.
      - +11.7 (sign-off +9.4 in shift)
      - 0
      - 0 by the router, 0 by sign-off in the draws of the release notes
+   * - r20_
+     - release 2.0 and the patch of the sequence group check, as a
+       metal-only ECO on 15 spare cells
+     - final layout, SIGNOFF PASS recorded, release 2.1
+     - 111,834 (reference 111,843)
+     - 152,286
+     - 18,088
+     - +18.0 on the DEF (sign-off +30.2)
+     - 0
+     - +11.2 on the DEF (sign-off +9.6 in shift)
+     - 33 nets routed again, no overflow
+     - 0 by the router on the touched nets, 0 by sign-off in the draws of
+       the release notes
 
 
 .. _r01: r01_first_flow.rst
@@ -261,6 +274,7 @@ run is that of its final layout.
 .. _r17: r17_functional_eco.rst
 .. _r18: r18_like_patch.rst
 .. _r19: r19_spare_cells.rst
+.. _r20: r20_metal_eco.rst
 
 Std-cell area is what the floorplan stage measures on the synthesized netlist,
 before the scan swap. Overflow is that of global routing beyond the real
