@@ -171,7 +171,7 @@ metal-eco-clock-report-shift: $(MECO_BUILD)/13_final.odb
 metal-eco-equivalence-final: $(MECO_BUILD)/13_final.odb $(FECO_REFERENCE)/synth.v
 	BUILD=$(MECO_BUILD) RTL_FILES='$(FECO_RTL_FILES)' SYNTH_RESULTS=$(FECO_REFERENCE) $(run_equivalence) $(MECO_BUILD)/final.v
 
-metal-eco-four-state: $(MECO_BUILD)/13_final.odb
+metal-eco-four-state: $(MECO_BUILD)/13_final.odb $(FECO_SRC)/applied
 	$(MAKE) metal-eco-built-four-state
 
 .PHONY: metal-eco-built-four-state
