@@ -203,6 +203,14 @@ at FF). It reads 3.5 ps less setup than the flow's final stage of release
 2.0 (+21.50 ps), because that stage times its database and this one a DEF,
 which the same DEF read into the final stage shows.
 
+.. figure:: ../doc/eco_wires.png
+   :width: 100%
+
+   Run r20 in a window from (115, 180) to (165, 212) um: the 16 spare
+   cells that the change used in red, in n04r06 west and n05r06 east of a
+   table SRAM, the wires of the 33 touched nets in blue, every other cell
+   in grey (``make metal-eco-image``).
+
 ``[frozen]``
 ------------
 
@@ -292,3 +300,22 @@ Unchecked or open
   mutants of R24 and the copy's ``cfg_regs`` unit test cover them.
 - Four of the 12 windows that hold the ECO's wires were in no DRC draw.
 - The SRAM views are typical only.
+
+Release runs
+------------
+
+``make signoff`` in a fresh clone of the release commit ``648a2e7``,
+beside the locked copy and with an empty build folder, rebuilt release 2.0
+byte for byte (its final DEF has SHA-256 ``c7597ee7…``), passed its own
+checks and ended ``SIGNOFF PASS pucch_det: 31 passed`` with its record
+check equal to ``runs/signoff.csv``. The ECO stage's digest check passed on
+the rebuilt start, and the ECO rebuilt this run's final netlist, DEF, SPEF
+and the seven views byte for byte. Of the ECO's own checks, the mask list,
+spare check, LEF compare, power ratios, both clock reports, scan shift,
+SLVT share, utilization and clock gating passed, and the four-state check
+failed: in a fresh build folder the patched copy that it reads had not been
+built yet, because its target named no prerequisite for it. The ECO's sign-off release run passed every check up to its faults and
+record checks, goals included, when this record was written. Commit
+``8f3653b`` adds the prerequisite, and a second release run from a fresh
+clone of that commit was started.
+
