@@ -314,8 +314,11 @@ and the seven views byte for byte. Of the ECO's own checks, the mask list,
 spare check, LEF compare, power ratios, both clock reports, scan shift,
 SLVT share, utilization and clock gating passed, and the four-state check
 failed: in a fresh build folder the patched copy that it reads had not been
-built yet, because its target named no prerequisite for it. The ECO's sign-off release run passed every check up to its faults and
-record checks, goals included, when this record was written. Commit
+built yet, because its target named no prerequisite for it. The ECO's sign-off release run ended ``SIGNOFF PASS pucch_det_group: 32
+passed; not applicable: antenna, levels``, its record check equal to
+``runs/signoff.csv`` and every fault failing its check, and ``make
+signoff`` ended with exit 2 for the four-state check alone, after 146
+minutes. Commit
 ``8f3653b`` adds the prerequisite, and a second release run from a fresh
 clone of that commit was started.
 
