@@ -167,10 +167,24 @@ in both modes, four-state, scan shift through all nine chains, SLVT share,
 utilization and clock gating.
 
 The release run is ``make signoff`` in a fresh clone of the release
-commit, beside the locked copy, with an empty build folder. It rebuilds
-release 2.0 from the RTL, checks it against the digests of its masks,
-signs it off, makes the ECO, runs its own checks and signs it off at the
-release bars.
+commit, ``8f3653b``, beside the locked copy, with an empty build folder.
+It rebuilt release 2.0 from the RTL byte for byte (final DEF
+``c7597ee7…``), passed its own checks and signed it off, passed the digest
+check, made the ECO with its final netlist, DEF, SPEF and seven views
+equal byte for byte to run r20's, passed every own check of the ECO and
+ended at the release bars (the flow on eight threads, sign-off on six
+jobs):
+
+.. code-block:: text
+
+   SIGNOFF PASS pucch_det: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS pucch_det_group: 32 passed; not applicable: antenna, levels
+
+Both record checks found their figures equal to ``runs/signoff.csv``.
+An earlier release run of ``648a2e7`` gave the same two verdicts but failed
+the ECO's four-state check, whose target did not build the patched copy
+first; ``8f3653b`` mends that. ``.ci/run`` passed on ``8f3653b`` in a clean
+clone with an empty home folder in 11.5 minutes.
 
 .. list-table:: Figures against the targets (run r20)
    :header-rows: 1

@@ -319,6 +319,12 @@ passed; not applicable: antenna, levels``, its record check equal to
 ``runs/signoff.csv`` and every fault failing its check, and ``make
 signoff`` ended with exit 2 for the four-state check alone, after 146
 minutes. Commit
-``8f3653b`` adds the prerequisite, and a second release run from a fresh
-clone of that commit was started.
+``8f3653b`` adds the prerequisite.
+
+The second release run, ``make signoff`` in a fresh clone of ``8f3653b``
+with an empty build folder, rebuilt the same files byte for byte, passed
+every own check of both releases, the ECO's four-state check among them,
+and ended ``SIGNOFF PASS pucch_det: 31 passed`` and ``SIGNOFF PASS
+pucch_det_group: 32 passed``, both record checks equal, in 144
+minutes.
 
