@@ -61,18 +61,18 @@
     ],
     "seconds": 30,
     "plusargs": [
-      "+test=eco_workload",
-      "+test=eco_one_symbol",
-      "+test=eco_partial",
-      "+test=eco_idle",
-      "+test=eco_core_reset",
-      "+test=eco_cfg_reset",
-      "+test=eco_backpressure",
-      "+test=eco_hopping",
-      "+test=eco_all_shifts",
-      "+test=eco_errors",
-      "+test=eco_ports",
-      "+test=eco_random +seed=7"
+      "+test=grp_workload",
+      "+test=grp_one_symbol",
+      "+test=grp_partial",
+      "+test=grp_idle",
+      "+test=grp_core_reset",
+      "+test=grp_cfg_reset",
+      "+test=grp_backpressure",
+      "+test=grp_hopping",
+      "+test=grp_all_shifts",
+      "+test=grp_errors",
+      "+test=grp_ports",
+      "+test=grp_random +seed=7"
     ]
   },
   "spec": "doc/spec.rst",

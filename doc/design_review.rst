@@ -376,3 +376,63 @@ review found four cases.
        all-layer with the functional ECO tools.
      - the physical design document, section Spare cells, and the spare
        check's count of islands within 30 um of each cell
+
+Review of release 2.1
+---------------------
+
+Release 2.1 adds ``ERROR`` bit 9, ``GROUP`` (see the specification, section
+Sequence group check), made metal-only with the spare cells on the masks of
+release 2.0. The review found five cases, which the table gives as they
+stood for the ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R21
+     - The ECO is compared with a rebuilt release 2.0, not with the masks
+       that were made, so a rebuild that differs from them goes unseen.
+     - high
+     - Digests of each GDS layer and of the final DEF's components from the
+       release run of 2.0. The ECO stage stops unless the rebuilt start
+       equals them.
+     - the ECO stage's digest check, and the ``[frozen]`` base layers of the
+       ECO's sign-off configuration
+   * - R22
+     - A fallback to the incremental router moves other nets and clock
+       trunks, which the frozen ``clock_tree`` check does not see.
+     - medium
+     - Every other net is held as special wiring in the ECO's route, with
+       no fallback.
+     - the ECO's route, and the ``nets_rerouted`` goal and ``[frozen]``
+       items of its sign-off configuration
+   * - R23
+     - One island has 8 logic gates, so the change draws on two or three
+       islands, and the bound is not stated per cell type.
+     - medium
+     - A count of free spares by type near the error register before the
+       change list, and the bound restated per type.
+     - the ECO's spare count ahead of its change list
+   * - R24
+     - The listed cases pass an RTL that drops the word select, compares
+       only bits [18:16], or clears the bit on a core reset.
+     - medium
+     - Cases for groups 29 and 28 on word 0, all ones in bits [18:14] of
+       word 1, and a core reset alone with the bit set followed by an
+       ``ERROR`` read.
+     - ``grp_errors``, which fails on each of the three hand mutants in
+       ``eco/mutants/``
+   * - R25
+     - Sign-off has no entry that pairs the spare flop with the RTL's
+       register.
+     - low
+     - The reference synthesis would name that register after the spare
+       instance if the proof could not pair them. Not needed: sign-off's
+       proof pairs the spare flop with ``u_cfg_regs.error[9]`` by function.
+     - sign-off's equivalence check against the reference synthesis, run
+       r20

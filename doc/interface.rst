@@ -359,6 +359,8 @@ low bits can differ from release 1.1, and so can the hypothesis or the
 decision of a UE whose statistics lie close together or near its DTX limit.
 You must therefore take the expected words from the model of the release
 under test. The ports and the word formats are those of release 1.1.
+Release 2.1 adds ``ERROR`` bit 9, ``GROUP``, and reads ``ID`` as
+0x50430002. Its result words are those of release 2.0.
 
 Register port
 -------------
@@ -387,7 +389,7 @@ A request held high through that time is served at the first edge after it.
    * - 0x000
      - ``ID``
      - RO
-     - 0x50430001
+     - 0x50430002 (0x50430001 before release 2.1)
    * - 0x001
      - ``STATUS``
      - RO
@@ -467,6 +469,11 @@ A request held high through that time is served at the first edge after it.
    * - 8
      - ``MISSING``
      - A table entry found no samples
+   * - 9
+     - ``GROUP``
+     - A table write was taken to word 0 of an entry (address bit 0 clear)
+       whose group field, bits [18:14] of the write data, holds 30 or 31.
+       The entry is written and used as given. Since release 2.1.
 
 Allocation table
 ~~~~~~~~~~~~~~~~
@@ -496,7 +503,8 @@ bits. The decision uses the threshold of the first entry.
      - The next entry is the second symbol of the same RB
    * - [18:14]
      - group
-     - Sequence group u, 0 to 29
+     - Sequence group u, 0 to 29. 30 and 31 are taken as 0 and 1, and
+       their write sets ``GROUP``.
    * - [26:19]
      - threshold
      - DTX threshold, unsigned with four fraction bits
@@ -549,6 +557,13 @@ Register accesses are served one at a time, in the order they are issued.
        An RB-symbol with that slot number that starts within ten cycles after
        the last beat of the RB-symbol with the last flag is dropped. One that
        starts later goes to half 1.
+   * - Table write with group 30 or 31, then arm of the same half
+     - The write lands before the arm, is used and sets ``GROUP``.
+   * - Arm, then table write with group 30 or 31 to the same half
+     - The write is ignored and sets ``TABLE_OWNED`` alone.
+   * - Table write with group 30 or 31, then read of ``ERROR``
+     - The read returns ``GROUP`` set. The bit is set at the edge that
+       takes the write, so a write of 1 to it in a later access clears it.
    * - Read of ``ERROR`` in the cycle an event arrives
      - The read returns the value before the event. The bit is set after it.
    * - Write of 1 to an ``ERROR`` bit in the cycle an event sets it
@@ -574,13 +589,15 @@ its tag directories, the sequencer and the result FIFO, and releases both
 halves without end-of-slot words. ``smp_ready`` and ``res_valid`` stay low
 until it ends. The first beat offered in the first cycle after it ends is
 accepted and taken as beat 0 of an RB-symbol. Register accesses are still
-served while the core is in reset, ``STATUS[4]`` is set, and the counter
-registers hold their last value. After the reset the core's counters restart
+served while the core is in reset, ``STATUS[4]`` is set, the counter
+registers hold their last value, and ``ERROR`` keeps its bits, ``GROUP``
+included. After the reset the core's counters restart
 at 0, and an arm request still pending is taken again, so a half armed before
 the core reset is owned again afterwards with the fields that were armed.
 
 A register reset alone returns every register to its reset value, clears
-``ERROR`` and lowers both arm requests, and holds ``cfg_ack`` low as described
+``ERROR`` (``GROUP`` included, also when the last access before the reset
+set it) and lowers both arm requests, and holds ``cfg_ack`` low as described
 above. The core keeps the halves that it owns, finishes them and releases
 them. A request offered in the first cycle after the reset ends is served
 after the three mirror cycles. An error event that was crossing during the

@@ -28,6 +28,14 @@ cases-check`` writes every run from the model into the build folder
 ``eco_`` prefix) and compares it with the committed folder, and CI runs it.
 Outside commands, this document names the runs without their prefix.
 
+Release 2.1 (the sequence group check) is built as a patched copy of the
+sources (``eco/group_check.patch``). Its model writes the twelve runs again
+under the ``grp_`` prefix (``make functional-eco-cases``), ``eco/design.json``
+runs the unchanged bench on them with the patched RTL, and ``make
+functional-eco-cases-check`` compares the committed ``tests/cases/grp_*``
+with the patched model. Every run reads all ten ``ERROR`` bits at each
+check, so ``GROUP`` must stay clear wherever the tables hold groups 0 to 29.
+
 Sign-off's bench check builds the bench and runs the twelve runs that
 ``design.json`` lists:
 
@@ -167,13 +175,24 @@ Every run starts with both resets applied. Unless its row says otherwise,
        RB-symbol that closes two halves (filling half 0 and missed half 1,
        the reverse, and two missed halves), entries with no valid UE with and
        without samples, a noise floor of 0, and twelve trials in which
-       ``DROP`` is cleared one or two register cycles after a drop.
+       ``DROP`` is cleared one or two register cycles after a drop. Since
+       release 2.1 (``grp_errors``): groups 30 and 31 to word 0 of each half
+       (``GROUP`` set, kept by a clear of the other bits, cleared by writing
+       1), groups 29 and 28 to word 0 and all ones in bits [18:14] of word 1
+       (clear), a refused write of group 30 to an owned half
+       (``TABLE_OWNED`` alone), register resets with the bit set, the first
+       access after each reading ``ERROR``, and a core reset alone with the
+       bit set, ``ERROR`` read while the core is held and after.
      - 
    * - ``ports``
      - Four slots whose samples are impulses on single ports, full-scale
        random vectors, extreme values that saturate the spatial DFT and
        alternating signs, with ``BEAMS`` chosen so that all 16 beams are kept
-       once.
+       once. Since release 2.1 (``grp_ports``), a fifth slot of RBs with
+       groups 30 and 31 (both symbols, mixed, and one-symbol), each beside a
+       twin RB with the groups folded onto 0 and 1 and the same samples,
+       whose words the generator requires to equal; the last table write
+       before the arm has group 30, and a write after it is refused.
      - ``slot_latency_cycles``
    * - ``random``
      - Eight slots with random ``BEAMS``, ``NOISE`` and thresholds, one- and

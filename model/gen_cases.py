@@ -14,8 +14,12 @@ import pucch_model as pm  # noqa: E402
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
 
-# The unprefixed folders hold the locked cases of release 1.1's model.
-PREFIX = "eco_"
+# The unprefixed folders of the project hold the locked cases of release
+# 1.1's model and the eco_ folders those of release 2.0. This is the patched
+# copy of release 2.1, which writes its runs without a prefix into its own
+# tests/cases; make functional-eco-cases copies them to tests/cases/grp_* in
+# the project's root, and --prefix grp_ writes them under that name.
+PREFIX = "grp_"
 
 # program operations, as decoded by tb/pucch_det_tb.sv
 OP_END = 0x00
@@ -48,7 +52,7 @@ FLAG_INTERVAL_LAST = 1 << 3
 
 SAMPLE_BLOCKS = 640
 HYPOTHESIS_OFFSETS = {0: (0, 6), 1: (0, 3, 6, 9)}
-ALL_ERRORS = 0x1FF
+ALL_ERRORS = 0x3FF
 
 # DTX threshold of 3.0 per beam and symbol, which the noise-only metric of this traffic stays below
 THRESHOLD = 0x30
@@ -1347,6 +1351,10 @@ def run_errors():
     entries = slot_j.entries[:2] + ghost + slot_j.entries[2:]
     case.configure(1, 3, entries)
     case.arm(2)
+    # A refused write of group 30 sets TABLE_OWNED alone. Taken, it would
+    # also move entry 1 to an RB without samples.
+    case.write(pm.table_address(1, 1, 0), with_group(entries[1], 30, rb=301))
+    case.read(pm.REG_ERROR, pm.TABLE_OWNED)
     case.write(pm.table_address(1, 0, 0), 0)
     case.write(pm.count_register(1), 1)
     case.write(pm.REG_ARM, 2)
@@ -1423,7 +1431,87 @@ def run_errors():
 
     case.read(pm.REG_SLOT_COUNT)
     case.read(pm.REG_DROP_COUNT)
+    group_check(case, filler)
     case.finish()
+
+
+def with_group(entry, group, rb=None):
+    """Word 0 of an entry with its sequence group field, bits [18:14], set to group."""
+    word = (entry & 0xFFFFFFFF & ~(pm.GROUP_MASK << pm.GROUP_SHIFT)) | (group & pm.GROUP_MASK) << pm.GROUP_SHIFT
+    if rb is not None:
+        word = (word & ~0x1FF) | (rb & 0x1FF)
+    return word
+
+
+def group_check(case, filler):
+    """ERROR bit 9, GROUP: a taken write of group 30 or 31 to word 0 of an entry.
+
+    Each check reads ERROR over all its bits right after the write, because
+    the bit is set at the edge that takes the write.
+    """
+    case.say("group check")
+    case.wait_cfg(8)
+    case.read(pm.REG_ERROR, 0)
+    entry = pm.make_entry(17, 13, 0, 0, THRESHOLD, [(1, 1, 3), (1, 0, 8), (0, 0, 0), (0, 0, 0), (0, 0, 0), (0, 0, 0)])
+
+    # groups 30 and 31 to word 0 of each half: set, kept by a clear of the
+    # other bits, cleared by writing 1 to bit 9
+    for half in range(2):
+        for group in (30, 31):
+            case.write(pm.table_address(half, 4 + group, 0), with_group(entry, group))
+            case.read(pm.REG_ERROR, pm.GROUP)
+            case.write(pm.REG_ERROR, ALL_ERRORS & ~pm.GROUP)
+            case.read(pm.REG_ERROR, pm.GROUP)
+            case.write(pm.REG_ERROR, pm.GROUP)
+            case.read(pm.REG_ERROR, 0)
+
+    # groups 28 and 29 to word 0, and all ones in bits [18:14] of word 1,
+    # leave the bit clear
+    for half in range(2):
+        for group in (29, 28):
+            case.write(pm.table_address(half, 4 + group, 0), with_group(entry, group))
+            case.read(pm.REG_ERROR, 0)
+        case.write(pm.table_address(half, 29, 0), with_group(0xFFFFFFFF, 29))
+        case.write(pm.table_address(half, 30, 1), 0x0007C000)
+        case.read(pm.REG_ERROR, 0)
+        case.write(pm.table_address(half, 31, 1), 0x7FFFFFFF)
+        case.read(pm.REG_ERROR, 0)
+    case.write(pm.table_address(0, 127, 0), with_group(0, 30))
+    case.read(pm.REG_ERROR, pm.GROUP)
+    case.write(pm.REG_ERROR, ALL_ERRORS)
+    case.read(pm.REG_ERROR, 0)
+
+    # A register reset clears the bit, also the one set by the last access
+    # before the reset. The first access after the reset reads ERROR.
+    case.say("group, cfg reset")
+    case.write(pm.table_address(1, 3, 0), with_group(entry, 31))
+    case.read(pm.REG_ERROR, pm.GROUP)
+    case.write(pm.REG_ERROR, pm.GROUP)
+    case.write(pm.table_address(0, 3, 0), with_group(entry, 30))
+    case.op(OP_CFG_RESET_ON)
+    case.model.reset_cfg()
+    after_cfg_reset(case)
+    case.read(pm.REG_ERROR, 0)
+    case.read(pm.REG_ID)
+    case.write(pm.table_address(0, 3, 0), with_group(entry, 31))
+    case.op(OP_CFG_RESET_ON)
+    case.model.reset_cfg()
+    after_cfg_reset(case, 5)
+    case.read(pm.REG_ERROR, 0)
+
+    # A core reset alone leaves the bit: read while the core is held in
+    # reset and after it ends.
+    case.say("group, core reset")
+    case.write(pm.table_address(1, 3, 0), with_group(entry, 30))
+    case.read(pm.REG_ERROR, pm.GROUP)
+    core_reset(case)
+    case.read(pm.REG_ERROR, pm.GROUP)
+    case.model.reset_core()
+    after_core_reset(case, 2)
+    case.read(pm.REG_ERROR, pm.GROUP, pm.GROUP)
+    case.check_errors()
+    case.read(pm.REG_ERROR, 0)
+    case.read(pm.REG_DROP_COUNT)
 
 
 def port_vectors(rng, kind):
@@ -1469,7 +1557,61 @@ def run_ports():
     case.wait_released(0)
     case.wait_released(1)
     case.check_errors()
+    group_fold(case)
     case.finish()
+
+
+def group_fold(case):
+    """RBs programmed with groups 30 and 31 decide as their twins with groups 0 and 1.
+
+    Each RB with group 30 or 31 in an entry has a twin of another RB number
+    with the group folded and the same samples, so the model's words of the
+    two differ only in the RB. The first entry's word 0 is written again
+    right before the arm, which takes it (requests that meet), and a write
+    after the arm is refused and sets TABLE_OWNED alone.
+    """
+    case.say("groups 30, 31")
+    traffic = Traffic(case.rng)
+    rbs = distinct_rbs(case.rng, 10)
+    plan = [[30, 30], [31, 31], [30, 31], [31, 30], [30]]
+    specs = []
+    for index, groups in enumerate(plan):
+        symbols = [12, 13] if len(groups) == 2 else [13]
+        spec = traffic.rb(rbs[2 * index], symbols, hopping="each", groups=groups)
+        twin = dict(spec, rb=rbs[2 * index + 1], groups=[group % 30 for group in groups])
+        specs += [spec, twin]
+    slot = Slot(traffic, specs, order="rb")
+    beats = {(item["rb"], item["symbol"]): item["beats"] for item in slot.rbsyms}
+    for index in range(len(plan)):
+        spec, twin = specs[2 * index], specs[2 * index + 1]
+        for symbol in spec["symbols"]:
+            beats[(twin["rb"], symbol)] = beats[(spec["rb"], symbol)]
+    for item in slot.rbsyms:
+        item["beats"] = beats[(item["rb"], item["symbol"])]
+
+    entries = slot.entries
+    case.configure(0, 0, entries)
+    case.read(pm.REG_ERROR, pm.GROUP)
+    case.write(pm.REG_ERROR, pm.GROUP)
+    case.read(pm.REG_ERROR, 0)
+    case.write(pm.table_address(0, 0, 0), entries[0] & 0xFFFFFFFF)
+    case.arm(1)
+    case.read(pm.REG_ERROR, pm.GROUP)
+    case.write(pm.REG_ERROR, pm.GROUP)
+    case.write(pm.table_address(0, 2, 0), with_group(entries[2], 31, rb=rbs[1]))
+    case.read(pm.REG_ERROR, pm.TABLE_OWNED)
+    start = case.words_so_far()
+    case.send_slot(slot, 0)
+    record = case.model.closes[-1]
+    bounds = record["rb_first"] + [record["end"]]
+    for index in range(len(plan)):
+        first = [item["word"] & ~0x1FF for item in case.model.expected[bounds[2 * index]:bounds[2 * index + 1]]]
+        second = [item["word"] & ~0x1FF for item in case.model.expected[bounds[2 * index + 1]:bounds[2 * index + 2]]]
+        if not first or first != second:
+            raise AssertionError(f"ports: groups {plan[index]} decide otherwise than their folded twin")
+    check_mix(case, start, case.words_so_far(), "ports, groups 30 and 31")
+    case.wait_released(0)
+    case.check_errors()
 
 
 def run_random():
@@ -1543,7 +1685,7 @@ def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases into tests/cases.")
     parser.add_argument("runs", nargs="*", help="runs to write, all by default")
     parser.add_argument("--cases", default=CASES, help="folder of the cases, tests/cases by default")
-    parser.add_argument("--prefix", default=PREFIX, help="prefix of each run's folder, eco_ by default")
+    parser.add_argument("--prefix", default=PREFIX, help="prefix of each run's folder, grp_ by default")
     arguments = parser.parse_args()
     CASES, PREFIX = arguments.cases, arguments.prefix
     for name in arguments.runs or RUNS:

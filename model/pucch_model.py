@@ -13,7 +13,7 @@ REG_ARM = 0x003
 REG_DROP_COUNT = 0x004
 REG_SLOT_COUNT = 0x005
 REG_TABLE = 0x200
-ID_VALUE = 0x50430001
+ID_VALUE = 0x50430002
 
 BEAMS_RESET = 0x3210
 NOISE_RESET = 1
@@ -32,6 +32,12 @@ OVERFLOW = 1 << 5
 NO_LAST = 1 << 6
 MISSED = 1 << 7
 MISSING = 1 << 8
+GROUP = 1 << 9
+
+# sequence groups 0 to 29 are defined; a write of 30 or 31 sets GROUP
+NUM_GROUPS = 30
+GROUP_SHIFT = 14
+GROUP_MASK = 0x1F
 
 
 def half_register(half, field):
@@ -196,6 +202,10 @@ class Detector:
                 return
             entry = (address >> 1) & 0x7F
             shift = 32 * (address & 1)
+            # The write is taken and used as it is; the cyclic-shift
+            # transform folds groups 30 and 31 onto 0 and 1.
+            if not address & 1 and (data >> GROUP_SHIFT) & GROUP_MASK >= NUM_GROUPS:
+                self.error |= GROUP
             old = self.tables[half][entry]
             self.tables[half][entry] = (old & ~(0xFFFFFFFF << shift)) | data << shift
 

@@ -98,6 +98,11 @@ module cfg_regs
   assign arm_now = (write && hit_arm) ? cfg_wdata[1:0] & ~owned : 2'b00;
   assign arm_refused = write && hit_arm && |(cfg_wdata[1:0] & owned);
 
+  // flag a sequence group outside 0 to 29 in word 0 of a table entry
+  logic group_invalid;
+
+  assign group_invalid = table_write && !cfg_addr[0] && cfg_wdata[18:14] >= 5'(NUM_GROUPS);
+
   // raise the request on an arm, drop it once the core owns the half
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -125,6 +130,7 @@ module cfg_regs
     error_set[ERR_NO_LAST] = events[EV_NO_LAST];
     error_set[ERR_MISSED] = events[EV_MISSED];
     error_set[ERR_MISSING] = events[EV_MISSING];
+    error_set[ERR_GROUP] = group_invalid;
   end
 
   assign error_clear = (write && hit_error) ? cfg_wdata[NUM_ERR-1:0] : '0;

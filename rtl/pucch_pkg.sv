@@ -11,6 +11,7 @@ package pucch_pkg;
   parameter int ROWS_PER_HALF = 1024;
   parameter int ENTRIES = 128;
   parameter int NUM_UE = 6;
+  parameter int NUM_GROUPS = 30;
 
   // register map, word addresses
   parameter logic [9:0] REG_ID = 10'h000;
@@ -26,7 +27,7 @@ package pucch_pkg;
   parameter int HALF_COUNT = 2;
   parameter int HALF_SLOT = 3;
 
-  parameter logic [31:0] ID_VALUE = 32'h5043_0001;
+  parameter logic [31:0] ID_VALUE = 32'h5043_0002;
 
   // error register bits
   parameter int ERR_TABLE_OWNED = 0;
@@ -38,7 +39,8 @@ package pucch_pkg;
   parameter int ERR_NO_LAST = 6;
   parameter int ERR_MISSED = 7;
   parameter int ERR_MISSING = 8;
-  parameter int NUM_ERR = 9;
+  parameter int ERR_GROUP = 9;
+  parameter int NUM_ERR = 10;
 
   // core-side error events, one bit each
   parameter int EV_DROP = 0;

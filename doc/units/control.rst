@@ -49,8 +49,11 @@ half registers and the table pass through a holding register (``addr_q``,
      - Bits [1:0] are the synchronized ``own``. Bits [3:2] are the ``owned``
        register described below.
    * - ``ERROR``
-     - 9 flops, free clock
-     - An event and a write of 1 in the same cycle leave the bit set.
+     - 10 flops, free clock
+     - An event and a write of 1 in the same cycle leave the bit set. Bit 9,
+       ``GROUP`` (release 2.1), is set by a taken write of group 30 or 31
+       to word 0 of a table entry, decoded from ``cfg_addr`` and
+       ``cfg_wdata`` at the access edge.
    * - ``DROP_COUNT``, ``SLOT_COUNT``
      - 16-bit binary copies
      - Loaded from the Gray inputs whenever the core is not in reset.
@@ -427,7 +430,13 @@ request within four ``core_clk`` cycles and captures the armed fields, and that
      - One access every two cycles with ``cfg_req`` held high.
    * - table writes and reads
      - 48 random entries read back from the core side one per cycle, and
-       writes of single words.
+       writes of single words. ``GROUP`` is expected where a random word 0
+       holds group 30 or 31.
+   * - sequence group check
+     - Groups 28 to 31 in word 0 of each half with every other bit set, a
+       clear of the other bits and of ``GROUP``, and all ones in bits
+       [18:14] of word 1 (release 2.1). The refused table write of the
+       arming section holds group 30.
    * - error events
      - Each core event through its ``cdc_pulse`` to its bit, write-1-to-clear,
        a burst, a read and a clear in the cycle of an event.
@@ -448,10 +457,12 @@ request within four ``core_clk`` cycles and captures the armed fields, and that
        followed by an access in the first cycle after the reset ends and by a
        new arm. Every phase of the table above is hit for both sides.
 
-The script then builds three faulty copies of ``cfg_regs`` and requires the
+The script then builds five faulty copies of ``cfg_regs`` and requires the
 bench to fail on each. In the first a table write ignores ownership, in the
 second the port opens two cycles early after a register reset, and in the third
-the ownership check uses only the ``own`` mirror.
+the ownership check uses only the ``own`` mirror. The fourth and fifth
+(release 2.1) drop the word select of the ``GROUP`` term and compare only
+bits [18:16] of the group field.
 
 .. list-table:: Results, seed 1 unless noted
    :header-rows: 1
@@ -460,17 +471,22 @@ the ownership check uses only the ``own`` mirror.
    * - Run
      - Result
    * - bench on ``cfg_regs``
-     - 11 of 11 sections passed, 146,417 checks, no failure
-   * - bench on ``cfg_regs``, seed 7
+     - 12 of 12 sections passed, 146,653 checks, no failure (release 2.0:
+       11 of 11, 146,417 checks)
+   * - bench on ``cfg_regs``, seed 7 (release 2.0)
      - 11 of 11 sections passed
-   * - bench in a four-state simulation, seeds 1 and 3
+   * - bench in a four-state simulation, seeds 1 and 3 (release 2.0)
      - 11 of 11 sections passed
    * - table write that ignores ownership
-     - caught, 4 sections failed (182 failed checks)
+     - caught, 4 sections failed (186 failed checks; 182 in release 2.0)
    * - port open two cycles early
      - caught, 4 sections failed (460 failed checks)
    * - ownership from the mirror only
-     - caught, 2 sections failed (70 failed checks)
+     - caught, 2 sections failed (69 failed checks; 70 in release 2.0)
+   * - ``GROUP`` without the word select
+     - caught, 2 sections failed (5 failed checks)
+   * - ``GROUP`` from bits [18:16] only
+     - caught, 1 section failed (8 failed checks)
 
 ``grid_buf`` has no unit test in the repository. Scan shift and the timing of
 the crossings are not covered by this bench, and the table read port is checked

@@ -233,7 +233,8 @@ Special cases
 ~~~~~~~~~~~~~
 
 Groups 30 and 31 are not defined by the standard. The unit takes them as
-groups 0 and 1.
+groups 0 and 1. Since release 2.1 the register port flags their write with
+``ERROR`` bit 9, ``GROUP``.
 
 A reset drops every job, row and vector in flight. ``job_ready`` is low while
 ``rst_n`` is low, and a job offered in the first cycle after the reset is

@@ -86,7 +86,7 @@ Both resets are low from time 0 with the clocks running (``core_clk`` at
 included. ``core_rst_n`` rises after 20 ns and ``cfg_rst_n`` after four
 ``cfg_clk`` cycles, the minimum widths of the interface. A read of ``ID`` is
 requested in the first ``cfg_clk`` cycle after ``cfg_rst_n`` rises and must
-return 0x50430001 within 16 cycles. ``STATUS`` is read next and must be
+return 0x50430002 (0x50430001 before release 2.1) within 16 cycles. ``STATUS`` is read next and must be
 known. The run then goes on for 400 ``cfg_clk`` cycles (about 2,250
 ``core_clk`` cycles).
 

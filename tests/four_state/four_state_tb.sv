@@ -9,7 +9,7 @@ module four_state_tb;
   localparam real CORE_RESET_NS = 20.0;
   localparam int CFG_RESET_CYCLES = 4;
   localparam int RUN_CYCLES = 400;
-  localparam logic [31:0] ID_VALUE = 32'h5043_0001;
+  localparam logic [31:0] ID_VALUE = 32'h5043_0002;
   localparam logic [9:0] ID_ADDR = 10'h000;
   localparam logic [9:0] STATUS_ADDR = 10'h001;
 

@@ -607,7 +607,7 @@ module gating_tb;
     if (!started) begin
       fail("the core reset was never seen");
     end
-    if (bench.test_name == "eco_idle" && window_cycles == 0) begin
+    if (bench.test_name == "grp_idle" && window_cycles == 0) begin
       fail("the idle run has no idle window");
     end
     if (failures == 0) begin

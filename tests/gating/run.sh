@@ -23,21 +23,21 @@ while [ $# -gt 0 ]; do
 done
 
 runs=(
-  "+test=eco_idle"
-  "+test=eco_partial"
-  "+test=eco_workload"
-  "+test=eco_one_symbol"
-  "+test=eco_core_reset"
-  "+test=eco_cfg_reset"
-  "+test=eco_backpressure"
-  "+test=eco_hopping"
-  "+test=eco_all_shifts"
-  "+test=eco_errors"
-  "+test=eco_ports"
-  "+test=eco_random +seed=7"
+  "+test=grp_idle"
+  "+test=grp_partial"
+  "+test=grp_workload"
+  "+test=grp_one_symbol"
+  "+test=grp_core_reset"
+  "+test=grp_cfg_reset"
+  "+test=grp_backpressure"
+  "+test=grp_hopping"
+  "+test=grp_all_shifts"
+  "+test=grp_errors"
+  "+test=grp_ports"
+  "+test=grp_random +seed=7"
 )
 
-# Pick runs by name, for example: tests/gating/run.sh eco_idle eco_partial
+# Pick runs by name, for example: tests/gating/run.sh grp_idle grp_partial
 if [ ${#names[@]} -gt 0 ]; then
   selected=()
   for name in "${names[@]}"; do
@@ -68,7 +68,7 @@ files+=(tb/cells/*.sv tb/macros/*.sv tb/pucch_det_tb.sv tests/gating/gating_tb.s
 echo "gating: RTL from $rtl_dir/"
 
 # The bench reads its cases from tests/cases under the folder it runs in.
-# The cases of release 1.2 sit beside the locked ones in the project root,
+# The cases of release 2.1 sit beside the locked ones in the project root,
 # not in this copy, so --root names that folder.
 for run in "${runs[@]}"; do
   test=${run%% *}

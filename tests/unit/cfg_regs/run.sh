@@ -88,6 +88,8 @@ mutants=(
   "owned_table@assign table_write = write && hit_table && !owned[table_half];@assign table_write = write && hit_table;"
   "short_settle@assign port_open = settle_count == 2'd3;@assign port_open = settle_count == 2'd1;"
   "mirror_only@owned <= arm_now | arm_req | own;@owned <= own;"
+  "group_word@table_write && !cfg_addr[0] && cfg_wdata@table_write && cfg_wdata"
+  "group_bits@cfg_wdata[18:14] >= 5'(NUM_GROUPS)@cfg_wdata[18:16] >= 3'(NUM_GROUPS / 4)"
 )
 if [ "$mutants_wanted" -eq 0 ]; then
   echo "faulty copies not run"

@@ -765,7 +765,9 @@ module tb_cfg_regs;
       logic [63:0] expected [];
       logic [63:0] image [2][128];
       int          count;
+      logic        group_seen;
       count = 48;
+      group_seen = 1'b0;
       halves = new[count];
       entries = new[count];
       expected = new[count];
@@ -779,6 +781,10 @@ module tb_cfg_regs;
         write_reg(table_addr(int'(halves[i]), entries[i], 0), expected[i][31:0]);
         write_reg(table_addr(int'(halves[i]), entries[i], 1), expected[i][63:32]);
         image[halves[i]][entries[i]] = expected[i];
+        // a random group field of 30 or 31 in word 0 sets GROUP (release 2.1)
+        if (expected[i][18:14] >= 5'(NUM_GROUPS)) begin
+          group_seen = 1'b1;
+        end
       end
       for (int i = 0; i < count; i++) begin
         expected[i] = image[halves[i]][entries[i]];
@@ -795,8 +801,28 @@ module tb_cfg_regs;
       write_reg(table_addr(1, 5, 1), 32'h7777_8888);
       cfg_cycles(2);
       table_read_burst('{1'b1}, '{5}, '{64'h7777_8888_5555_6666});
+      expect_reg(REG_ERROR, group_seen ? 32'(1 << ERR_GROUP) : 32'd0, "ERROR after table writes");
+      write_reg(REG_ERROR, 32'(1 << ERR_GROUP));
     end
-    expect_reg(REG_ERROR, 32'd0, "ERROR after table writes");
+    expect_reg(REG_ERROR, 32'd0, "ERROR after table writes and a clear of GROUP");
+    end_section();
+
+    begin_section("sequence group check");
+    for (int h = 0; h < 2; h++) begin
+      for (int g = 28; g < 32; g++) begin
+        write_reg(table_addr(h, 9, 0), 32'hFFF8_3FFF | (32'(g) << 14));
+        expect_reg(REG_ERROR, (g >= NUM_GROUPS) ? 32'(1 << ERR_GROUP) : 32'd0,
+                   $sformatf("ERROR after group %0d in word 0 of half %0d", g, h));
+        write_reg(REG_ERROR, ~32'(1 << ERR_GROUP));
+        expect_reg(REG_ERROR, (g >= NUM_GROUPS) ? 32'(1 << ERR_GROUP) : 32'd0,
+                   "ERROR after clearing the other bits");
+        write_reg(REG_ERROR, 32'(1 << ERR_GROUP));
+        expect_reg(REG_ERROR, 32'd0, "ERROR after clearing GROUP");
+      end
+      write_reg(table_addr(h, 9, 1), 32'h0007_C000);
+      write_reg(table_addr(h, 10, 1), 32'h7FFF_FFFF);
+      expect_reg(REG_ERROR, 32'd0, "ERROR after all ones in bits [18:14] of word 1");
+    end
     end_section();
 
     begin_section("error events and write-1-to-clear");
@@ -886,7 +912,7 @@ module tb_cfg_regs;
         write_reg(REG_ERROR, '1);
       end
       expect_fields_read(0, armed, "owned half registers");
-      write_reg(table_addr(0, 9, 0), 32'hbad0_bad0);
+      write_reg(table_addr(0, 9, 0), 32'hbad7_bad0);  // group 30: TABLE_OWNED alone
       write_reg(table_addr(0, 9, 1), 32'hbad1_bad1);
       expect_reg(REG_ERROR, 32'(1 << ERR_TABLE_OWNED), "refused table write");
       table_read_burst('{1'b0}, '{9}, '{64'hcafe_0002_cafe_0001});
