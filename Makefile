@@ -408,7 +408,7 @@ signoff: views
 gating:
 	tests/gating/run.sh
 
-# back-end unit test at 4, 8 and 12 lanes
+# back-end unit test at every size from 4 to 12 lanes
 unit-back-end:
 	python3 tests/unit/back_end/run.py --build $(CURDIR)/build/back_end
 

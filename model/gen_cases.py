@@ -527,6 +527,21 @@ def run_one_symbol():
     case.send_slot(slot, 2, measure=True)
     check_mix(case, 0, len(case.model.expected), "one_symbol")
     case.wait_released(0)
+
+    # RB 0 to 84 at symbol 0 with unused shifts, so that every RB has a
+    # covariance: one one-bit UE each, then one to three UEs on distinct shifts
+    traffic = Traffic(case.rng)
+    sparse = [
+        Slot(traffic, [traffic.rb(rb, [0], kinds=[0]) for rb in range(85)]),
+        Slot(traffic, [traffic.rb(rb, [0]) for rb in range(85)]),
+    ]
+    for number, slot in enumerate(sparse):
+        half = (number + 1) % 2
+        case.say(f"85 one-symbol RBs with unused shifts in half {half}")
+        case.configure(half, 3 - number, slot.entries)
+        case.arm(1 << half)
+        case.send_slot(slot, 3 - number, measure=True)
+        case.wait_released(half)
     case.read(pm.REG_SLOT_COUNT)
     case.check_errors()
     case.finish()
@@ -1194,6 +1209,36 @@ def run_all_shifts():
     case.arm(1)
     case.send_slot(slot, 2)
     case.wait_released(0)
+    case.check_errors()
+
+    # RBs with samples and no valid UE, ahead of decided RBs and alone in a slot
+    traffic = Traffic(case.rng, threshold=20)
+
+    def empty(rb, symbols):
+        return traffic.rb(rb, symbols, kinds=[], groups=[3] * len(symbols))
+
+    def decided(rb):
+        return traffic.rb(rb, [0], kinds=[1], groups=[4], fields=[1], shifts=[[4]])
+
+    def mixed(rbs):
+        return [traffic.rb(rb, [0, 1]) for rb in rbs]
+
+    slots = [
+        [empty(10, [0, 1]), decided(11)],
+        [empty(10, [0, 1]), decided(11)],
+        [empty(30, [0, 1])],
+        mixed([40, 41, 42, 43]),
+        mixed([50]) + [empty(51, [0, 1])] + mixed([52]) + [empty(53, [0])] + mixed([54]),
+        mixed([60, 61, 62]),
+    ]
+    for number, specs in enumerate(slots):
+        half = (number + 1) % 2
+        case.say(f"RBs without a valid UE, slot {number}")
+        slot = Slot(traffic, specs, order="rb")
+        case.configure(half, number % 4, slot.entries, noise=20)
+        case.arm(1 << half)
+        case.send_slot(slot, number % 4, measure=True)
+        case.wait_released(half)
     case.check_errors()
     case.finish()
 

@@ -1,6 +1,10 @@
 // Inverse Cholesky factor
 
-module chol (
+module chol
+  import pucch_pkg::*;
+#(
+  parameter int TAG_W = $clog2(back_end_slots(NUM_MULT))
+) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
@@ -9,14 +13,14 @@ module chol (
   input  logic [3:0][19:0] in_diag,
   input  logic [5:0][19:0] in_off_re,
   input  logic [5:0][19:0] in_off_im,
-  input  logic [1:0]       in_tag,
+  input  logic [TAG_W-1:0] in_tag,
   output logic             out_valid,
   input  logic             out_ready,
   output logic [3:0][19:0] out_wdiag,
   output logic [5:0][19:0] out_woff_re,
   output logic [5:0][19:0] out_woff_im,
   output logic [4:0]       out_wexp,
-  output logic [1:0]       out_tag
+  output logic [TAG_W-1:0] out_tag
 );
 
   // operand codes: 0-11 factor entries, 12-15 diagonal slots, 16-27 inverse entries
@@ -543,7 +547,7 @@ module chol (
   logic [11:0][7:0]  inverse_exp_q [2];
   logic [3:0][7:0]   column_exp_q [2];
   logic [7:0]        max_exp_q [2];
-  logic [1:0]        tag_q [2];
+  logic [TAG_W-1:0]  tag_q [2];
   logic [4:0]        wexp_q [2];
   logic [31:0][19:0] space [2];
   logic [31:0][7:0]  space_exp [2];
@@ -1159,7 +1163,7 @@ module chol (
     logic [19:0]       inverse [12];
     logic [7:0]        inverse_exp [12];
     logic [3:0][3:0]   reciprocal_exp;
-    logic [1:0]        tag;
+    logic [TAG_W-1:0]  tag;
     logic [4:0]        wexp;
     logic [3:0][7:0]   column_exp;
     logic [7:0]        max_exp;

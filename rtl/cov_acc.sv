@@ -3,7 +3,9 @@
 module cov_acc
   import pucch_pkg::*;
 #(
-  parameter int LANES = NUM_MULT
+  parameter int LANES = NUM_MULT,
+  parameter int SLOTS = back_end_slots(LANES),
+  parameter int SLOT_W = $clog2(SLOTS)
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -24,24 +26,24 @@ module cov_acc
   output logic         active_next,
 
   // slot descriptors
-  output job_t [3:0]             slot_job,
-  output logic [3:0]             slot_valid,
-  output logic [3:0]             slot_filled,
-  output logic [3:0]             slot_process,
-  output logic [3:0][4:0]        slot_unused,
-  output logic [3:0][5:0]        slot_exponent,
-  output logic [3:0][2:0]        slot_sample_exponent,
-  output logic [2:0]             slot_count,
+  output job_t [SLOTS-1:0]       slot_job,
+  output logic [SLOTS-1:0]       slot_valid,
+  output logic [SLOTS-1:0]       slot_filled,
+  output logic [SLOTS-1:0]       slot_process,
+  output logic [SLOTS-1:0][4:0]  slot_unused,
+  output logic [SLOTS-1:0][5:0]  slot_exponent,
+  output logic [SLOTS-1:0][2:0]  slot_sample_exponent,
+  output logic [SLOT_W:0]        slot_count,
   input  logic                   slot_free,
 
   // store read port
-  input  logic [1:0]   read_slot,
+  input  logic [SLOT_W-1:0] read_slot,
   input  logic [4:0]   read_index,
   output logic [95:0]  read_data,
 
   // covariance tasks
   output logic         cov_valid,
-  output logic [1:0]   cov_slot,
+  output logic [SLOT_W-1:0] cov_slot,
   output logic [4:0]   cov_index,
   output logic         cov_fresh,
   output logic         cov_last,
@@ -64,10 +66,9 @@ module cov_acc
   output logic [3:0][19:0] cv_diag,
   output logic [5:0][19:0] cv_off_re,
   output logic [5:0][19:0] cv_off_im,
-  output logic [1:0]       cv_tag
+  output logic [SLOT_W-1:0] cv_tag
 );
 
-  localparam int SLOTS = 4;
   localparam int VECTORS = 24;
   localparam int TERMS = 16;
   localparam int CYCLES = (32 + LANES - 1) / LANES;
@@ -149,16 +150,16 @@ module cov_acc
   // slot reservation
   // A job counts from its handshake at the transform, so that store_ready
   // never promises one slot twice.
-  logic [2:0] claimed;
-  logic [2:0] reserved;
-  logic [2:0] claimed_next;
-  logic [2:0] reserved_next;
-  logic       arrive;
+  logic [SLOT_W:0] claimed;
+  logic [SLOT_W:0] reserved;
+  logic [SLOT_W:0] claimed_next;
+  logic [SLOT_W:0] reserved_next;
+  logic            arrive;
 
   assign arrive = vec_valid & vec_first;
-  assign claimed_next = claimed + 3'(arrive) - 3'(slot_free);
-  assign reserved_next = reserved + 3'(job_taken) - 3'(arrive);
-  assign active_next = (claimed_next != 3'd0) | (reserved_next != 3'd0);
+  assign claimed_next = claimed + (SLOT_W+1)'(arrive) - (SLOT_W+1)'(slot_free);
+  assign reserved_next = reserved + (SLOT_W+1)'(job_taken) - (SLOT_W+1)'(arrive);
+  assign active_next = (claimed_next != '0) | (reserved_next != '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -168,7 +169,7 @@ module cov_acc
     end else begin
       claimed <= claimed_next;
       reserved <= reserved_next;
-      store_ready <= (claimed_next + reserved_next) < 3'(SLOTS);
+      store_ready <= (SLOT_W+2)'(claimed_next) + (SLOT_W+2)'(reserved_next) < (SLOT_W+2)'(SLOTS);
     end
   end
 
@@ -197,15 +198,16 @@ module cov_acc
   end
 
   // write slot and arrival count
-  logic [1:0] write_slot;
-  logic [1:0] write_slot_next;
-  logic [4:0] fill_count;
-  logic [1:0] free_slot;
+  logic [SLOT_W-1:0] write_slot;
+  logic [SLOT_W-1:0] write_slot_next;
+  logic [4:0]        fill_count;
+  logic [SLOT_W-1:0] free_slot;
 
-  assign write_slot_next = write_slot + 2'(input_valid & input_last);
+  assign write_slot_next = write_slot + SLOT_W'(input_valid & input_last);
 
-  // Slots are counted modulo 8, so that a pointer that has gone round the
-  // four slots is told apart from one that waits on the next capture.
+  // Slots are counted modulo twice their number, so that a pointer that has
+  // gone round the slots is told apart from one that waits on the next
+  // capture.
   always_ff @(posedge unit_clk) begin
     if (!rst_n) begin
       write_slot <= '0;
@@ -214,8 +216,8 @@ module cov_acc
       slot_count <= '0;
     end else begin
       write_slot <= write_slot_next;
-      slot_count <= slot_count + 3'(input_valid & input_first);
-      free_slot <= free_slot + 2'(slot_free);
+      slot_count <= slot_count + (SLOT_W+1)'(input_valid & input_first);
+      free_slot <= free_slot + SLOT_W'(slot_free);
       if (input_valid) begin
         fill_count <= input_first ? 5'd1 : fill_count + 5'd1;
       end
@@ -264,7 +266,7 @@ module cov_acc
   logic [VECTORS-1:0] input_unused;
   logic [11:0] input_used0;
   logic [11:0] input_used1;
-  logic [3:0][VECTORS-1:0] slot_unused_mask;
+  logic [SLOTS-1:0][VECTORS-1:0] slot_unused_mask;
 
   assign input_used0 = used_shifts(input_job, 0);
   assign input_used1 = used_shifts(input_job, 1);
@@ -275,7 +277,7 @@ module cov_acc
       if (!rst_n) begin
         descriptor_enable[slot] <= 1'b0;
       end else begin
-        descriptor_enable[slot] <= vec_valid & vec_first & (write_slot_next == 2'(slot));
+        descriptor_enable[slot] <= vec_valid & vec_first & (write_slot_next == SLOT_W'(slot));
       end
     end
 
@@ -309,14 +311,14 @@ module cov_acc
         slot_valid[slot] <= 1'b0;
         slot_filled[slot] <= 1'b0;
       end else begin
-        if (slot_free && free_slot == 2'(slot)) begin
+        if (slot_free && free_slot == SLOT_W'(slot)) begin
           slot_valid[slot] <= 1'b0;
           slot_filled[slot] <= 1'b0;
         end
-        if (input_valid && input_first && write_slot == 2'(slot)) begin
+        if (input_valid && input_first && write_slot == SLOT_W'(slot)) begin
           slot_valid[slot] <= 1'b1;
         end
-        if (input_valid && input_last && write_slot == 2'(slot)) begin
+        if (input_valid && input_last && write_slot == SLOT_W'(slot)) begin
           slot_filled[slot] <= 1'b1;
         end
       end
@@ -326,7 +328,7 @@ module cov_acc
     logic [2:0] held_sample_exponent;
 
     always_ff @(posedge unit_clk) begin
-      if (input_valid && input_last && write_slot == 2'(slot)) begin
+      if (input_valid && input_last && write_slot == SLOT_W'(slot)) begin
         held_sample_exponent <= rb_sample_exponent;
       end
     end
@@ -348,7 +350,7 @@ module cov_acc
         end else begin
           entry_enable <= vec_valid
                         & !(vec_job.marker | vec_job.missed | vec_job.missing)
-                        & (write_slot_next == 2'(slot))
+                        & (write_slot_next == SLOT_W'(slot))
                         & ((vec_symbol ? 5'(vec_shift) + 5'd12 : 5'(vec_shift)) == 5'(index));
         end
       end
@@ -374,8 +376,8 @@ module cov_acc
   assign read_data = (read_index < 5'd24) ? store[read_slot][read_index] : '0;
 
   // covariance tasks
-  logic [2:0]  cov_place;
-  logic [1:0]  cov_pointer;
+  logic [SLOT_W:0]   cov_place;
+  logic [SLOT_W-1:0] cov_pointer;
   logic        cov_present;
   logic [4:0]  cov_position;
   logic [4:0]  cov_count;
@@ -389,7 +391,7 @@ module cov_acc
   logic        cov_big;
   logic        acc_final;
 
-  assign cov_pointer = cov_place[1:0];
+  assign cov_pointer = cov_place[SLOT_W-1:0];
   assign cov_present = (cov_place != slot_count);
   assign cov_big = slot_process[cov_pointer] & (slot_unused[cov_pointer] >= 5'd4);
   assign cov_skip = cov_present & !cov_big;
@@ -455,14 +457,14 @@ module cov_acc
                    & !(snap_valid & !snap_release);
       if (snap_enable) begin
         cov_snapping <= 1'b0;
-        cov_place <= cov_place + 3'd1;
+        cov_place <= cov_place + 1'b1;
         cov_position <= '0;
         cov_count <= '0;
       end
 
       // pass slots without covariance products
       if (cov_skip && !cov_draining && !cov_snapping) begin
-        cov_place <= cov_place + 3'd1;
+        cov_place <= cov_place + 1'b1;
       end
     end
   end
@@ -547,8 +549,8 @@ module cov_acc
 
   logic        convert_busy;
   logic [3:0]  convert_cycle;
-  logic [2:0]  convert_place;
-  logic [1:0]  convert_pointer;
+  logic [SLOT_W:0]   convert_place;
+  logic [SLOT_W-1:0] convert_pointer;
   logic        convert_present;
   logic        convert_big;
   logic [15:0] convert_noise;
@@ -568,7 +570,7 @@ module cov_acc
   logic [28:0] largest_low;
   logic [28:0] largest_high;
 
-  assign convert_pointer = convert_place[1:0];
+  assign convert_pointer = convert_place[SLOT_W-1:0];
   assign convert_present = (convert_place != slot_count);
   assign convert_skip = !convert_busy & convert_present & !slot_process[convert_pointer];
   assign convert_start = !convert_busy
@@ -638,7 +640,7 @@ module cov_acc
 
       // pass slots that need no factorization
       if (convert_skip) begin
-        convert_place <= convert_place + 3'd1;
+        convert_place <= convert_place + 1'b1;
       end
 
       if (convert_start) begin
@@ -656,7 +658,7 @@ module cov_acc
       if (convert_busy && convert_cycle == 4'(STEP_DONE)) begin
         convert_busy <= 1'b0;
         cv_valid <= 1'b1;
-        convert_place <= convert_place + 3'd1;
+        convert_place <= convert_place + 1'b1;
       end
     end
   end

@@ -2,20 +2,24 @@
 
 module glrt
   import pucch_pkg::*;
-(
+#(
+  parameter int SLOTS = back_end_slots(NUM_MULT),
+  parameter int SLOT_W = $clog2(SLOTS)
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
   input  logic active_next,
 
   // slot descriptors
-  input  job_t [3:0]      slot_job,
-  input  logic [3:0]      slot_valid,
-  input  logic [3:0]      slot_process,
-  input  logic [3:0][4:0] slot_unused,
-  input  logic [3:0][5:0] slot_exponent,
-  input  logic [3:0][4:0] slot_wexp,
-  input  logic [3:0][2:0] slot_sample_exponent,
+  input  job_t [SLOTS-1:0]      slot_job,
+  input  logic [SLOTS-1:0]      slot_valid,
+  input  logic [SLOTS-1:0]      slot_filled,
+  input  logic [SLOTS-1:0]      slot_process,
+  input  logic [SLOTS-1:0][4:0] slot_unused,
+  input  logic [SLOTS-1:0][5:0] slot_exponent,
+  input  logic [SLOTS-1:0][4:0] slot_wexp,
+  input  logic [SLOTS-1:0][2:0] slot_sample_exponent,
   output logic            slot_free,
 
   // hypothesis energies
@@ -105,7 +109,7 @@ module glrt
   } walk_state_t;
 
   walk_state_t walk_state;
-  logic [1:0]  walk_slot;
+  logic [SLOT_W-1:0] walk_slot;
   job_t        job;
   logic [2:0]  ue;
   logic [9:0]  word_count;
@@ -160,7 +164,9 @@ module glrt
             issue = credit_available;
             slot_free = credit_available;
           end else if (!job.missing && !slot_process[walk_slot]) begin
-            slot_free = 1'b1;
+            // Free an RB without a valid UE only once its last vector is
+            // written, because its later vectors still go to this slot.
+            slot_free = slot_filled[walk_slot];
           end else if (job.missing && !first_found) begin
             slot_free = 1'b1;
           end
@@ -187,7 +193,7 @@ module glrt
       ue <= '0;
     end else begin
       if (slot_free) begin
-        walk_slot <= walk_slot + 2'd1;
+        walk_slot <= walk_slot + 1'b1;
         walk_state <= WALK_SEEK;
       end
       case (walk_state)

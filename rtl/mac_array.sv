@@ -4,7 +4,9 @@ module mac_array
   import pucch_pkg::*;
 #(
   parameter int LANES = NUM_MULT,
-  parameter int Z_DEPTH = 4
+  parameter int Z_DEPTH = 4,
+  parameter int SLOTS = back_end_slots(LANES),
+  parameter int SLOT_W = $clog2(SLOTS)
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -13,7 +15,7 @@ module mac_array
 
   // covariance tasks
   input  logic       cov_valid,
-  input  logic [1:0] cov_slot,
+  input  logic [SLOT_W-1:0] cov_slot,
   input  logic [4:0] cov_index,
   input  logic       cov_fresh,
   input  logic       cov_last,
@@ -21,18 +23,18 @@ module mac_array
 
   // whitening tasks
   input  logic                        white_valid,
-  input  logic [1:0]                  white_slot,
+  input  logic [SLOT_W-1:0]           white_slot,
   input  logic [4:0]                  white_index,
   input  logic [$clog2(Z_DEPTH)-1:0]  white_entry,
   input  logic                        white_rb_last,
   input  logic                        white_parity,
   input  logic                        factor_parity_next,
-  input  logic [3:0][2:0]             slot_sample_exponent,
+  input  logic [SLOTS-1:0][2:0]       slot_sample_exponent,
   output logic                        white_take,
   output logic                        white_rb_done,
 
   // store read port
-  output logic [1:0]  read_slot,
+  output logic [SLOT_W-1:0] read_slot,
   output logic [4:0]  read_index,
   input  logic [95:0] read_data,
 
@@ -318,7 +320,13 @@ module mac_array
 
   // prefetch
   // A new task goes to the buffer that the next issue cycle does not read.
-  assign take = (!next_valid | start_next) & (cov_valid | white_valid);
+  // A whitening task waits outside until the factor register holds its RB's
+  // factor, because that factor may still need a covariance task that could
+  // not enter behind it.
+  logic white_ready;
+
+  assign white_ready = white_valid & (white_parity == factor_parity_next);
+  assign take = (!next_valid | start_next) & (cov_valid | white_ready);
   assign cov_take = take & cov_valid;
   assign white_take = take & !cov_valid;
   assign take_buffer = start_next ? !next_buffer : (continue_task ? !issue_buffer : 1'b0);

@@ -377,6 +377,8 @@ module pucch_det
   // detection back end
   localparam int WHITE_ENTRIES = 4;
   localparam int ENTRY_W = $clog2(WHITE_ENTRIES);
+  localparam int SLOTS = back_end_slots(NUM_MULT);
+  localparam int SLOT_W = $clog2(SLOTS);
 
   logic        rw_valid;
   logic [63:0] rw_data;
@@ -388,7 +390,7 @@ module pucch_det
   logic [3:0][19:0]      cv_diag;
   logic [5:0][19:0]      cv_off_re;
   logic [5:0][19:0]      cv_off_im;
-  logic [1:0]            cv_tag;
+  logic [SLOT_W-1:0]     cv_tag;
 
   logic                  ch_valid;
   logic                  ch_ready;
@@ -396,7 +398,7 @@ module pucch_det
   logic [5:0][19:0]      ch_woff_re;
   logic [5:0][19:0]      ch_woff_im;
   logic [4:0]            ch_wexp;
-  logic [1:0]            ch_tag;
+  logic [SLOT_W-1:0]     ch_tag;
 
   logic        job_taken;
   logic        back_end_active;
@@ -404,26 +406,26 @@ module pucch_det
   assign job_taken = job_valid & job_ready;
 
   // slots
-  job_t [3:0]      slot_job;
-  logic [3:0]      slot_valid;
-  logic [3:0]      slot_filled;
-  logic [3:0]      slot_process;
-  logic [3:0][4:0] slot_unused;
-  logic [3:0][5:0] slot_exponent;
-  logic [3:0][2:0] slot_sample_exponent;
-  logic [2:0]      slot_count;
-  logic [3:0][4:0] slot_wexp;
+  job_t [SLOTS-1:0]      slot_job;
+  logic [SLOTS-1:0]      slot_valid;
+  logic [SLOTS-1:0]      slot_filled;
+  logic [SLOTS-1:0]      slot_process;
+  logic [SLOTS-1:0][4:0] slot_unused;
+  logic [SLOTS-1:0][5:0] slot_exponent;
+  logic [SLOTS-1:0][2:0] slot_sample_exponent;
+  logic [SLOT_W:0]       slot_count;
+  logic [SLOTS-1:0][4:0] slot_wexp;
   logic            slot_free;
 
   // array tasks and store reads
   logic               cov_valid;
-  logic [1:0]         cov_slot;
+  logic [SLOT_W-1:0]  cov_slot;
   logic [4:0]         cov_index;
   logic               cov_fresh;
   logic               cov_last;
   logic               cov_take;
   logic               white_valid;
-  logic [1:0]         white_slot;
+  logic [SLOT_W-1:0]  white_slot;
   logic [4:0]         white_index;
   logic [ENTRY_W-1:0] white_entry;
   logic               white_rb_last;
@@ -431,7 +433,7 @@ module pucch_det
   logic               factor_parity_next;
   logic               white_take;
   logic               white_rb_done;
-  logic [1:0]         read_slot;
+  logic [SLOT_W-1:0]  read_slot;
   logic [4:0]         read_index;
   logic [95:0]        read_data;
   logic [3:0][19:0]   w_diag;
@@ -653,6 +655,7 @@ module pucch_det
     .active_next        (back_end_active),
     .slot_job           (slot_job),
     .slot_valid         (slot_valid),
+    .slot_filled        (slot_filled),
     .slot_process       (slot_process),
     .slot_unused        (slot_unused),
     .slot_exponent      (slot_exponent),

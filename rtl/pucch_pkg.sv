@@ -5,6 +5,12 @@ package pucch_pkg;
   // array size
   parameter int NUM_MULT = 4;
 
+  // RBs that the back end holds at once, more above eight lanes where an
+  // RB's slot time exceeds four RB intervals
+  function automatic int back_end_slots(int lanes);
+    return (lanes > 8) ? 8 : 4;
+  endfunction
+
   // grid and table sizes
   parameter int RES_PER_RB = 12;
   parameter int RBSYM_MAX = 85;

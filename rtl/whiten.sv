@@ -4,7 +4,9 @@ module whiten
   import pucch_pkg::*;
 #(
   parameter int LANES = NUM_MULT,
-  parameter int Z_DEPTH = 4
+  parameter int Z_DEPTH = 4,
+  parameter int SLOTS = back_end_slots(LANES),
+  parameter int SLOT_W = $clog2(SLOTS)
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -12,11 +14,11 @@ module whiten
   input  logic active_next,
 
   // slot descriptors
-  input  job_t [3:0]  slot_job,
-  input  logic [2:0]  slot_count,
-  input  logic [3:0]  slot_filled,
-  input  logic [3:0]  slot_process,
-  output logic [3:0][4:0] slot_wexp,
+  input  job_t [SLOTS-1:0]      slot_job,
+  input  logic [SLOT_W:0]       slot_count,
+  input  logic [SLOTS-1:0]      slot_filled,
+  input  logic [SLOTS-1:0]      slot_process,
+  output logic [SLOTS-1:0][4:0] slot_wexp,
 
   // factorization output
   input  logic             ch_valid,
@@ -25,11 +27,11 @@ module whiten
   input  logic [5:0][19:0] ch_woff_re,
   input  logic [5:0][19:0] ch_woff_im,
   input  logic [4:0]       ch_wexp,
-  input  logic [1:0]       ch_tag,
+  input  logic [SLOT_W-1:0] ch_tag,
 
   // tasks to the array
   output logic                        white_valid,
-  output logic [1:0]                  white_slot,
+  output logic [SLOT_W-1:0]           white_slot,
   output logic [4:0]                  white_index,
   output logic [$clog2(Z_DEPTH)-1:0]  white_entry,
   output logic                        white_rb_last,
@@ -173,8 +175,8 @@ module whiten
   logic        walk_run;
   logic        walk_parity;
   logic        factor_parity;
-  logic [2:0]  walk_place;
-  logic [1:0]  walk_slot;
+  logic [SLOT_W:0]   walk_place;
+  logic [SLOT_W-1:0] walk_slot;
   logic        walk_present;
   logic        factor_busy;
   logic        factor_busy_next;
@@ -197,7 +199,7 @@ module whiten
   logic [7:0]  two_bit_wide;
   logic [7:0][3:0] shift_wide;
 
-  assign walk_slot = walk_place[1:0];
+  assign walk_slot = walk_place[SLOT_W-1:0];
   assign walk_present = (walk_place != slot_count);
   assign job = slot_job[walk_slot];
   assign handshake = ch_valid & ch_ready;
@@ -254,7 +256,7 @@ module whiten
 
       // pass slots without whitening
       if (!walk_run && walk_present && !slot_process[walk_slot]) begin
-        walk_place <= walk_place + 3'd1;
+        walk_place <= walk_place + 1'b1;
       end
 
       // start an RB once all of its vectors are in the store
@@ -279,7 +281,7 @@ module whiten
           end
         end
         if (white_rb_last) begin
-          walk_place <= walk_place + 3'd1;
+          walk_place <= walk_place + 1'b1;
           walk_run <= 1'b0;
           walk_parity <= !walk_parity;
         end

@@ -1,6 +1,8 @@
 // Factorization stand-in for the back-end testbench
 
-module chol (
+module chol #(
+  parameter int TAG_W = 2
+) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
@@ -10,7 +12,7 @@ module chol (
   input  logic [3:0][19:0] in_diag,
   input  logic [5:0][19:0] in_off_re,
   input  logic [5:0][19:0] in_off_im,
-  input  logic [1:0]       in_tag,
+  input  logic [TAG_W-1:0] in_tag,
 
   output logic             out_valid,
   input  logic             out_ready,
@@ -18,7 +20,7 @@ module chol (
   output logic [5:0][19:0] out_woff_re,
   output logic [5:0][19:0] out_woff_im,
   output logic [4:0]       out_wexp,
-  output logic [1:0]       out_tag
+  output logic [TAG_W-1:0] out_tag
 );
 
   localparam int MAX_CALLS = 4096;
@@ -27,7 +29,7 @@ module chol (
   logic [319:0] expected_in [MAX_CALLS];
   logic [327:0] result_out [MAX_CALLS];
   longint       due [MAX_CALLS];
-  logic [1:0]   tag_seen [MAX_CALLS];
+  logic [TAG_W-1:0] tag_seen [MAX_CALLS];
   int calls;
   int accepted;
   int delivered;
@@ -65,7 +67,7 @@ module chol (
     out_woff_re = word[239:120];
     out_woff_im = word[119:0];
     out_wexp = word[324:320];
-    out_tag = (delivered < accepted) ? tag_seen[delivered] : 2'd0;
+    out_tag = (delivered < accepted) ? tag_seen[delivered] : '0;
   end
 
   // check each covariance against the model and answer after the latency

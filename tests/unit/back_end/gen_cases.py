@@ -113,6 +113,10 @@ def ue_plan(rng, kind):
         return rng.choice([[1, 1, 1], [0] * 6, [1, 0, 0, 0, 0], [1, 1, 0, 0]])
     if kind == "few_unused":
         return rng.choice([[1, 1, 0], [0] * 5, [1, 0, 0, 0]])
+    if kind == "single":
+        return [0]
+    if kind == "four_unused":
+        return rng.choice([[0] * 4, [1, 0, 0]])
     count = rng.randrange(1, 4)
     plan = [rng.randrange(2) for _ in range(count)]
     while sum(4 if two else 2 for two in plan) > 12:
@@ -390,6 +394,45 @@ def build_set(rng, name, count):
         for index in range(count):
             jobs.append(make_rb(rng, index, 2, "full", True))
         jobs.append(make_rb(rng, count, 1, "full", False))
+    elif name == "sparse":
+        # one-symbol RBs of one one-bit UE, ten unused shifts each
+        for index in range(count):
+            jobs.append(make_rb(rng, index, 1, "single", False))
+    elif name == "sparse_mixed":
+        # one-symbol RBs of one to three UEs on distinct shifts
+        for index in range(count):
+            jobs.append(make_rb(rng, index, 1, "mixed", False))
+    elif name == "empty_rows":
+        # RBs with samples and no valid UE between RBs that are decided
+        for index in range(count):
+            if index % 3 == 0:
+                job, vecs = make_rb(rng, index, rng.choice([1, 2]), "mixed", False)
+                job["ue_valid"] = [[0] * 6 for _ in range(2)]
+                jobs.append((job, vecs))
+            elif index % 3 == 1:
+                jobs.append(make_rb(rng, index, rng.choice([1, 2]), "mixed", rng.random() < 0.5))
+            else:
+                jobs.append(marker_job(rng, index % 2, rng.randrange(4), False))
+    elif name == "four_unused":
+        # four unused vectors in one symbol, so the covariance is the shortest there is
+        for index in range(count):
+            jobs.append(make_rb(rng, index, rng.choice([1, 1, 2]), "four_unused", False))
+    elif name == "late_unused":
+        # one-symbol RBs alone in their slot, with shift 11 among the four
+        # unused ones, so that the last covariance task comes with the RB's
+        # last vector
+        for index in range(count):
+            job, vecs = make_rb(rng, index, 1, "four_unused", False)
+            classes = sorted(rng.sample(range(5), 4))
+            fields = sorted(rng.sample(range(6), 4))
+            job["ue_valid"] = [[0] * 6 for _ in range(2)]
+            job["ue_two_bit"] = [[0] * 6 for _ in range(2)]
+            job["ue_shift"] = [[0] * 6 for _ in range(2)]
+            for field, pair in zip(fields, classes):
+                job["ue_valid"][0][field] = 1
+                job["ue_shift"][0][field] = pair + 6 * rng.randrange(2)
+            jobs.append((job, vecs))
+            jobs.append(marker_job(rng, index % 2, index % 4, False))
     elif name == "alternate":
         # back-to-back RBs at h = 7 and h = 0
         for index in range(count):

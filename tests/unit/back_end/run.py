@@ -35,9 +35,15 @@ SETS = [
     ("alternate", "alternate", 40, 16),
     ("quiet", "quiet", 30, 17),
     ("rounding", "rounding", 48, 18),
+    ("sparse", "sparse", 85, 19),
+    ("sparse_mixed", "sparse_mixed", 85, 20),
+    ("empty_rows", "empty_rows", 90, 21),
+    ("four_unused", "four_unused", 120, 22),
+    ("late_unused", "late_unused", 40, 23),
 ]
 
-# runs: case set, vector gap percent, result ready percent
+# runs: case set, vector gap percent, result ready percent, and the
+# simulator's seed where the gaps must fall as that seed draws them
 RUNS = [
     ("mix", 0, 100),
     ("mix", 30, 40),
@@ -50,6 +56,20 @@ RUNS = [
     ("quiet", 0, 100),
     ("quiet", 30, 40),
     ("rounding", 0, 100),
+    ("sparse", 0, 100),
+    ("sparse_mixed", 0, 100),
+    ("empty_rows", 0, 100),
+    ("empty_rows", 30, 40),
+    ("four_unused", 0, 100),
+    ("four_unused", 20, 100),
+    ("late_unused", 0, 100),
+    ("late_unused", 10, 100),
+    ("late_unused", 30, 100),
+    ("late_unused", 60, 100),
+    ("late_unused", 80, 100, 1),
+    ("late_unused", 90, 100, 2),
+    ("empty_rows", 50, 100, 2),
+    ("empty_rows", 80, 100, 1),
 ]
 
 
@@ -170,7 +190,7 @@ def corrupt(source, target):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--lanes", type=int, nargs="+", default=[4, 8, 12])
+    parser.add_argument("--lanes", type=int, nargs="+", default=list(range(4, 13)))
     parser.add_argument("--factor", help="file with factor(), in place of model/chol.py")
     parser.add_argument("--real-chol", action="store_true", help="simulate rtl/chol.sv")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "back_end", "unit"))
@@ -219,11 +239,14 @@ def main():
         if binary is None:
             record(False, "build at {} lanes".format(lanes))
             continue
-        for name, gap, ready in RUNS:
-            log_path = os.path.join(arguments.build, "{}_{}_{}_{}.log".format(name, lanes, gap, ready))
-            good, text, found = simulate(binary, os.path.join(cases, name), gap, ready, log_path)
-            record(good, "{} lanes, {} set, gaps {}%, ready {}%: {}".format(lanes, name, gap, ready, text))
-            if name in ("sustained", "one_symbol", "slot", "alternate"):
+        for name, gap, ready, *seed in RUNS:
+            extra = ["+verilator+seed+{}".format(seed[0])] if seed else []
+            label = "{}_{}_{}_{}".format(name, lanes, gap, ready) + ("_seed{}".format(seed[0]) if seed else "")
+            log_path = os.path.join(arguments.build, label + ".log")
+            good, text, found = simulate(binary, os.path.join(cases, name), gap, ready, log_path, extra)
+            record(good, "{} lanes, {} set, gaps {}%, ready {}%{}: {}".format(
+                lanes, name, gap, ready, ", seed {}".format(seed[0]) if seed else "", text))
+            if name in ("sustained", "one_symbol", "slot", "alternate", "sparse", "sparse_mixed") and gap == 0:
                 figures[(lanes, name)] = found
 
         # a wrong expectation must be caught

@@ -9,6 +9,8 @@ module tb_back_end;
   localparam int MAX_WORDS = 8192;
   localparam int WHITE_ENTRIES = 4;
   localparam int ENTRY_W = $clog2(WHITE_ENTRIES);
+  localparam int SLOTS = back_end_slots(LANES);
+  localparam int SLOT_W = $clog2(SLOTS);
   localparam int XFORM_LATENCY = 20;
   localparam int FIFO_DEPTH = 16;
   localparam longint TIMEOUT = 2000000;
@@ -53,35 +55,35 @@ module tb_back_end;
   logic [3:0][19:0]      cv_diag;
   logic [5:0][19:0]      cv_off_re;
   logic [5:0][19:0]      cv_off_im;
-  logic [1:0]            cv_tag;
+  logic [SLOT_W-1:0]     cv_tag;
   logic                  ch_valid;
   logic                  ch_ready;
   logic [3:0][19:0]      ch_wdiag;
   logic [5:0][19:0]      ch_woff_re;
   logic [5:0][19:0]      ch_woff_im;
   logic [4:0]            ch_wexp;
-  logic [1:0]            ch_tag;
+  logic [SLOT_W-1:0]     ch_tag;
   logic                  back_end_active;
 
-  job_t [3:0]      slot_job;
-  logic [3:0]      slot_valid;
-  logic [3:0]      slot_filled;
-  logic [3:0]      slot_process;
-  logic [3:0][4:0] slot_unused;
-  logic [3:0][5:0] slot_exponent;
-  logic [3:0][2:0] slot_sample_exponent;
-  logic [2:0]      slot_count;
-  logic [3:0][4:0] slot_wexp;
+  job_t [SLOTS-1:0]      slot_job;
+  logic [SLOTS-1:0]      slot_valid;
+  logic [SLOTS-1:0]      slot_filled;
+  logic [SLOTS-1:0]      slot_process;
+  logic [SLOTS-1:0][4:0] slot_unused;
+  logic [SLOTS-1:0][5:0] slot_exponent;
+  logic [SLOTS-1:0][2:0] slot_sample_exponent;
+  logic [SLOT_W:0]       slot_count;
+  logic [SLOTS-1:0][4:0] slot_wexp;
   logic            slot_free;
 
   logic               cov_valid;
-  logic [1:0]         cov_slot;
+  logic [SLOT_W-1:0]  cov_slot;
   logic [4:0]         cov_index;
   logic               cov_fresh;
   logic               cov_last;
   logic               cov_take;
   logic               white_valid;
-  logic [1:0]         white_slot;
+  logic [SLOT_W-1:0]  white_slot;
   logic [4:0]         white_index;
   logic [ENTRY_W-1:0] white_entry;
   logic               white_rb_last;
@@ -89,7 +91,7 @@ module tb_back_end;
   logic               factor_parity_next;
   logic               white_take;
   logic               white_rb_done;
-  logic [1:0]         read_slot;
+  logic [SLOT_W-1:0]  read_slot;
   logic [4:0]         read_index;
   logic [95:0]        read_data;
   logic [3:0][19:0]   w_diag;
@@ -228,7 +230,7 @@ module tb_back_end;
     .product                (product)
   );
 
-  chol u_chol (
+  chol #(.TAG_W(SLOT_W)) u_chol (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (1'b0),
@@ -303,13 +305,14 @@ module tb_back_end;
     .record_rb_last         (record_rb_last)
   );
 
-  glrt u_glrt (
+  glrt #(.SLOTS(SLOTS)) u_glrt (
     .clk                (clk),
     .rst_n              (rst_n),
     .scan_en            (1'b0),
     .active_next        (back_end_active),
     .slot_job           (slot_job),
     .slot_valid         (slot_valid),
+    .slot_filled        (slot_filled),
     .slot_process       (slot_process),
     .slot_unused        (slot_unused),
     .slot_exponent      (slot_exponent),
