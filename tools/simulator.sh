@@ -6,27 +6,18 @@ cd "$(dirname "$0")/.."
 
 build=build/bench/poppy
 period_ns=0.889
-runs=(
-  "+test=eco_workload"
-  "+test=eco_one_symbol"
-  "+test=eco_partial"
-  "+test=eco_idle"
-  "+test=eco_core_reset"
-  "+test=eco_cfg_reset"
-  "+test=eco_backpressure"
-  "+test=eco_hopping"
-  "+test=eco_all_shifts"
-  "+test=eco_errors"
-  "+test=eco_ports"
-  "+test=eco_random +seed=7"
-)
+
+# Take the runs of the design description, one per line
+mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+[ ${#runs[@]} -gt 0 ] || { echo "no runs in design.json"; exit 1; }
 
 # Pick runs by name without the prefix, for example: tools/simulator.sh workload errors
+prefix=$(echo "${runs[0]}" | sed -E 's/^\+test=([a-z]+_)?.*/\1/')
 if [ $# -gt 0 ]; then
   selected=()
   for name in "$@"; do
     for run in "${runs[@]}"; do
-      if [ "${run%% *}" = "+test=eco_$name" ]; then
+      if [ "${run%% *}" = "+test=${prefix}$name" ]; then
         selected+=("$run")
       fi
     done
