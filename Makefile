@@ -32,7 +32,7 @@ export MIN_CLOCK_LAYER ROUTE_ADJUSTMENT ROUTE_ITERATIONS RCX_RULES FILL_CELLS
 .PHONY: FORCE synth floorplan pdn scan_swap place place-ci spares stitch detail_place image
 .PHONY: cts cts_repair global_route detail_route eco final gds views routed-image unit-image
 .PHONY: clock-report clock-report-shift equivalence-final four-state scan-shift power vt-share utilization signoff-run signoff
-.PHONY: bench early early-ci equivalence check-floorplan ci ci-function ci-eco-function ci-flow clean-flow
+.PHONY: bench early early-ci equivalence check-floorplan ci ci-function ci-flow clean-flow
 
 # Stage keys: each holds the hash of the stage's files, its settings and
 # the key of the stage before, so that a stage reruns only when one of its
@@ -380,11 +380,10 @@ signoff-run: views
 	@test -f $(POWER_WORK)/idle.json || $(MAKE) power
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
-# Release 2.0 from its sources to GDS with its own checks and sign-off,
-# then the metal-only ECO of release 2.1 on it with its own checks and
-# sign-off, both at the release bars. The own checks come first, because
-# sign-off's faults check plants its faults in their outputs. Every check
-# runs even if one before it fails, and the target fails if any did.
+# The block from its sources to GDS with its own checks and sign-off at the
+# release bars. The own checks come first, because sign-off's faults check
+# plants its faults in their outputs. Every check runs even if one before it
+# fails, and the target fails if any did.
 OWN_CHECKS = power clock-report clock-report-shift equivalence-final four-state scan-shift spares-check vt-share utilization gating
 signoff: views
 	@status=0; \
@@ -392,14 +391,8 @@ signoff: views
 	  echo "signoff: $$check"; \
 	  $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
-	echo "signoff: sign-off release run of release 2.0"; \
-	$(MAKE) signoff-run SIGNOFF_FLAGS=--release || { echo "signoff: sign-off release run of release 2.0 failed"; status=1; }; \
-	echo "signoff: the metal-only ECO of release 2.1"; \
-	$(MAKE) metal-eco-views || { echo "signoff: the metal-only ECO failed"; exit 1; }; \
-	echo "signoff: own checks on the ECO's layout"; \
-	$(MAKE) metal-eco-checks || status=1; \
-	echo "signoff: sign-off release run of release 2.1"; \
-	$(MAKE) metal-eco-signoff-run MECO_SIGNOFF_FLAGS=--release || { echo "signoff: sign-off release run of release 2.1 failed"; status=1; }; \
+	echo "signoff: sign-off release run"; \
+	$(MAKE) signoff-run SIGNOFF_FLAGS=--release || { echo "signoff: sign-off release run failed"; status=1; }; \
 	exit $$status
 
 # clock gating test on the bench's traffic; it names no stage, so that
@@ -434,7 +427,7 @@ timing-gap: worst-paths
 # cores and eight, so that CI stays near its time budget.
 CI_SIGNOFF_JOBS = 4
 ci:
-	$(MAKE) -j 3 ci-function ci-eco-function ci-flow
+	$(MAKE) -j 2 ci-function ci-flow
 
 ci-function:
 	$(MAKE) cases-check
@@ -478,15 +471,3 @@ built-scan-shift:
 built-four-state:
 	tests/four_state/run.sh --netlist $(BUILD)/final.v
 
-# Release 2.1: the sequence group check, a metal-only ECO on release 2.0.
-# Its patched copy of the sources is built by the targets of the functional
-# ECO tools.
-FECO_PATCH = eco/group_check.patch
-FECO_DESIGN_JSON = eco/design.json
-FECO_CONFIG = signoff/pucch_det_group.toml
-FECO_CASE_PREFIX = grp_
-
-# functional ECO tools for a change that the spare cells can't carry
-include eco/functional_eco.mk
-include eco/function.mk
-include eco/metal_eco.mk

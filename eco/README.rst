@@ -1,6 +1,17 @@
 ECO tools
 =========
 
+The files in this folder are the ECO tools and the change of release 2.1
+(the sequence group check, made in metal on the masks of release 2.0). The
+mainline now carries that change in its sources and is laid out from them,
+so the Makefile no longer includes these tools, and neither the build nor
+CI runs them. They run as described below at commit ``d784c0a``, the last
+commit of release 2.1, where the Makefile includes ``functional_eco.mk``,
+``function.mk`` and ``metal_eco.mk`` and the sign-off configuration of the
+change stands at ``signoff/pucch_det_group.toml`` (here
+``pucch_det_group.toml``). At later commits the patch no longer applies,
+because the mainline holds it.
+
 A change after tape-out is made in one of two ways. A change that the
 spare-cell islands can carry, at most about 40 gates and 4 flops within
 30 um of one point and within each cell type's count (see the physical
