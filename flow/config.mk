@@ -106,8 +106,11 @@ CTS_MAX_SLEW = 60
 # macro pin by about 83 ps at SS, so the tap lies higher in the tree than a
 # register's. Within 80 um the grid SRAMs, at the ends of the north row,
 # found no net closer than 19 ps to the mean; the nets that served lay 123
-# to 182 um away.
-SRAM_CLOCK_BUFFERS = BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# to 182 um away. The cfg_clk tree has few nets within reach of the table
+# SRAMs, which lay 16 ps early on one and 16 ps late on the next, so nine
+# buffer sizes give the steps in between.
+SRAM_CLOCK_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L \
+  BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 SRAM_CLOCK_REACH = 200
 SRAM_CLOCK_TOLERANCE = 12
 
