@@ -96,34 +96,33 @@ mode = "func"
 sources.VDD = [["M9", 15.760, 25.760], ["M9", 15.760, 65.760], ["M9", 15.760, 105.760], ["M9", 15.760, 145.760], ["M9", 15.760, 185.760], ["M9", 55.760, 25.760], ["M9", 55.760, 65.760], ["M9", 55.760, 105.760], ["M9", 55.760, 145.760], ["M9", 55.760, 185.760], ["M9", 95.760, 25.760], ["M9", 95.760, 65.760], ["M9", 95.760, 105.760], ["M9", 95.760, 145.760], ["M9", 95.760, 185.760], ["M9", 135.760, 25.760], ["M9", 135.760, 65.760], ["M9", 135.760, 105.760], ["M9", 135.760, 145.760], ["M9", 135.760, 185.760], ["M9", 175.760, 25.760], ["M9", 175.760, 65.760], ["M9", 175.760, 105.760], ["M9", 175.760, 145.760], ["M9", 175.760, 185.760], ["M9", 215.760, 25.760], ["M9", 215.760, 65.760], ["M9", 215.760, 105.760], ["M9", 215.760, 145.760], ["M9", 215.760, 185.760], ["M9", 255.760, 25.760], ["M9", 255.760, 65.760], ["M9", 255.760, 105.760], ["M9", 255.760, 145.760], ["M9", 255.760, 185.760], ["M9", 295.760, 25.760], ["M9", 295.760, 65.760], ["M9", 295.760, 105.760], ["M9", 295.760, 145.760], ["M9", 295.760, 185.760]]
 sources.VSS = [["M9", 12.160, 22.160], ["M9", 12.160, 62.160], ["M9", 12.160, 102.160], ["M9", 12.160, 142.160], ["M9", 12.160, 182.160], ["M9", 52.160, 22.160], ["M9", 52.160, 62.160], ["M9", 52.160, 102.160], ["M9", 52.160, 142.160], ["M9", 52.160, 182.160], ["M9", 92.160, 22.160], ["M9", 92.160, 62.160], ["M9", 92.160, 102.160], ["M9", 92.160, 142.160], ["M9", 92.160, 182.160], ["M9", 132.160, 22.160], ["M9", 132.160, 62.160], ["M9", 132.160, 102.160], ["M9", 132.160, 142.160], ["M9", 132.160, 182.160], ["M9", 172.160, 22.160], ["M9", 172.160, 62.160], ["M9", 172.160, 102.160], ["M9", 172.160, 142.160], ["M9", 172.160, 182.160], ["M9", 212.160, 22.160], ["M9", 212.160, 62.160], ["M9", 212.160, 102.160], ["M9", 212.160, 142.160], ["M9", 212.160, 182.160], ["M9", 252.160, 22.160], ["M9", 252.160, 62.160], ["M9", 252.160, 102.160], ["M9", 252.160, 142.160], ["M9", 252.160, 182.160], ["M9", 292.160, 22.160], ["M9", 292.160, 62.160], ["M9", 292.160, 102.160], ["M9", 292.160, 142.160], ["M9", 292.160, 182.160]]
 
-# hand-off views of release 2.0, committed in views/release_2.0 and built
-# by make views
+# hand-off views, committed in views/ and built by make views
 [[rebuilt]]
-committed = "views/release_2.0/pucch_det.lef"
+committed = "views/pucch_det.lef"
 built = "build/flow/views/pucch_det.lef"
 
 [[rebuilt]]
-committed = "views/release_2.0/pucch_det_slow.lib"
+committed = "views/pucch_det_slow.lib"
 built = "build/flow/views/pucch_det_slow.lib"
 
 [[rebuilt]]
-committed = "views/release_2.0/pucch_det_fast.lib"
+committed = "views/pucch_det_fast.lib"
 built = "build/flow/views/pucch_det_fast.lib"
 
 [[rebuilt]]
-committed = "views/release_2.0/pucch_det_func.sdc"
+committed = "views/pucch_det_func.sdc"
 built = "build/flow/views/pucch_det_func.sdc"
 
 [[rebuilt]]
-committed = "views/release_2.0/pucch_det_shift.sdc"
+committed = "views/pucch_det_shift.sdc"
 built = "build/flow/views/pucch_det_shift.sdc"
 
 [[rebuilt]]
-committed = "views/release_2.0/south_pins.csv"
+committed = "views/south_pins.csv"
 built = "build/flow/views/south_pins.csv"
 
 [[rebuilt]]
-committed = "views/release_2.0/north_pins.csv"
+committed = "views/north_pins.csv"
 built = "build/flow/views/north_pins.csv"
 
 # setup at SS and hold at FF, both modes, no worse than the sign-off of
@@ -196,14 +195,17 @@ says = "spares: FAIL"
 needs = ["build/flow/final.def"]
 
 # a surviving mutant of the sign-off draw in the whitening sums, caught by
-# the back-end unit test's RBs whose sums sit at a rounding point
+# the back-end unit test's RBs whose sums sit at a rounding point (mutant 8
+# of the release 1.2 draw, which survives the draw of release 3.0 as well)
 [[fault]]
 name = "mutant_8"
 patch = "tests/mutants/back_end/8.patch"
 command = "make unit-back-end"
 says = "FAIL 4 lanes, rounding set"
 
-# surviving mutants of the sign-off draw, each caught by the clock gating test
+# mutants of the sign-off draw, each caught by the clock gating test. 15,
+# 93, 95 and 111 survive the draw of release 3.0, and 94 survived that of
+# release 1.2.
 [[fault]]
 name = "mutant_15"
 patch = "tests/mutants/15.patch"
@@ -233,6 +235,26 @@ name = "mutant_111"
 patch = "tests/mutants/111.patch"
 command = "make gating"
 says = "cs_xform unit gate open with nothing in flight"
+
+# hand mutants of the group check (Design review of pucch_det, R24), each
+# caught by the testbench
+[[fault]]
+name = "group_word"
+patch = "tests/mutants/group/group_word.patch"
+command = "make bench"
+says = "register 002 reads 00000200, expected 00000000 under mask ffffffff"
+
+[[fault]]
+name = "group_bits"
+patch = "tests/mutants/group/group_bits.patch"
+command = "make bench"
+says = "register 002 reads 00000200, expected 00000000 under mask 000003ff"
+
+[[fault]]
+name = "group_core_reset"
+patch = "tests/mutants/group/group_core_reset.patch"
+command = "make bench"
+says = "register 002 reads 00000000, expected 00000200 under mask ffffffff"
 
 # an SRAM clock gate held open, caught by the clock gating test
 [[fault]]
