@@ -17,6 +17,11 @@ tune_sram_clocks $::env(SRAM_CLOCK_BUFFERS) $reach $::env(SRAM_CLOCK_TOLERANCE)
 set reach [expr {round($::env(PORT_CLOCK_REACH) * [[ord::get_db_block] getDbUnitsPerMicron])}]
 tune_port_clocks $reach $::env(PORT_CLOCK_TOLERANCE)
 
+# Keep the spare flops at their island size from here on. They take no
+# dont_touch before the tree is built, because that stops the tree builder,
+# and the repair once widened one to drive its scan hop.
+set_dont_touch [get_cells spare_*_flop_*]
+
 # repair setup, then hold at both corners
 report_corners cts_repair
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
