@@ -11,148 +11,148 @@
      - Flop clocks
    * - c0k0
      - channel
-     - 24.8
-     - 135.2
+     - 24.5
+     - 135.3
      - core_clk, core_clk via u_cs_xform.u_unit_gate, core_clk via u_cs_xform.u_unit_gate, core_clk via u_cs_xform.u_unit_gate
    * - c0k1
      - channel
-     - 24.8
-     - 163.0
+     - 24.4
+     - 163.2
      - core_clk, core_clk via u_cs_xform.u_unit_gate, core_clk via u_cs_xform.u_unit_gate, core_clk via u_cs_xform.u_unit_gate
    * - c0k2
      - channel
-     - 24.3
-     - 191.2
+     - 24.8
+     - 191.1
      - core_clk, core_clk via u_cs_xform.u_unit_gate, core_clk via u_cs_xform.u_unit_gate, core_clk via u_cs_xform.u_unit_gate
    * - c1k0
      - channel
-     - 69.8
-     - 135.4
+     - 70.0
+     - 135.3
      - core_clk, core_clk via u_cs_xform.u_unit_gate, core_clk via u_cs_xform.u_unit_gate, core_clk via u_cs_xform.u_unit_gate
    * - c1k1
      - channel
-     - 70.0
-     - 163.1
-     - core_clk, core_clk via u_cs_xform.u_unit_gate, core_clk via u_cs_xform.u_unit_gate, core_clk via u_cs_xform.u_unit_gate
+     - 70.4
+     - 163.0
+     - core_clk, cfg_clk via u_cfg_regs.u_unit_gate, cfg_clk via u_cfg_regs.u_unit_gate, cfg_clk via u_cfg_regs.u_unit_gate
    * - c1k2
      - channel
-     - 70.2
-     - 191.1
+     - 69.8
+     - 191.2
      - core_clk, cfg_clk via u_cfg_regs.u_unit_gate, cfg_clk via u_cfg_regs.u_unit_gate, cfg_clk via u_cfg_regs.u_unit_gate
    * - c2k0
      - channel
-     - 238.4
-     - 135.1
+     - 238.2
+     - 135.4
      - core_clk, core_clk via u_cov_acc.u_unit_gate, core_clk via u_cov_acc.u_unit_gate, core_clk via u_cov_acc.u_unit_gate
    * - c2k1
      - channel
-     - 238.1
-     - 163.1
+     - 238.2
+     - 163.0
      - core_clk, core_clk via u_grid_wr.u_unit_gate, core_clk via u_grid_wr.u_unit_gate, core_clk via u_grid_wr.u_unit_gate
    * - c2k2
      - channel
-     - 238.3
-     - 191.2
+     - 238.4
+     - 191.0
      - core_clk, core_clk via u_grid_wr.u_unit_gate, core_clk via u_grid_wr.u_unit_gate, core_clk via u_grid_wr.u_unit_gate
    * - c3k0
      - channel
-     - 283.7
-     - 135.4
-     - core_clk, core_clk via u_res_port.u_unit_gate, core_clk via u_res_port.u_unit_gate, core_clk via u_res_port.u_unit_gate
+     - 283.6
+     - 135.3
+     - core_clk, core_clk via u_whiten.u_unit_gate, core_clk via u_whiten.u_unit_gate, core_clk via u_whiten.u_unit_gate
    * - c3k1
      - channel
-     - 283.9
-     - 163.2
+     - 283.8
+     - 162.9
      - core_clk, core_clk via u_res_port.u_unit_gate, core_clk via u_res_port.u_unit_gate, core_clk via u_res_port.u_unit_gate
    * - c3k2
      - channel
-     - 284.1
-     - 191.1
+     - 283.7
+     - 191.0
      - core_clk, core_clk via u_grid_wr.u_unit_gate, core_clk via u_grid_wr.u_unit_gate, core_clk via u_grid_wr.u_unit_gate
    * - g00r00
      - grid
-     - 15.9
-     - 16.7
+     - 16.3
+     - 16.9
      - core_clk, core_clk via u_cs_xform.u_unit_gate, core_clk via u_cs_xform.u_unit_gate, core_clk via u_cs_xform.u_unit_gate
    * - g00r01
      - grid
-     - 15.5
-     - 45.6
+     - 15.8
+     - 45.7
      - core_clk, core_clk via u_cs_xform.u_unit_gate, core_clk via u_cs_xform.u_unit_gate, core_clk via u_cs_xform.u_unit_gate
    * - g00r02
      - grid
-     - 15.9
-     - 74.8
+     - 15.4
+     - 74.6
      - core_clk, core_clk via u_cs_xform.u_unit_gate, core_clk via u_cs_xform.u_unit_gate, core_clk via u_cs_xform.u_unit_gate
    * - g00r03
      - grid
-     - 15.4
+     - 16.0
      - 103.7
      - core_clk, core_clk via u_cs_xform.u_unit_gate, core_clk via u_cs_xform.u_unit_gate, core_clk via u_cs_xform.u_unit_gate
    * - g01r00
      - grid
-     - 43.7
+     - 43.5
      - 16.7
-     - core_clk, core_clk via u_cov_acc.u_unit_gate, core_clk via u_cov_acc.u_unit_gate, core_clk via u_cov_acc.u_unit_gate
+     - core_clk, core_clk via u_cs_xform.u_unit_gate, core_clk via u_cs_xform.u_unit_gate, core_clk via u_cs_xform.u_unit_gate
    * - g01r01
      - grid
-     - 43.0
-     - 45.6
+     - 43.5
+     - 45.7
      - core_clk, core_clk via u_cs_xform.u_unit_gate, core_clk via u_cs_xform.u_unit_gate, core_clk via u_cs_xform.u_unit_gate
    * - g01r02
      - grid
-     - 43.5
+     - 43.3
      - 74.8
      - core_clk, core_clk via u_cs_xform.u_unit_gate, core_clk via u_cs_xform.u_unit_gate, core_clk via u_cs_xform.u_unit_gate
    * - g01r03
      - grid
-     - 43.4
-     - 103.7
+     - 43.2
+     - 103.5
      - core_clk, core_clk via u_cs_xform.u_unit_gate, core_clk via u_cs_xform.u_unit_gate, core_clk via u_cs_xform.u_unit_gate
    * - g02r00
      - grid
-     - 71.1
-     - 16.6
+     - 71.0
+     - 16.8
      - core_clk, core_clk via u_cov_acc.u_unit_gate, core_clk via u_cov_acc.u_unit_gate, core_clk via u_cov_acc.u_unit_gate
    * - g02r01
      - grid
-     - 71.2
-     - 45.7
+     - 70.8
+     - 45.5
      - core_clk, core_clk via u_cov_acc.u_unit_gate, core_clk via u_cov_acc.u_unit_gate, core_clk via u_cov_acc.u_unit_gate
    * - g02r02
      - grid
-     - 71.4
+     - 70.9
      - 74.7
-     - core_clk, core_clk via u_cs_xform.u_unit_gate, core_clk via u_cs_xform.u_unit_gate, core_clk via u_cs_xform.u_unit_gate
+     - core_clk, core_clk via u_cov_acc.u_unit_gate, core_clk via u_cov_acc.u_unit_gate, core_clk via u_cov_acc.u_unit_gate
    * - g02r03
      - grid
-     - 71.1
-     - 103.7
+     - 71.3
+     - 103.5
      - core_clk, core_clk via u_cs_xform.u_unit_gate, core_clk via u_cs_xform.u_unit_gate, core_clk via u_cs_xform.u_unit_gate
    * - g03r00
      - grid
-     - 99.0
-     - 16.8
+     - 98.6
+     - 16.6
      - core_clk, core_clk via u_cov_acc.u_unit_gate, core_clk via u_cov_acc.u_unit_gate, core_clk via u_cov_acc.u_unit_gate
    * - g03r01
      - grid
-     - 98.5
-     - 45.5
+     - 98.7
+     - 45.6
      - core_clk, core_clk via u_cov_acc.u_unit_gate, core_clk via u_cov_acc.u_unit_gate, core_clk via u_cov_acc.u_unit_gate
    * - g03r02
      - grid
-     - 99.2
-     - 74.9
+     - 98.9
+     - 74.8
      - core_clk, core_clk via u_cov_acc.u_unit_gate, core_clk via u_cov_acc.u_unit_gate, core_clk via u_cov_acc.u_unit_gate
    * - g03r03
      - grid
-     - 98.7
-     - 103.7
+     - 98.1
+     - 103.5
      - core_clk, core_clk via u_cs_xform.u_unit_gate, core_clk via u_cs_xform.u_unit_gate, core_clk via u_cs_xform.u_unit_gate
    * - g04r00
      - grid
-     - 126.6
-     - 16.7
+     - 126.5
+     - 16.5
      - core_clk, core_clk via u_cov_acc.u_unit_gate, core_clk via u_cov_acc.u_unit_gate, core_clk via u_cov_acc.u_unit_gate
    * - g04r01
      - grid
@@ -161,14 +161,14 @@
      - core_clk, core_clk via u_cov_acc.u_unit_gate, core_clk via u_cov_acc.u_unit_gate, core_clk via u_cov_acc.u_unit_gate
    * - g04r02
      - grid
-     - 126.3
-     - 74.6
+     - 126.4
+     - 74.7
      - core_clk, core_clk via u_cov_acc.u_unit_gate, core_clk via u_cov_acc.u_unit_gate, core_clk via u_cov_acc.u_unit_gate
    * - g04r03
      - grid
-     - 126.3
-     - 103.4
-     - core_clk, core_clk via u_glrt.u_unit_gate, core_clk via u_glrt.u_unit_gate, core_clk via u_glrt.u_unit_gate
+     - 126.7
+     - 103.7
+     - core_clk, core_clk via u_cov_acc.u_unit_gate, core_clk via u_cov_acc.u_unit_gate, core_clk via u_cov_acc.u_unit_gate
    * - g05r00
      - grid
      - 154.1
@@ -176,28 +176,28 @@
      - core_clk, core_clk via u_cov_acc.u_unit_gate, core_clk via u_cov_acc.u_unit_gate, core_clk via u_cov_acc.u_unit_gate
    * - g05r01
      - grid
-     - 154.3
-     - 45.6
+     - 154.2
+     - 45.9
      - core_clk, core_clk via u_cov_acc.u_unit_gate, core_clk via u_cov_acc.u_unit_gate, core_clk via u_cov_acc.u_unit_gate
    * - g05r02
      - grid
-     - 154.1
-     - 74.7
+     - 153.8
+     - 74.9
      - core_clk, core_clk via u_cov_acc.u_unit_gate, core_clk via u_cov_acc.u_unit_gate, core_clk via u_cov_acc.u_unit_gate
    * - g05r03
      - grid
-     - 154.2
-     - 103.6
+     - 154.1
+     - 103.7
      - core_clk, core_clk via u_cov_acc.u_unit_gate, core_clk via u_cov_acc.u_unit_gate, core_clk via u_cov_acc.u_unit_gate
    * - g06r00
      - grid
-     - 181.7
-     - 16.7
+     - 181.9
+     - 16.8
      - core_clk, core_clk via u_chol.u_unit_gate, core_clk via u_chol.u_unit_gate, core_clk via u_chol.u_unit_gate
    * - g06r01
      - grid
-     - 181.8
-     - 45.7
+     - 181.6
+     - 45.5
      - core_clk, core_clk via u_cov_acc.u_unit_gate, core_clk via u_cov_acc.u_unit_gate, core_clk via u_cov_acc.u_unit_gate
    * - g06r02
      - grid
@@ -206,52 +206,52 @@
      - core_clk, core_clk via u_whiten.u_unit_gate, core_clk via u_whiten.u_unit_gate, core_clk via u_whiten.u_unit_gate
    * - g06r03
      - grid
-     - 181.7
-     - 103.5
+     - 181.9
+     - 103.6
      - core_clk, core_clk via u_res_port.u_unit_gate, core_clk via u_res_port.u_unit_gate, core_clk via u_res_port.u_unit_gate
    * - g07r00
      - grid
      - 209.5
-     - 16.7
+     - 16.6
      - core_clk, core_clk via u_chol.u_unit_gate, core_clk via u_chol.u_unit_gate, core_clk via u_chol.u_unit_gate
    * - g07r01
      - grid
      - 209.5
-     - 45.7
+     - 45.6
      - core_clk, core_clk via u_chol.u_unit_gate, core_clk via u_chol.u_unit_gate, core_clk via u_chol.u_unit_gate
    * - g07r02
      - grid
-     - 209.4
-     - 74.9
+     - 209.7
+     - 74.7
      - core_clk, core_clk via u_whiten.u_unit_gate, core_clk via u_whiten.u_unit_gate, core_clk via u_whiten.u_unit_gate
    * - g07r03
      - grid
      - 209.3
-     - 103.6
+     - 103.5
      - core_clk, core_clk via u_res_port.u_unit_gate, core_clk via u_res_port.u_unit_gate, core_clk via u_res_port.u_unit_gate
    * - g08r00
      - grid
-     - 237.7
-     - 16.9
+     - 237.1
+     - 16.7
      - core_clk, core_clk via u_chol.u_unit_gate, core_clk via u_chol.u_unit_gate, core_clk via u_chol.u_unit_gate
    * - g08r01
      - grid
-     - 237.3
-     - 45.7
+     - 237.2
+     - 45.6
      - core_clk, core_clk via u_chol.u_unit_gate, core_clk via u_chol.u_unit_gate, core_clk via u_chol.u_unit_gate
    * - g08r02
      - grid
      - 237.2
-     - 74.8
+     - 74.9
      - core_clk, core_clk via u_whiten.u_unit_gate, core_clk via u_whiten.u_unit_gate, core_clk via u_whiten.u_unit_gate
    * - g08r03
      - grid
-     - 236.5
+     - 237.4
      - 103.8
-     - core_clk, core_clk via u_cov_acc.u_unit_gate, core_clk via u_cov_acc.u_unit_gate, core_clk via u_cov_acc.u_unit_gate
+     - core_clk, core_clk via u_whiten.u_unit_gate, core_clk via u_whiten.u_unit_gate, core_clk via u_whiten.u_unit_gate
    * - g09r00
      - grid
-     - 265.3
+     - 264.9
      - 16.7
      - core_clk, core_clk via u_chol.u_unit_gate, core_clk via u_chol.u_unit_gate, core_clk via u_chol.u_unit_gate
    * - g09r01
@@ -266,101 +266,101 @@
      - core_clk, core_clk via u_cov_acc.u_unit_gate, core_clk via u_cov_acc.u_unit_gate, core_clk via u_cov_acc.u_unit_gate
    * - g09r03
      - grid
-     - 265.1
+     - 264.9
      - 103.7
      - core_clk, core_clk via u_cov_acc.u_unit_gate, core_clk via u_cov_acc.u_unit_gate, core_clk via u_cov_acc.u_unit_gate
    * - g10r00
      - grid
-     - 292.6
-     - 16.7
+     - 292.4
+     - 16.6
      - core_clk, core_clk via u_chol.u_unit_gate, core_clk via u_chol.u_unit_gate, core_clk via u_chol.u_unit_gate
    * - g10r01
      - grid
-     - 292.1
-     - 45.5
+     - 292.3
+     - 45.6
      - core_clk, core_clk via u_chol.u_unit_gate, core_clk via u_chol.u_unit_gate, core_clk via u_chol.u_unit_gate
    * - g10r02
      - grid
      - 292.3
-     - 74.7
+     - 74.9
      - core_clk, core_clk via u_cov_acc.u_unit_gate, core_clk via u_cov_acc.u_unit_gate, core_clk via u_cov_acc.u_unit_gate
    * - g10r03
      - grid
      - 292.4
-     - 103.7
+     - 103.6
      - core_clk, core_clk via u_cov_acc.u_unit_gate, core_clk via u_cov_acc.u_unit_gate, core_clk via u_cov_acc.u_unit_gate
    * - n03r04
      - north
-     - 98.8
+     - 98.6
      - 132.4
      - core_clk, cfg_clk, core_clk via u_cs_xform.u_unit_gate, core_clk via u_cs_xform.u_unit_gate
    * - n03r05
      - north
-     - 99.5
-     - 161.7
+     - 99.7
+     - 161.6
      - core_clk, cfg_clk, cfg_clk via u_cfg_regs.u_unit_gate, cfg_clk via u_cfg_regs.u_unit_gate
    * - n03r06
      - north
      - 98.9
-     - 190.6
+     - 190.7
      - core_clk, cfg_clk, cfg_clk via u_cfg_regs.u_unit_gate, cfg_clk via u_cfg_regs.u_unit_gate
    * - n04r04
      - north
-     - 126.6
-     - 132.6
+     - 126.7
+     - 132.4
      - core_clk, cfg_clk, core_clk via u_rb_seq.u_unit_gate, core_clk via u_rb_seq.u_unit_gate
    * - n04r05
      - north
-     - 126.3
+     - 126.4
      - 161.8
      - core_clk, cfg_clk, cfg_clk via u_cfg_regs.u_unit_gate, cfg_clk via u_cfg_regs.u_unit_gate
    * - n04r06
      - north
-     - 126.5
-     - 190.5
+     - 126.4
+     - 190.7
      - core_clk, cfg_clk, cfg_clk via u_cfg_regs.u_unit_gate, cfg_clk via u_cfg_regs.u_unit_gate
    * - n05r04
      - north
-     - 154.5
-     - 132.6
+     - 154.3
+     - 132.7
      - core_clk, cfg_clk, core_clk via u_cov_acc.u_unit_gate, core_clk via u_cov_acc.u_unit_gate
    * - n05r05
      - north
-     - 154.1
+     - 154.0
      - 161.7
      - core_clk, cfg_clk, core_clk via u_grid_wr.u_unit_gate, core_clk via u_grid_wr.u_unit_gate
    * - n05r06
      - north
-     - 154.8
-     - 190.7
-     - core_clk, cfg_clk, core_clk via u_grid_wr.u_unit_gate, core_clk via u_grid_wr.u_unit_gate
+     - 154.3
+     - 190.6
+     - core_clk, cfg_clk, cfg_clk via u_cfg_regs.u_unit_gate, cfg_clk via u_cfg_regs.u_unit_gate
    * - n06r04
      - north
-     - 181.8
-     - 132.6
+     - 182.0
+     - 132.5
      - core_clk, cfg_clk, core_clk via u_grid_wr.u_unit_gate, core_clk via u_grid_wr.u_unit_gate
    * - n06r05
      - north
-     - 181.8
+     - 182.1
      - 161.7
      - core_clk, cfg_clk, core_clk via u_grid_wr.u_unit_gate, core_clk via u_grid_wr.u_unit_gate
    * - n06r06
      - north
      - 181.8
-     - 190.7
+     - 190.5
      - core_clk, cfg_clk, core_clk via u_grid_wr.u_unit_gate, core_clk via u_grid_wr.u_unit_gate
    * - n07r04
      - north
-     - 209.3
-     - 132.4
+     - 209.6
+     - 132.5
      - core_clk, cfg_clk, core_clk via u_res_port.u_unit_gate, core_clk via u_res_port.u_unit_gate
    * - n07r05
      - north
-     - 209.8
-     - 161.5
+     - 209.6
+     - 162.0
      - core_clk, cfg_clk, core_clk via u_grid_wr.u_unit_gate, core_clk via u_grid_wr.u_unit_gate
    * - n07r06
      - north
-     - 209.8
-     - 190.5
+     - 209.6
+     - 190.7
      - core_clk, cfg_clk, core_clk via u_grid_wr.u_unit_gate, core_clk via u_grid_wr.u_unit_gate
