@@ -208,8 +208,10 @@ which means armed and not yet closed.
 1. A half that is filling with the same slot number takes the RB-symbol.
 2. Otherwise an armed half that has not started filling and whose armed slot
    number matches takes it and starts filling. If both match, half 0 does.
-3. Otherwise the RB-symbol is dropped, ``DROP`` is set and the drop counter
-   is incremented once for the RB-symbol.
+3. Otherwise the RB-symbol is dropped. Once its 24th beat is taken,
+   ``DROP`` is set and the drop counter is incremented once for the
+   RB-symbol. The same holds for an RB-symbol that is refused as a repeat or
+   as the 86th. A partial RB-symbol only sets ``PARTIAL``.
 
 A filling half is closed, and its slot handed on for processing, when one of
 these happens:
@@ -217,13 +219,32 @@ these happens:
 - its RB-symbol with the last flag is complete,
 - an RB-symbol of another slot number starts (``NO_LAST`` is set),
 - an RB-symbol repeats a tag that the half already holds, which is dropped
-  (``REPEAT`` is set),
+  (``REPEAT`` is set). A tag repeats when its RB and symbol equal those of
+  an RB-symbol in the half, whatever its last flag,
 - an 86th RB-symbol starts, which is dropped (``OVERFLOW`` is set).
 
 An armed half that has not started filling is released without processing
 when an RB-symbol arrives whose slot number is one or two ahead of its armed
 slot number (modulo 4). ``MISSED`` is set, and the half returns one
 end-of-slot word with its missed flag set.
+
+The half is chosen at beat 0, but a half is closed, released as missed or
+started only when the RB-symbol's first resource element reaches the grid
+writer, ten ``core_clk`` cycles after the cycle that accepts beat 1. This
+has three consequences.
+
+- An RB-symbol of one beat has no resource element. It sets ``PARTIAL`` and
+  closes, releases or starts no half.
+- A half that the core takes after beat 0 but before then is judged by that
+  RB-symbol for a missed release. For example, half 1 armed with slot 3 a few
+  cycles after beat 0 of slot 1's last RB-symbol is released as missed by
+  it.
+- An RB-symbol whose beat 0 is accepted at most ten cycles after the beat
+  that closes a half still sees that half as filling. It goes to that half
+  if its slot number is that half's, and is then dropped (``DROP``, counted),
+  even when the other half is armed for it. The closing beat is the last
+  beat of the RB-symbol with the last flag, or beat 1 of a repeated or 86th
+  RB-symbol.
 
 Results
 -------
@@ -232,10 +253,12 @@ A word is transferred on a rising edge of ``core_clk`` at which ``res_valid``
 and ``res_ready`` are both high. ``res_data`` holds while ``res_valid`` is high
 and ``res_ready`` is low. ``res_valid`` is low while the core is in reset.
 
-Halves are processed in the order in which they were closed. For every half
-you get one decision word for each UE of each RB in table order, and then one
-end-of-slot word. Within an RB the words follow the UE fields of its table
-entry in increasing field order, valid fields only.
+Halves are processed in the order in which they were closed. When one
+RB-symbol closes two halves, the filling half comes first, and two missed
+halves come in half order. For every half you get one decision word for each
+valid UE of each RB in table order, and then one end-of-slot word. Within an
+RB the words follow the UE fields of its table entry in increasing field
+order, valid fields only.
 
 .. list-table:: Decision word (bit 31 clear)
    :header-rows: 1
@@ -343,9 +366,11 @@ shift in the entry of that symbol. Hypothesis ``k`` gives these bits:
      - 1, 1
      - 1, 0
 
+A UE is DTX (``dtx`` set) when its metric is below ``threshold`` x 4 x the
+number of symbols of the RB, with the threshold of the RB's first entry.
 When ``dtx`` or ``missing`` is set, ``ack0`` and ``ack1`` are 0. A missing
-RB reads no rows, gives ``hypothesis`` 0 and ``metric`` 0 in each of its
-words, and sets ``MISSING`` once for the RB.
+RB reads no rows, gives ``dtx`` set, ``hypothesis`` 0 and ``metric`` 0 in
+each of its words, and sets ``MISSING`` once for the RB.
 
 The metric is the statistic of the strongest hypothesis in unsigned fixed
 point with four fraction bits, saturating at 2^32 - 1. Since release 1.2
@@ -360,7 +385,9 @@ decision of a UE whose statistics lie close together or near its DTX limit.
 You must therefore take the expected words from the model of the release
 under test. The ports and the word formats are those of release 1.1.
 Release 2.1 adds ``ERROR`` bit 9, ``GROUP``, and reads ``ID`` as
-0x50430002. Its result words are those of release 2.0.
+0x50430002. Release 3.0 keeps the ports, registers and formats of release
+2.1 and gives the model's words for every sequence, also after an RB with
+samples and no valid UE.
 
 Register port
 -------------
@@ -376,7 +403,8 @@ addresses read as 0 and ignore writes.
 
 ``cfg_ack`` stays low while the register side is in reset and for three
 ``cfg_clk`` cycles after its reset ends, while the ownership mirrors refill.
-A request held high through that time is served at the first edge after it.
+A request held high from the rise of ``cfg_rst_n`` is taken at the sixth
+``cfg_clk`` edge after that rise.
 
 .. list-table:: Registers (word addresses)
    :header-rows: 1
@@ -411,7 +439,7 @@ A request held high through that time is served at the first edge after it.
    * - 0x005
      - ``SLOT_COUNT``
      - RO
-     - [15:0] end-of-slot words sent, wrapping
+     - [15:0] end-of-slot words taken at the result port, wrapping
    * - 0x010 + 8h
      - ``BEAMS[h]``
      - RW
@@ -419,7 +447,7 @@ A request held high through that time is served at the first edge after it.
    * - 0x011 + 8h
      - ``NOISE[h]``
      - RW
-     - [15:0] noise floor, unsigned. Reset value 1.
+     - [15:0] noise floor, unsigned. 0 is taken as 1. Reset value 1.
    * - 0x012 + 8h
      - ``COUNT[h]``
      - RW
@@ -450,7 +478,8 @@ A request held high through that time is served at the first edge after it.
      - An arm of an owned half was ignored
    * - 2
      - ``DROP``
-     - An RB-symbol was dropped because no half took it
+     - An RB-symbol that no half took, or that was refused as a repeat or
+       as the 86th, was dropped. Set once its 24th beat is taken.
    * - 3
      - ``PARTIAL``
      - A partial RB-symbol was discarded
@@ -519,6 +548,12 @@ A shift that no valid UE's hypothesis uses is an unused shift, and its
 vectors estimate the interference of the RB. A base shift above 11 is taken
 modulo 16 and then as that value modulo 12.
 
+The valid UEs of one entry must not share a hypothesis shift, as a scheduler
+assigns them (3GPP TS 38.213, Section 9.2). Entries whose UEs share a shift
+are still decided, because every hypothesis of every valid UE is whitened,
+but they take more array time, and the throughput and latency figures of the
+specification do not hold for them.
+
 Arming and ownership
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -531,6 +566,24 @@ half is released once that end-of-slot word has been taken at the result
 port. ``STATUS[1:0]`` then falls within three ``cfg_clk`` cycles and the
 register side shows the half free (``STATUS[3:2]``) one cycle later. Only then
 can you write and arm the half again.
+
+The core lowers a half's ownership only once the arm request for it is low,
+and the register side lowers that request at the ``cfg_clk`` edge after
+``STATUS[1:0]`` shows the half owned. If the end-of-slot word is taken before
+then, ``STATUS[1:0]`` still rises, and it falls within five ``cfg_clk``
+cycles after it rose.
+
+An arm can't be cancelled. A half armed for a slot that never comes, or
+filling a slot whose last RB-symbol never comes, stays owned until a later
+RB-symbol closes or releases it (see Routing to a half) or a core reset
+releases it.
+
+Core events reach the register side through synchronizers. An event sets its
+``ERROR`` bit within twelve ``cfg_clk`` cycles, and within four when no
+event of the same kind is still crossing. A dropped RB-symbol or an
+end-of-slot word taken at the result port shows in ``DROP_COUNT`` or
+``SLOT_COUNT``, and a core reset taking hold or ending shows in
+``STATUS[4]``, in every read taken four or more ``cfg_clk`` edges later.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -554,9 +607,9 @@ Register accesses are served one at a time, in the order they are issued.
    * - Arm of both halves with one slot number
      - Half 0 takes the slot. Half 1 waits for a later slot with that number
        and is released as missed when one or two later slots have passed.
-       An RB-symbol with that slot number that starts within ten cycles after
-       the last beat of the RB-symbol with the last flag is dropped. One that
-       starts later goes to half 1.
+       An RB-symbol with that slot number whose beat 0 is accepted at most
+       ten cycles after the last beat of the RB-symbol with the last flag is
+       dropped. One accepted later goes to half 1.
    * - Table write with group 30 or 31, then arm of the same half
      - The write lands before the arm, is used and sets ``GROUP``.
    * - Arm, then table write with group 30 or 31 to the same half
@@ -577,12 +630,13 @@ Resets
 Each reset acts on its own domain and is synchronized there. A core reset
 takes hold three ``core_clk`` edges after the pin falls and ends three edges
 after it rises, and ``smp_ready`` and ``res_valid`` fall and rise at those
-same edges. A register reset takes hold and ends two ``cfg_clk`` edges after
-the pin changes.
-Hold ``core_rst_n`` low for at least 20 ns and ``cfg_rst_n`` for at least
-four ``cfg_clk`` cycles, so that the other domain sees the reset. A register
-access taken before the register reset acts is acknowledged, and the reset
-then returns its register to the reset value.
+same edges. A register reset takes hold at the second ``cfg_clk`` edge after
+the pin falls. An access taken at that edge or earlier is acknowledged, and
+the reset then returns its register to the reset value, but a table write
+taken at that second edge may not be written. After the pin rises, a held
+request is taken at the sixth edge (see Register port). Hold ``core_rst_n``
+low for at least 20 ns and ``cfg_rst_n`` for at least four ``cfg_clk``
+cycles, so that the other domain sees the reset.
 
 A core reset alone clears the sample port, the pipeline, the grid writer and
 its tag directories, the sequencer and the result FIFO, and releases both
@@ -591,14 +645,17 @@ until it ends. The first beat offered in the first cycle after it ends is
 accepted and taken as beat 0 of an RB-symbol. Register accesses are still
 served while the core is in reset, ``STATUS[4]`` is set, the counter
 registers hold their last value, and ``ERROR`` keeps its bits, ``GROUP``
-included. After the reset the core's counters restart
-at 0, and an arm request still pending is taken again, so a half armed before
-the core reset is owned again afterwards with the fields that were armed.
+included. After the reset the core's counters restart at 0, and an arm
+request still pending is taken again, so a half armed before the core reset
+is owned again afterwards with the fields that were armed.
 
 A register reset alone returns every register to its reset value, clears
 ``ERROR`` (``GROUP`` included, also when the last access before the reset
 set it) and lowers both arm requests, and holds ``cfg_ack`` low as described
 above. The core keeps the halves that it owns, finishes them and releases
-them. A request offered in the first cycle after the reset ends is served
+them. A core out of reset takes an arm within four ``core_clk`` cycles of
+the arm's write, so a register reset after an arm leaves the half taken with
+the armed fields. An arm that a core in reset has not taken is lost with the
+request. A request offered in the first cycle after the reset ends is served
 after the three mirror cycles. An error event that was crossing during the
 reset may be reported once after it.
