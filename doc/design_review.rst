@@ -426,7 +426,7 @@ stood for the ECO.
        word 1, and a core reset alone with the bit set followed by an
        ``ERROR`` read.
      - ``grp_errors``, which fails on each of the three hand mutants in
-       ``eco/mutants/``
+       ``tests/mutants/group/``
    * - R25
      - Sign-off has no entry that pairs the spare flop with the RTL's
        register.
@@ -436,3 +436,76 @@ stood for the ECO.
        proof pairs the spare flop with ``u_cfg_regs.error[9]`` by function.
      - sign-off's equivalence check against the reference synthesis, run
        r20
+
+Review of release 3.0
+---------------------
+
+Release 3.0 changes the back end: an RB without a valid UE keeps its slot
+until its last vector is stored, a whitening task enters the array's
+prefetch only when the factor register holds its RB's factor, and the back
+end holds eight RBs above eight lanes (Back end, sections Vector store and
+slots, Multiplier array and Latency). The review of that plan found six
+cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R26
+     - At 12 lanes with eight slots, covariance gains 10 cycles an RB on the
+       factorization's 40-cycle interval. If a covariance task could enter
+       the prefetch while the accumulators still hold the RB before, it
+       would block the whitening that frees the factor register, and the
+       chain would stop with seven RBs in flight.
+     - medium
+     - None in the RTL. ``cov_acc`` offers the next RB's covariance tasks
+       only after the snapshot has taken the terms. The plan now says so,
+       and gives the handshakes of ``cv_*`` and ``ch_*``.
+     - unit test ``sparse`` and ``late_unused`` at 12 lanes with
+       ``rtl/chol.sv``, and at every size with the stand-in, run r21
+   * - R27
+     - Read as 1024 / ``NUM_MULT`` cycles, the target interval is missed at
+       5, 6, 7, 9, 10 and 11 lanes (216 against 205 at 5 lanes), and the
+       42 + 1 slot misses its scaled bound at 6 and 7 lanes, because the
+       energy uses whole lane groups.
+     - medium
+     - Not fixed in this release, which changes no array size. The
+       requirements name the interval at 4, 8 and 12 lanes (256 to 86), and
+       the implemented size is 4. The per-size intervals stand in the back
+       end's section Throughput and the miss is listed in the README.
+     - open
+   * - R28
+     - The slot time of about 170 cycles divided by four slots gives 42.5
+       cycles an RB, which meets the bound at 12 lanes, so the plan's
+       numbers did not support eight slots.
+     - low
+     - The plan gives the measured four-slot run: 48 cycles an RB, 4,150
+       cycles from the first vector with ``rtl/chol.sv``, and slots held 171
+       to 192 cycles.
+     - unit test ``sparse`` at 12 lanes, run r21
+   * - R29
+     - The parity of a whitening task was not defined. If it followed the
+       slot, an RB without a valid UE between two RBs would let the second
+       RB's task pass against the first RB's factor.
+     - low
+     - The plan defines both parities: each toggles once for every RB that
+       is whitened, and RBs without whitening change neither.
+     - unit test ``empty_rows`` and ``mix``, run r21
+   * - R30
+     - A missing job with valid UEs could carry rows and be freed before its
+       last vector, as an RB without a valid UE was.
+     - low
+     - Not a case: jobs with ``missing``, ``marker`` or ``missed`` have no
+       rows and give one beat. The plan now says so where the slot is
+       freed.
+     - unit test ``mix``, whose missing jobs have one beat
+   * - R31
+     - Tags, gate counts and the store size were written for four slots.
+     - low
+     - Given for both slot counts.
+     - this document set

@@ -180,7 +180,9 @@ The factorization's serial chain is longer than 40 cycles. Two RBs are
 interleaved in its recurrence, and its interval is derived cycle by cycle in
 its section below. The covariance of one RB, the factorization of the next
 and the whitening of the one before overlap, because the array works RBs from
-a queue.
+a queue. The back end holds four RBs at once, eight above eight
+multipliers, where a one-symbol RB's time in the back end exceeds four of
+its intervals.
 
 ``NUM_MULT`` is set to 4 in the package, the value that comes nearest the
 planned cell count (see the run record of the first synthesis). The array
@@ -188,11 +190,13 @@ then takes 240 cycles for a two-symbol RB, inside the requirements' 256 at
 that size.
 
 A half is processed once its last RB-symbol is written. The first RB takes
-about 340 cycles from its first grid read to its last decision word, and
-each later RB adds at most the array time above. The back end's section gives
-both slot cases (42 two-symbol RBs and one one-symbol RB, and 85 one-symbol
-RBs) at 4, 8 and 12 multipliers against the bound of 6,000 cycles, which
-scales with the array.
+about 340 cycles from its first vector to its last decision word at four
+multipliers, and each later RB adds about its array time, or the
+factorization's interval where that is longer. The back end's section gives
+the slot cases that bound the latency (42 two-symbol RBs and one one-symbol
+RB, and 85 one-symbol RBs with every shift used, with one one-bit UE each and
+with one to three UEs each) at 4, 8 and 12 multipliers against the bound of
+6,000 cycles, which scales with the array.
 
 Arithmetic
 ----------

@@ -19,22 +19,16 @@ run, feeds it through the model and writes the case files.
 Running the bench
 -----------------
 
-The bench runs on the cases in ``tests/cases/eco_NAME/``, which the model
-of release 1.2 wrote for the sample exponent that the sources now carry.
-They are locked, as are the cases of release 1.1 in ``tests/cases/NAME/``
-beside them, so neither set is written again in place. ``make
-cases-check`` writes every run from the model into the build folder
-(``model/gen_cases.py --cases DIR``, which names each folder with the
-``eco_`` prefix) and compares it with the committed folder, and CI runs it.
-Outside commands, this document names the runs without their prefix.
-
-Release 2.1 (the sequence group check) is built as a patched copy of the
-sources (``eco/group_check.patch``). Its model writes the twelve runs again
-under the ``grp_`` prefix (``make functional-eco-cases``), ``eco/design.json``
-runs the unchanged bench on them with the patched RTL, and ``make
-functional-eco-cases-check`` compares the committed ``tests/cases/grp_*``
-with the patched model. Every run reads all ten ``ERROR`` bits at each
-check, so ``GROUP`` must stay clear wherever the tables hold groups 0 to 29.
+The bench runs on the cases in ``tests/cases/grp_NAME/``, which the model
+writes for the sources with the sequence group check. ``make cases-check``
+writes every run from the model into the build folder (``model/gen_cases.py
+--cases DIR``, which names each folder with the ``grp_`` prefix) and
+compares it with the committed folder, and CI runs it. Every run reads all
+ten ``ERROR`` bits at each check, so ``GROUP`` must stay clear wherever the
+tables hold groups 0 to 29. The locked cases of release 1.2 and 2.0
+(``tests/cases/eco_NAME/``) and of release 1.1 (``tests/cases/NAME/``) stay
+beside them and are not written again. Outside commands, this document
+names the runs without their prefix.
 
 Sign-off's bench check builds the bench and runs the twelve runs that
 ``design.json`` lists:
@@ -75,10 +69,10 @@ The runs for sign-off are listed below, and each is given with
 
 .. code-block:: text
 
-   +test=eco_workload      +test=eco_one_symbol   +test=eco_partial
-   +test=eco_idle          +test=eco_core_reset   +test=eco_cfg_reset
-   +test=eco_backpressure  +test=eco_hopping      +test=eco_all_shifts
-   +test=eco_errors        +test=eco_ports        +test=eco_random +seed=7
+   +test=grp_workload      +test=grp_one_symbol   +test=grp_partial
+   +test=grp_idle          +test=grp_core_reset   +test=grp_cfg_reset
+   +test=grp_backpressure  +test=grp_hopping      +test=grp_all_shifts
+   +test=grp_errors        +test=grp_ports        +test=grp_random +seed=7
 
 Runs
 ----
@@ -105,7 +99,10 @@ Every run starts with both resets applied. Unless its row says otherwise,
        ``load_end_ns``
    * - ``one_symbol``
      - One full slot of 85 one-symbol RBs on several symbols, in table order
-       different from the arrival order.
+       different from the arrival order. Then two slots of RB 0 to 84 at
+       symbol 0 with unused shifts, so that every RB needs a covariance: one
+       one-bit UE each, and one to three UEs on distinct shifts each, sent
+       back to back at one beat per cycle.
      - ``slot_latency_cycles``
    * - ``partial``
      - Six slots of four two-symbol RBs whose RB-symbols are spread over
@@ -162,7 +159,10 @@ Every run starts with both resets applied. Unless its row says otherwise,
        largest diagonal rounds up to 2^19 at the noise floor chosen for it,
        one with a block exponent of 4 and a small positive Im R_32, and one
        whose strongest vector has its row 3 imaginary whitening sum 1 to 3
-       above a rounding point.
+       above a rounding point. Six slots follow with RBs that have samples
+       and no valid UE: a two-symbol one ahead of a decided one-symbol RB
+       (twice, in both halves), one alone in a slot, and one- and
+       two-symbol ones between decided RBs.
      - ``slot_latency_cycles``
    * - ``errors``
      - Register map and reset values, unused addresses, ``COUNT`` above 128,
@@ -297,7 +297,7 @@ Review findings
 Case files
 ----------
 
-Each run has a folder ``tests/cases/eco_NAME/`` with three files that
+Each run has a folder ``tests/cases/grp_NAME/`` with three files that
 ``model/gen_cases.py`` wrote. Their first line says so and names the run
 without its prefix. Do not edit them by hand.
 
@@ -335,9 +335,7 @@ Coverage and mutants
 
 Sign-off measures line and branch coverage over the twelve runs and injects
 mutants into the RTL. The figures below come from sign-off's function checks
-on the mainline's RTL. The draw of mutants gave the same figures and the
-same survivors as release 1.2's sign-off, which drew on the same RTL. The
-same checks alone run as:
+on the RTL of release 3.0 (run r21). The same checks alone run as:
 
 .. code-block:: sh
 
@@ -360,7 +358,7 @@ same checks alone run as:
      - 28 of 30 caught (93.3%)
      - 85%
    * - Mutants in control logic
-     - 16 of 20 caught (80%)
+     - 17 of 20 caught (85%)
      - 70%
 
 No line or branch of the sample exponent is left uncovered. One mutant fell
@@ -406,13 +404,18 @@ the run. One is excluded in ``signoff/pucch_det.toml``.
      - Numerical corners of the factorization that the covariances of the
        runs do not reach.
 
-Six mutants survive the bench: the five that survived release 1.1's draw
-and mutant 8. None of them changes a result word of the twelve runs, so the
-bench cannot see them at the ports. The clock gating test below catches the
-five, and the back-end unit test catches mutant 8. Each is kept as a patch
+Five mutants survive the bench of release 3.0: 8, 15, 93, 95 and 111, of
+which mutant 94 of earlier draws is no longer one. None of them changes a
+result word of the twelve runs, so the bench cannot see them at the ports.
+The clock gating test below catches 15, 93, 94, 95 and 111, and the
+back-end unit test catches mutant 8. Each is kept as a patch
 of the RTL that plants it in a copy for ``patch -p1``:
 ``tests/mutants/NUMBER.patch`` for the five and
-``tests/mutants/back_end/8.patch`` for mutant 8.
+``tests/mutants/back_end/8.patch`` for mutant 8. The three hand mutants of
+the sequence group check (Design review of pucch_det, R24) stand in
+``tests/mutants/group/``, and the ``errors`` run fails on each. Sign-off's
+faults check plants every one of these patches and runs the test that
+catches it.
 
 .. list-table::
    :header-rows: 1

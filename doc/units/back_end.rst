@@ -9,13 +9,17 @@ interference covariance from its unused shifts, ``chol`` factors it, and
 sends the words to the result port. All of the products of covariance,
 whitening and energy run on the ``NUM_MULT`` lanes of ``mac_array``.
 
-Up to four RBs are in the back end at once. Each takes one slot from its first
-vector to its last word, and every unit works the slots in arrival order, so
-the covariance of one RB, the factorization of the next and the whitening of
-the one before overlap. Jobs that end a half (``marker`` or ``missed``),
-missing jobs and RBs without a valid UE in their first entry also take a slot,
-so that their words keep table order, but they skip the covariance, the
-factorization and the whitening.
+The back end holds four RBs at once, or eight at more than eight lanes
+(``back_end_slots`` in the package, see Latency below). Each RB takes one slot
+from its first vector to its last word, and every unit works the slots in
+arrival order, so the covariance of one RB, the factorization of the next and
+the whitening of the one before overlap. Jobs that end a half (``marker`` or
+``missed``), missing jobs and RBs without a valid UE in their first entry also
+take a slot, so that their words keep table order, but they skip the
+covariance, the factorization and the whitening. An RB without a valid UE
+still sends all of its vectors, so ``glrt`` frees its slot only once its last
+vector is stored. A slot freed earlier would take the RB's later vectors and
+read as stored to the next RB in it.
 
 .. list-table:: Interfaces of the back end
    :header-rows: 1
@@ -41,11 +45,13 @@ factorization and the whitening.
        ``vec_data[24b+23:24b]`` with I below Q, and the job, read at
        ``vec_first``
    * - ``cv_*``
-     - 20 each, 2
-     - Scaled covariance R' to the factorization, tag = slot
+     - 20 each, 2 or 3
+     - Scaled covariance R' to the factorization, tag = slot (3 bits above
+       eight lanes), with ``cv_valid`` and ``cv_ready``
    * - ``ch_*``
-     - 20 each, 5, 2
-     - Inverse factor W of the next RB in slot order, with ``wexp`` and tag
+     - 20 each, 5, 2 or 3
+     - Inverse factor W of the next RB in slot order, with ``wexp`` and tag,
+       with ``ch_valid`` and ``ch_ready``
    * - ``rw_valid``, ``rw_data``, ``rw_marker``
      - 1, 64, 1
      - One word per cycle at most, from flops, ``rw_marker`` on end-of-slot
@@ -59,17 +65,22 @@ Vector store and slots
 
 The store sits in ``cov_acc``, where the vectors arrive and where the
 covariance reads them first. It holds four slots of 24 vectors of 96 bits
-(9,216 flops), one clock gate per vector. Symbol 0 fills positions 0 to 11
+(9,216 flops at ``NUM_MULT`` 4), one clock gate per vector, and eight slots
+above eight lanes. Symbol 0 fills positions 0 to 11
 and symbol 1 positions 12 to 23. The array reads it through one port, one
 vector per task, for covariance and whitening alike.
 
-A job counts against the four slots from its handshake at the transform until
-``glrt`` has issued its last word, so ``store_ready`` never promises one slot
-twice, whatever the transform's latency. The slot is captured at the job's
+A job counts against the slots from its handshake at the transform until
+``glrt`` frees its slot, after its last word or, for an RB without a valid
+UE, once its last vector is stored. ``store_ready`` therefore never promises
+one slot twice, whatever the transform's latency. Jobs with ``marker``,
+``missed`` or ``missing`` have no rows and give a single beat, so their slot
+is stored with its first vector. The slot is captured at the job's
 first vector, with the job, its used-shift mask and its count ``N_u`` of
-unused vectors. Each unit keeps its own slot position counted modulo 8
-against the count of captured slots, so that a unit that has gone round the
-four slots waits for the next capture instead of finding an old one.
+unused vectors. Each unit keeps its own slot position counted modulo twice
+the number of slots against the count of captured slots, so that a unit that
+has gone round the slots waits for the next capture instead of finding an old
+one.
 
 Each slot also keeps the RB's sample exponent ``h`` (3 bits) next to ``b``.
 ``cov_acc`` finds it as the vectors arrive. For every 12-bit sample v of the
@@ -96,7 +107,10 @@ unused vectors is always even. When ``N_u`` is below four the covariance is
 the noise floor alone and the unused vectors are not multiplied at all.
 
 Once the last products of an RB have been added, the 16 terms move into a
-snapshot, and the accumulators are free for the next RB. A converter then
+snapshot, and the accumulators are free for the next RB. The snapshot waits
+for the converter, and ``cov_acc`` offers the next RB's covariance tasks
+only once the snapshot has taken the terms, so a covariance task never waits
+in the array for the accumulators. A converter then
 produces R' in ten cycles, four values per cycle in the last four.
 
 .. list-table:: Loading and block exponent
@@ -148,7 +162,11 @@ Quads are taken in order, and one cycle closes at most one hypothesis, which
 needs a free record entry in ``whiten``. The next task is prefetched into one
 of two vector buffers while the current one runs, covariance tasks before
 whitening tasks, so that the factorization gets its input as early as
-possible.
+possible. A whitening task enters the prefetch only once the factor register
+holds its RB's factor (its parity equals ``factor_parity_next``). The
+covariance task offer drops for one cycle after each take, and a whitening
+task taken in that cycle would otherwise hold the prefetch while its factor
+still waits for a covariance task of its own RB, which stops the array.
 
 Since release 1.2 the array shifts the samples of whitening tasks at the
 store's read port. When it takes a task from the store and captures the
@@ -206,9 +224,13 @@ y 2^h, which is still a 12-bit sample, z keeps ``h`` more bits of an RB's
 level with the same sums and formats.
 
 The four z vectors in flight each hold two quads. The factor register loads
-the next RB's factor as soon as the last task of the RB before has issued,
-and a parity bit carried by every task keeps the array from issuing a task
-against the wrong factor. The energy of each hypothesis, summed over its
+the next RB's factor as soon as the last task of the RB before has issued.
+Every whitening task carries a parity bit that toggles with each RB that
+``whiten`` walks, and the factor register's parity toggles with each factor
+that it loads. RBs without whitening change neither, so the two agree
+exactly when the register holds the task's RB. ``factor_parity_next`` is the
+register's parity including a load in the current cycle, and the array
+takes and issues a whitening task only when the two agree. The energy of each hypothesis, summed over its
 quads, goes into a four-entry record queue towards ``glrt``.
 
 Decision
@@ -290,76 +312,112 @@ last cycle, which takes one quad, so the worst RB takes 24 x 3 + 24 / 3 = 80
 cycles. At other sizes the energy uses only whole lane groups, which gives
 216, 192, 168, 120, 108 and 96 cycles at 5, 6, 7, 9, 10 and 11 lanes.
 
-.. list-table:: Sustained interval, two-symbol RBs with every shift used
+A one-symbol RB takes 12 tasks whenever ``N_u`` is four or more. With one
+one-bit UE (ten covariance tasks, two whitening tasks and four quads) that is
+100 cycles at 4 lanes, 50 at 8 and 36 at 12. Such RBs also need a
+factorization each, and the factorization takes a new RB every 40 cycles.
+
+.. list-table:: Sustained interval in cycles per RB (unit test, run r21)
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 16 21 21 21 21
 
    * - ``NUM_MULT``
-     - Array bound
-     - Measured
+     - Two-symbol, every shift used, array bound
+     - Two-symbol, every shift used, measured
      - Target
+     - One-symbol, one one-bit UE, measured
    * - 4
      - 240
      - 240
      - 256
+     - 99
    * - 8
      - 120
      - 120
      - 128
+     - 59
    * - 12
      - 80
-     - 84
+     - 85
      - 86
+     - 40
+
+The measured interval averages the spacing of the RBs' last words from the
+first RB's, whose words wait for its factorization, so it can lie a cycle
+below the array time.
 
 Latency
 ~~~~~~~
 
-An RB's slot time is its arrival, ten cycles of conversion, the
-factorization latency ``L``, its whitening and a short tail through the
-records and the word pipeline. With four slots the sustained interval cannot
-fall below a quarter of that time. This limits one-symbol RBs at 12 lanes,
-which need 40 cycles of array time but run at 42 cycles for ``L`` up to 70,
-45 at ``L`` = 90 and 50 at ``L`` = 110.
+An RB holds its slot from the transform's handshake through its arrival, the
+rest of its covariance, ten cycles of conversion, the factorization latency
+``L``, its whitening and a short tail through the records and the word
+pipeline, and the sustained interval cannot fall below that time divided by
+the number of slots. With four slots at 12 lanes, one-symbol RBs with one
+one-bit UE ran at 48 cycles where their array time is 36, and 85 of them
+took 4,150 cycles from the first vector with the unit's own factorization,
+above the scaled bound of 4,031 before the front end's share (unit test
+with ``--real-chol``, run r21). Their slots were held 171 to 192 cycles from
+the handshake to the free. The back end therefore holds eight slots above
+eight lanes, and such RBs then run at the factorization's interval of 40
+cycles. Up to eight lanes four slots are enough, because the bound per RB is
+larger. At 8 lanes the same slot takes 5,091 cycles against 6,000.
 
 The figures below run from the first vector that the back end receives to the
 last decision word of the slot, with ``L`` = 90 and a factorization interval
-of 40. The slot bound scales with the target interval (6,000 x 256 / 128,
-6,000 and 6,000 x 86 / 128). The time from the slot's last resource element
-to the first vector belongs to the units ahead and is not counted here, so
-it must stay within the margin column.
+of 40 (the unit test's stand-in, run r21). The slot bound scales with the
+target interval (6,000 x 256 / 128, 6,000 and 6,000 x 86 / 128). The time
+from the slot's last resource element to the first vector belongs to the
+units ahead and is not counted here, so it must stay within the margin
+column.
 
 .. list-table:: Slot latency in cycles
    :header-rows: 1
-   :widths: 12 14 18 18 18 20
+   :widths: 10 10 15 15 15 15 10 10
 
    * - ``NUM_MULT``
      - First RB
      - 42 two-symbol and 1 one-symbol RB
-     - 85 one-symbol RBs
+     - 85 one-symbol RBs, every shift used
+     - 85 one-symbol RBs, one one-bit UE
+     - 85 one-symbol RBs, one to three UEs
      - Bound
      - Margin
    * - 4
-     - 361
-     - 10,317
-     - 10,317
+     - 362
+     - 10,318
+     - 10,318
+     - 8,600
+     - 9,184
      - 12,000
-     - 1,683
+     - 1,682
    * - 8
-     - 237
-     - 5,217
-     - 5,217
+     - 238
+     - 5,218
+     - 5,218
+     - 5,091
+     - 5,104
      - 6,000
-     - 783
+     - 782
    * - 12
-     - 204
-     - 3,689
-     - 3,920
+     - 206
+     - 3,732
+     - 3,774
+     - 3,525
+     - 3,522
      - 4,031
-     - 111
+     - 257
 
-At 12 lanes the one-symbol slot is the tight case. A factorization latency
-above 90 cycles, or a transform that needs more than about 100 cycles to its
-first vector, misses the scaled bound there.
+These are all of the legal slot shapes that bound the latency. A one-symbol
+RB costs at most 12 tasks whatever its UEs, and a two-symbol RB at most 24,
+so slots of fewer or mixed RBs finish earlier. The testbench of the whole
+block measures from the last resource element, front end included. Its
+worst slot is 10,257 cycles at ``NUM_MULT`` 4 (workload run), and with
+``NUM_MULT`` set to 8 and to 12 in a copy of the package it is 5,047 and
+3,896 cycles (one_symbol run, three slots of 85 one-symbol RBs), against 12,000, 6,000 and 4,031 (run r21). The figures hold only when the
+valid UEs of one entry share no hypothesis shift (Interface of pucch_det,
+section Allocation table), because every hypothesis of every valid UE is
+whitened.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -378,7 +436,8 @@ are flops of the array's decision.
    * - Unit
      - Register groups with their own gate
    * - ``cov_acc``
-     - each stored vector (96), each slot descriptor (4), each covariance
+     - each stored vector (96, or 192 above eight lanes), each slot
+       descriptor (4 or 8), each covariance
        term (16), the snapshot, the output register to the factorization
    * - ``mac_array``
      - each lane's operands, each lane's two multiplier stages, the two
@@ -405,7 +464,7 @@ statistic of every hypothesis in floating point. It calls ``factor()`` of
 and ``detect_rb`` whitens y 2^h.
 
 ``python3 tests/unit/back_end/run.py`` generates the cases from the model,
-builds the testbench at 4, 8 and 12 lanes and runs them. The testbench wires
+builds the testbench at every size from 4 to 12 lanes and runs them. The testbench wires
 the four units as the top does, with a stand-in for ``chol`` that checks
 every R' against the model and returns the model's W after ``L`` cycles
 (``+chol_latency``, ``+chol_interval``), or with ``rtl/chol.sv`` under
@@ -441,6 +500,22 @@ every R' against the model and returns the model's W after ``L`` cycles
      - 48 one-symbol RBs at h = 0 whose whitening sums each sit just above
        a rounding point of z, one output at a time, so that a wrong low bit
        of a sum changes the word
+   * - ``sparse``, ``sparse_mixed``
+     - 85 one-symbol RBs with unused shifts, one one-bit UE each, then one
+       to three UEs on distinct shifts, for the figures above
+   * - ``empty_rows``
+     - RBs with rows and no valid UE, one and two symbols, between decided
+       RBs and ends of halves. Run without gaps, with 30% gaps and 40% ready,
+       and with 50% and 80% gaps at fixed seeds, where a slot freed before
+       its last vector is reused while that RB's vectors still arrive
+   * - ``four_unused``
+     - One- and two-symbol RBs with four unused vectors in a symbol, the
+       shortest covariance, with and without gaps
+   * - ``late_unused``
+     - One-symbol RBs alone in their slot with shift 11 among the four
+       unused ones, with 0% to 90% gaps. At 80% and 90% (fixed seeds) the
+       first whitening task is offered in the cycle after a covariance take,
+       before the RB's last covariance task
    * - bad expectation
      - One metric bit of the ``mix`` expectation flipped, which must fail
    * - float statistic
@@ -466,10 +541,9 @@ a listed miss, which the next section explains.
      - median 0.030%, 99th percentile 3.41%, largest 9.2%, passes
      - median 0.015%, 99th percentile 1.14%, largest 9.2%, passes
 
-The simulation runs were first taken with a floating-point stand-in for
-``factor()``, and array sizes 5, 6, 7, 9, 10 and 11 passed them. The runs
-with ``rtl/chol.sv``, in four-state simulation and on a netlist have not been
-done.
+Every run passes at every size from 4 to 12 lanes, and with ``--real-chol``
+at 4, 8 and 12 lanes (run r21). The unit test has not been run in four-state
+simulation or on a netlist.
 
 Scale check
 ~~~~~~~~~~~
