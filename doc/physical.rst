@@ -813,8 +813,10 @@ stage's last loop, which removes ties and buffers that drive nothing, skips
 every dont_touch cell and every ``spare_*`` instance, because otherwise
 each island would lose its buffers and delay cell without a message.
 
-Spare flops are not dont_touch, because a dont_touch flop stops the tree
-builder. Their D is tied low and their ``SE`` hangs on the scan enable of
+Spare flops take dont_touch only once the clock tree is built, because a
+dont_touch flop stops the tree builder, and from then on no repair may
+resize them (a repair widened one to drive its scan hop in run r21). Their
+D is tied low and their ``SE`` hangs on the scan enable of
 the other flops. They are stitched into the chain of their region like any
 scan flop, so that scan tests them. Their clocks follow what a fix may
 need. Flop 0 of every island is on the ungated ``core_clk``, because a fix
