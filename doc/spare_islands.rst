@@ -216,7 +216,7 @@
      - core_clk, core_clk via u_chol.u_unit_gate, core_clk via u_chol.u_unit_gate, core_clk via u_chol.u_unit_gate
    * - g07r01
      - grid
-     - 209.5
+     - 209.4
      - 45.6
      - core_clk, core_clk via u_chol.u_unit_gate, core_clk via u_chol.u_unit_gate, core_clk via u_chol.u_unit_gate
    * - g07r02

@@ -37,6 +37,7 @@ proc tune_port_clocks {reach tolerance} {
   set means [mean_latencies $corners]
   set trees {}
   set moved 0
+  set gated 0
   set misses 0
   dict for {name pin} [port_register_pins] {
     lassign [clock_latency $pin [lindex $corners 0]] clock
@@ -54,6 +55,15 @@ proc tune_port_clocks {reach tolerance} {
     set term [$inst findITerm CLK]
     lassign [$inst getLocation] x y
     set start_net [$term getNet]
+
+    # Leave a register behind a clock gate where it is, because a net of
+    # the ungated tree would drop its gate and change its function.
+    if {![dict exists $trees $clock [$start_net getName]]} {
+      puts [format "port_clock: %s behind a clock gate on %s, left at %.1f ps from the mean" \
+        $name [$start_net getName] $start]
+      incr gated
+      continue
+    }
     set best [list $start $start_net]
     dict for {net_name entry} [dict get $trees $clock] {
       lassign $entry net nx ny
@@ -79,7 +89,7 @@ proc tune_port_clocks {reach tolerance} {
       incr misses
     }
   }
-  puts "port_clock: $moved port registers moved to another tree net"
+  puts "port_clock: $moved port registers moved to another tree net, $gated behind clock gates left"
   if {$misses} {
     error "port_clock: $misses port registers outside $tolerance ps of the mean"
   }
