@@ -10,65 +10,50 @@ unrelated ``cfg_clk`` of 5 ns. It is one flat level on ASAP7 with ten SRAMs
 and full scan, and you integrate it from its abstract, its timing views and
 its netlist.
 
-These notes describe release 2.1, the layout of run r20. Release 2.1 is a
-metal-only ECO on the masks of release 2.0: it adds ``ERROR`` bit 9,
-``GROUP``, set by a taken table write of sequence group 30 or 31 to word 0
-of an entry, and ``ID`` reads 0x50430002 (Interface of pucch_det, section
-Registers). Everything else, the function included, is release 2.0's. The
-notes of releases 2.0, 1.2, 1.1 and 1.0 are kept in their release commits,
-``5425dad``, ``9a12b19``, ``78ba4ec`` and ``1459509`` (for example ``git
-show 5425dad:doc/integration.rst``).
+These notes describe release 3.0, the layout of run r21. Release 3.0 mends
+three faults of the back end: an RB with samples and no valid UE that freed
+its slot too early (the back end could stop or give a later RB wrong
+words), a stop of the array's prefetch at 12 multipliers, and slots of
+one-symbol RBs with unused shifts that missed the latency bound (14,951
+cycles at four multipliers against 12,000, now 8,640). Its function is
+otherwise release 2.1's, ``ERROR`` bit 9 ``GROUP`` included, and ``ID``
+still reads 0x50430002, so software can't tell release 3.0 from release 2.1
+by the register. The result words of every legal sequence are those of the
+model, and the ports, registers and word formats are unchanged.
 
-Release 2.1 changes nothing below M1. Its base masks are release 2.0's, as
-the mask list of run r20 shows against the digests of the released layout,
-and masks M1 to M5 and V1 to V4 are new (Release notes of pucch_det,
-section Masks). No cell was added, removed, moved or resized, so the
-placement, the fillers, the clock tree and the scan chains are release
-2.0's. The outline, the pins and their order, the macro places and the
-power grid are unchanged, ``views/south_pins.csv`` and
-``views/north_pins.csv`` are byte for byte those of release 2.0, and the
-LEF abstract has the same outline and pins. Your placement, pin routes and
-supply straps therefore stay as they are. These views change:
+Release 3.0 is laid out again from its RTL, so every mask is new. The
+outline, the pins and their order, the macro places and the power grid are
+release 2.0's, and ``views/pucch_det.lef``, ``views/south_pins.csv`` and
+``views/north_pins.csv`` are byte for byte those of releases 2.0 and 2.1.
+Your placement, pin routes and supply straps therefore stay as they are.
+These views change:
 
-.. list-table:: Views that change from release 2.0
+.. list-table:: Views that change from release 2.1
    :header-rows: 1
    :widths: 34 66
 
    * - View
      - What changes for you
    * - ``pucch_det_slow.lib``, ``pucch_det_fast.lib``
-     - written from the new layout; the arcs from and to the register port
-       can differ by the new wires' loads
+     - written from the new layout
    * - ``pucch_det_func.sdc``, ``pucch_det_shift.sdc``
      - written from the new layout
-   * - netlist
-     - 15 spare cells reconnected and one old input retied (see Spare cells
-       for a later ECO); every instance name of release 2.0 stands
-   * - software
-     - reads 0x50430002 from ``ID`` and may read and clear ``ERROR`` bit 9
+   * - netlist, GDS, SPEF
+     - new. Instance names of the synthesized logic differ from release
+       2.1's, so flat timing exceptions, waivers and test patterns must be
+       made again. The spare-cell islands are laid as in release 2.0 and
+       all of their cells are free again.
 
-A cell name of release 2.0 names the same cell in release 2.1, so flat
-timing exceptions, waivers and test patterns of release 2.0 stay valid.
-The register ``u_cfg_regs.error[9]`` of the RTL is the spare flop
-``spare_n04r06_flop_1`` in the netlist, which keeps its place in the
-``cfg_clk`` scan chain.
-
-Release 2.0 itself was a base-layer revision: the sample exponent of
-release 1.2 in the RTL, placed and routed again from the RTL with spare-cell
-islands and a repair round on sign-off's parasitics. The ports, registers
-and word formats other than those above are release 1.2's, and so is the
-function. Release 1.2 shifts the samples of each RB up by its sample
-exponent ``h`` before the whitening and takes 2h back out of the metric,
-so the metric keeps its units and a DTX threshold means the same as in
-release 1.1. Expected words must therefore come from the model of release
-1.2 or later (Interface of pucch_det, section Results, and Specification
-of pucch_det, section Arithmetic).
+The notes of releases 2.1, 2.0, 1.2, 1.1 and 1.0 are kept in their release
+commits, ``8f3653b``, ``5425dad``, ``9a12b19``, ``78ba4ec`` and
+``1459509`` (for example ``git show 8f3653b:doc/integration.rst``).
 
 This page gives what you need to place, route, time, power and test the two
-instances. Each figure names the run that made it. Where a figure was not
-measured again on run r20, the text says so and gives the run that
-measured it; a figure of run r19 on cells and wires that the ECO left alone
-stands for release 2.1 too.
+instances. Each figure names the run that made it. The outline, pins, power
+grid, scan chain structure and spare islands are built by the same flow as
+release 2.0 (run r19), and the figures of those sections were not all
+measured again on run r21. The timing, power and IR figures of run r21 are
+in the release notes (Release notes of pucch_det, section Release 3.0).
 
 Outline and orientation
 -----------------------
@@ -641,7 +626,7 @@ Registers
 
 The register port decodes a 10-bit word address (1,024 words of 32 bits),
 acknowledges every address with ``cfg_ack`` for one cycle, and reads unused
-addresses as 0. ``ID`` at address 0 reads 0x50430001 in both instances, so
+addresses as 0. ``ID`` at address 0 reads 0x50430002 in both instances, so
 the chip's own decode tells them apart. The register map, the allocation
 table window and the arming rules are in the interface description
 (Interface of pucch_det, section Register port, with its sections Allocation
@@ -753,10 +738,9 @@ Spare cells for a later ECO
 ---------------------------
 
 The layout carries 71 islands of spare cells, so that a later fix can be
-made in metal alone. Release 2.1 is the first such fix: it rewired 15
-cells of islands n04r06 and n05r06 and the tie-high of n04r06, and changed
-no base layer. Every island holds the same 22 cells, 1,562 cells and
-212 um2 in all:
+made in metal alone. Release 3.0 lays them as release 2.0 did, and every
+spare is free: the cells that release 2.1 used are spares again. Every
+island holds the same 22 cells, 1,562 cells and 212 um2 in all:
 
 .. list-table:: Contents of one island (``flow/spare_island.csv``)
    :header-rows: 1
@@ -844,24 +828,7 @@ that takes a spare flop into a functional path must be timed with the
 arrival of that flop, which can lie outside the 44.5 ps that the port
 registers keep.
 
-.. include:: spare_islands_eco.rst
-
-The last column names the cells that release 2.1 used. They are connected
-as ``eco/group_check.changes`` says, and the spare check of run r20 checks
-them as used and every other spare as tied and open. Near ``cfg_regs``,
-islands n04r06 and n05r06 have no NAND2, NOR2 or OAI22 left:
-
-.. list-table:: Spares left in the islands that release 2.1 used (run r20)
-   :header-rows: 1
-   :widths: 16 84
-
-   * - Island
-     - Left
-   * - n04r06
-     - 2 INVx2, 3 buffers, XOR2, XNOR2, delay cell, flops 0, 2 and 3, tie-low
-   * - n05r06
-     - AOI21, 1 INVx1, 2 INVx2, 3 buffers, XOR2, XNOR2, delay cell, 4 flops,
-       both ties
+.. include:: spare_islands.rst
 
 The spare check on the final DEF of run r19
 (``build/flow/reports/spares_check.txt``) finds every island complete,
@@ -902,27 +869,28 @@ would remove or resize them. In such a flow you must:
   instances,
 - keep the spare flops in their chains.
 
-The spare flops are left without dont_touch in the block, because a
-dont_touch flop stops the tree builder. Note also that the constraints of
-both modes refer the ``cfg_clk`` port budgets to ``spare_n05r06_flop_1``.
-Release 2.1 left that flop alone. Before a fix rewires it, move the
+The spare flops take dont_touch only after the clock tree is built,
+because a dont_touch flop stops the tree builder. Note also that the
+timing views of both modes refer the ``cfg_clk`` port budgets to
+``spare_n03r06_flop_1`` (run r21). Before a fix rewires it, move the
 ``-reference_pin`` of those budgets to another ``cfg_clk`` register near the
 mean, because the budgets would otherwise follow the flop's new clock.
-A flow of yours that keeps the spares must keep the 16 cells of release
-2.1 too: they now drive logic, and the dont_touch that the block's flow set
-on the spare gates was cleared on them.
 
 Known limitations and open items
 --------------------------------
 
-The project's own checks pass on run r20, the mask list, the spare check,
-the LEF compare, the power check, both clock reports, the four-state and
-scan shift checks included. Sign-off's whole run on it
-(``signoff/pucch_det_group.toml``) ends SIGNOFF PASS with 31 checks passed
-and setup and hold no worse than release 2.0's sign-off. These points are open or
-limited, each with its reason. The rows below on release 2.0's layout
-stand for release 2.1, whose cells and other wires are those of release
-2.0.
+Release 3.0 is the layout of run r21 at commit ``a07e76a``, and it is not
+signed off. The release run of the layout before it (``make signoff`` in a
+fresh clone of ``8ee949c``) rebuilt it byte for byte and passed every own
+check but equivalence, and its sign-off failed equiv, rtl, clocks and the
+hold goal: a flow step had moved 133 port registers that sit behind clock
+gates onto ungated clock nets. ``a07e76a`` mends that step. On its layout
+the own checks of equivalence, clock reports, power ratios, spares, SLVT
+share and utilization pass, and sign-off's equiv, rtl and slack checks pass
+(setup +28.5 ps, hold +7.2 ps), but hold misses the goal of +8.8 ps, which
+``signoff/pending`` lists. A whole sign-off run and the release run of the
+final commit have not been made (run r21). These points are open or limited, each with its
+reason. Rows that name run r19 were not measured again on run r21.
 
 .. list-table::
    :header-rows: 1
@@ -930,16 +898,13 @@ stand for release 2.1, whose cells and other wires are those of release
 
    * - Item
      - State and reason
-   * - Equivalence of release 2.1
-     - Sign-off proves the final netlist of run r20 equal to the patched RTL
-       synthesized like release 2.0, with no point left open. The project's
-       own equivalence check gives no answer on it (run r20), so it is not
-       among the ECO's own checks.
-   * - ``GROUP`` and the mutant draw
-     - No mutant of the draw fell on the new lines. Three hand mutants
-       (the word select dropped, bits [18:16] alone compared, the bit
-       cleared on a core reset) each fail the testbench's ``grp_errors``
-       run.
+   * - Sizes other than 4, 8 and 12
+     - At 5, 6, 7, 9, 10 and 11 multipliers the worst two-symbol RB takes
+       more than 1,024 / ``NUM_MULT`` cycles, and at 6 and 7 the slot of 42
+       two-symbol RBs and one one-symbol RB misses its scaled bound (Design
+       review of pucch_det, R27). The block is built at 4.
+   * - ``ID``
+     - Reads 0x50430002 as in release 2.1.
    * - Equivalence with the RTL
      - Sign-off proves every output, register, clock, reset and SRAM input
        of the final netlist equal to the synthesized netlist. Against the

@@ -1,6 +1,111 @@
 Release notes of pucch_det
 ==========================
 
+Release 3.0
+-----------
+
+Release 3.0 of ``pucch_det`` is the layout of run r21, built again from the
+RTL. It mends three faults of the back end and carries the sequence group
+check of release 2.1 in its sources. ``make signoff`` builds it from the RTL
+to GDS, runs the own checks and signs it off at the release bars. The
+release commit is the one that carries these notes. Releases 2.1
+(``8f3653b``), 2.0 (``5425dad``), 1.2 (``9a12b19``), 1.1 (``78ba4ec``) and
+1.0 (``1459509``) stay buildable from their release commits, and their
+notes follow unchanged below.
+
+Changes from release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- **RBs without a valid UE.** An RB with samples and no valid UE in its
+  first entry freed its back-end slot at its first vector, while its other
+  vectors still went into the slot. The next RB in that slot could be
+  whitened against the old vectors, and the slot count could stop the back
+  end until a core reset. The slot is now freed once the RB's last vector
+  is stored.
+- **Prefetch stop.** At 12 multipliers the array could take a whitening
+  task into its one-task prefetch while the task's factor still needed a
+  covariance task of the same RB, and the array stopped. A whitening task
+  now enters the prefetch only when the factor register holds its RB's
+  factor. The implemented size, 4, was not seen to stop.
+- **Latency of one-symbol RBs.** Slots of one-symbol RBs with unused shifts
+  missed the latency bound: 14,951 cycles for 85 RBs of one one-bit UE at
+  four multipliers, against 12,000. They now take 8,640. Above eight
+  multipliers the back end holds eight RBs instead of four, which the
+  implemented size does not use.
+- **Sources.** The group check of release 2.1 (``ERROR`` bit 9, ``GROUP``)
+  is in the RTL, the model and the cases, and ``ID`` reads 0x50430002 as
+  before. The ECO tools of release 2.1 stay in ``eco/``, outside the build.
+- **Flow.** The SRAM clock branches choose from nine buffer sizes, and the
+  spare flops take dont_touch once the clock tree is built (run r21).
+
+The ports, registers, word formats and the words of every sequence that
+release 2.1 decoded correctly are unchanged. The outline, pins and their
+order, macro places and power grid are release 2.0's, and the LEF abstract
+and both pin tables equal release 2.0's byte for byte. Every mask is new,
+and the instance names of the synthesized logic differ from release 2.1's.
+
+Views
+~~~~~
+
+``make views`` writes these files, and ``views/`` holds the copies of run
+r21. Release 2.1's stay in ``views/release_2.1``.
+
+.. list-table:: Committed views (run r21)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - SHA-256
+   * - ``pucch_det.lef``
+     - ``0f3b21231866e05b60de433cd64a900c42b5232effa8fa2aab20ad286aa8ce96``
+   * - ``pucch_det_slow.lib``
+     - ``3faeadd066b64c1f16790f3dbe69952bb6755ec5c1f3f8c69f8bb4e48fc3e24d``
+   * - ``pucch_det_fast.lib``
+     - ``f82f94f5053188c5b3e378fc70811986b546349cc7287e9fa50be09767556a48``
+   * - ``pucch_det_func.sdc``
+     - ``894c317d080b034dbcfe6c856d76e128ff849201d283bf53cee1483f21b516ff``
+   * - ``pucch_det_shift.sdc``
+     - ``7802ed47505046e5519c565e9b6784c919c7c227da5e94506516cf4faa11a3d0``
+   * - ``south_pins.csv``
+     - ``611864ba20cbf9ca71a4746b6720cbaccac0f20fdcb9b35e79505154452b9dfd``
+   * - ``north_pins.csv``
+     - ``261dda816564d17bf4b834f314439122d89cf00e2115dd9cf5ccda171a685743``
+
+.. list-table:: Built files (run r21)
+   :header-rows: 1
+   :widths: 40 14 46
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``build/flow/final.v``
+     - 26,859,238
+     - ``5db877a88370a53ddd1abcc05b59cc6d8d413f236c5a798981d173932a0a5d32``
+   * - ``build/flow/final.def``
+     - 177,012,028
+     - ``b3ae2d3842d30f80e0dea7571201d2cc7ee4996e23a891376765710fcec5dfd5``
+   * - ``build/flow/final.spef``
+     - 173,814,011
+     - ``d2878c7bac5c492a30d20ab968cdf3d78a44c5bd78679e07024c07a303c5dcf7``
+
+The GDS carries the time at which it was written, so a rebuild gives
+another checksum for it alone.
+
+Sign-off
+~~~~~~~~
+
+Release 3.0 is the layout of run r21 at commit ``a07e76a``, and it is not
+signed off. The release run of the layout before it (``make signoff`` in a
+fresh clone of ``8ee949c``) rebuilt it byte for byte and passed every own
+check but equivalence, and its sign-off failed equiv, rtl, clocks and the
+hold goal: a flow step had moved 133 port registers that sit behind clock
+gates onto ungated clock nets. ``a07e76a`` mends that step. On its layout
+the own checks of equivalence, clock reports, power ratios, spares, SLVT
+share and utilization pass, and sign-off's equiv, rtl and slack checks pass
+(setup +28.5 ps, hold +7.2 ps), but hold misses the goal of +8.8 ps, which
+``signoff/pending`` lists. A whole sign-off run and the release run of the
+final commit have not been made (Run record r21).
+
 Release 2.1
 -----------
 

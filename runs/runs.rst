@@ -253,6 +253,17 @@ run is that of its final layout.
      - 33 nets routed again, no overflow
      - 0 by the router on the touched nets, 0 by sign-off in the draws of
        the release notes
+   * - r21_
+     - the group check in the sources, the back end's three faults mended
+     - final layout, not signed off, release 3.0
+     - 112,020
+     - 150,094
+     - 18,114
+     - +22.6 (sign-off +28.5)
+     - 0
+     - +12.1 (sign-off +7.2, goal +8.8 missed)
+     - 0
+     - 0 by the router, sign-off DRC not run on the final layout
 
 
 .. _r01: r01_first_flow.rst
@@ -275,6 +286,7 @@ run is that of its final layout.
 .. _r18: r18_like_patch.rst
 .. _r19: r19_spare_cells.rst
 .. _r20: r20_metal_eco.rst
+.. _r21: r21_back_end.rst
 
 Std-cell area is what the floorplan stage measures on the synthesized netlist,
 before the scan swap. Overflow is that of global routing beyond the real
