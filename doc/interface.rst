@@ -208,10 +208,11 @@ which means armed and not yet closed.
 1. A half that is filling with the same slot number takes the RB-symbol.
 2. Otherwise an armed half that has not started filling and whose armed slot
    number matches takes it and starts filling. If both match, half 0 does.
-3. Otherwise the RB-symbol is dropped. Once its 24th beat is taken,
-   ``DROP`` is set and the drop counter is incremented once for the
-   RB-symbol. The same holds for an RB-symbol that is refused as a repeat or
-   as the 86th. A partial RB-symbol only sets ``PARTIAL``.
+3. Otherwise the RB-symbol is dropped. When its last resource element
+   reaches the grid writer, ``DROP`` is set and the drop counter is
+   incremented once for the RB-symbol (see Arming and ownership for when a
+   read shows them). The same holds for an RB-symbol that is refused as a
+   repeat or as the 86th. A partial RB-symbol only sets ``PARTIAL``.
 
 A filling half is closed, and its slot handed on for processing, when one of
 these happens:
@@ -479,7 +480,7 @@ A request held high from the rise of ``cfg_rst_n`` is taken at the sixth
    * - 2
      - ``DROP``
      - An RB-symbol that no half took, or that was refused as a repeat or
-       as the 86th, was dropped. Set once its 24th beat is taken.
+       as the 86th, was dropped
    * - 3
      - ``PARTIAL``
      - A partial RB-symbol was discarded
@@ -579,11 +580,16 @@ RB-symbol closes or releases it (see Routing to a half) or a core reset
 releases it.
 
 Core events reach the register side through synchronizers. An event sets its
-``ERROR`` bit within twelve ``cfg_clk`` cycles, and within four when no
-event of the same kind is still crossing. A dropped RB-symbol or an
-end-of-slot word taken at the result port shows in ``DROP_COUNT`` or
-``SLOT_COUNT``, and a core reset taking hold or ending shows in
-``STATUS[4]``, in every read taken four or more ``cfg_clk`` edges later.
+``ERROR`` bit within four ``cfg_clk`` cycles when no event of the same kind
+is still crossing, and within twelve otherwise. A drop becomes an event about
+ten ``core_clk`` cycles after the 24th beat of its RB-symbol, so ``DROP`` is
+set within six ``cfg_clk`` cycles of that beat when no drop is still
+crossing, and within fourteen otherwise. ``DROP_COUNT`` shows a drop in every
+read taken eight or more ``cfg_clk`` edges after its 24th beat, and
+``SLOT_COUNT`` shows an end-of-slot word in every read taken six or more
+edges after its transfer at the result port. A core reset taking hold or
+ending shows in ``STATUS[4]`` in every read taken four or more ``cfg_clk``
+edges later.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

@@ -56,7 +56,7 @@ itself on the ``eco_`` cases of the current function, or on the cases that
 ``--case-prefix`` names. The functional ECO
 tools keep ``make functional-eco-power`` and ``make
 functional-eco-power-analysis`` for the layout of a future all-layer ECO. They
-need the ECO's settings on make's command line (Specification of pucch_det,
+need the ECO's settings on make's command line (Physical design of pucch_det,
 section Functional ECO tools).
 
 ::

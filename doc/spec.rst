@@ -13,10 +13,8 @@ The block is one flat level on ASAP7. Its core clock runs at 1.125 GHz
 (889 ps) at the slow corner (SS, 0.63 V, 100 C). Everything that you see at
 the ports and registers is in the interface description, which a testbench can
 be built from alone. This document covers how the block is built and why its
-sizes are what they are. It describes release 2.1, which is release 2.0
-with the sequence group check (section Sequence group check below), and
-release 2.0's function is that of release 1.2. Where release 1.1 differs,
-the section says so.
+sizes are what they are. It describes release 3.0. Where release 1.1
+differs, the section says so.
 
 Data flow
 ---------
@@ -247,14 +245,15 @@ in a die of 308.880 x 207.360 um (see Floorplan below).
 Release 1.2 delivered the sample exponent, which changes ``cov_acc``,
 ``mac_array`` and ``glrt``, as a functional ECO on the routed database of
 release 1.1, while the frozen sources still built release 1.1. Release 2.0
-is a base-layer revision, and its sources carry the change, so the flow
-builds it from them directly. Releases 1.0, 1.1 and 1.2 are built from
-their release commits. A change after the tape-out of release 2.0 is made
-metal-only with the spare cells or, when it is too large for them, with the
-functional ECO tools (Specification of pucch_det, section Functional ECO tools).
-Release 2.1 adds the sequence group check below as a metal-only ECO on the
-masks of release 2.0. Its sources are those of release 2.0 with the change
-of ``cfg_regs`` and ``pucch_pkg``.
+is a base-layer revision whose sources carry that change, and release 2.1
+added the sequence group check below to it as a metal-only ECO. Release 3.0
+is again a base-layer revision, built by the flow directly from its sources.
+They carry the group check in ``cfg_regs`` and ``pucch_pkg``, and the back
+end's slot and prefetch rules (section Throughput and latency above).
+Earlier releases are built from their release commits. A later change is
+made metal-only with the spare cells or, when it is too large for them, with
+the functional ECO tools (Physical design of pucch_det, section Functional ECO
+tools).
 
 Sequence group check
 --------------------
@@ -265,7 +264,7 @@ and the standard defines groups 0 to 29. Up to release 2.0 a write of 30 or
 or 1. A misprogrammed entry then gave decisions against the wrong base
 sequence with nothing showing at the ports or registers.
 
-Release 2.1 flags such a write. ``cfg_regs`` sets ``ERROR`` bit 9,
+The block flags such a write. ``cfg_regs`` sets ``ERROR`` bit 9,
 ``GROUP``, at the edge that takes a table write (the half is not owned) to
 word 0 of an entry (address bit 0 clear) whose write data bits [18:14] hold
 30 or 31. The entry is written and used as before, so the decisions of the
@@ -273,15 +272,14 @@ RB are those of group 0 or 1. A write refused with ``TABLE_OWNED`` does not
 set the bit, and neither does a write to word 1. Like the other ``ERROR``
 bits, writing 1 clears it, a register reset clears it, a core reset alone
 leaves it, and the rules of *Interface of pucch_det*, section Requests that
-meet, hold for it. ``ID`` reads 0x50430002. Every other register, port and
-result word is that of release 2.0.
+meet, hold for it. ``ID`` reads 0x50430002.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
    * - Item
-     - Release 2.1
+     - Value
    * - ``ERROR``
      - 10 bits, bit 9 ``GROUP`` (``ERR_GROUP``, ``NUM_ERR`` = 10)
    * - Set term
@@ -292,7 +290,7 @@ result word is that of release 2.0.
    * - Model
      - ``pucch_model.Detector.write`` sets ``GROUP`` for the same writes
    * - Cases
-     - ``tests/cases/grp_*``, written by the patched model (``grp_errors``
+     - ``tests/cases/grp_*``, written by the model (``grp_errors``
        and ``grp_ports`` hold the group cases)
 
 Power
