@@ -60,7 +60,7 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(ROUND_HOLD_MARGIN) {*}$::env(SCAN_ENABLE_REPAIR_ARGS) \
   -skip_cell_moves -skip_placing_again
 
-# Give each scan enable pin under the margin a delay cell of its own. The
+# Give each scan enable pin under its margin a delay cell of its own. The
 # repair above passes over the ends that already meet hold, some of which
 # stood at +2.9 ps at FF in release 1.1.
 set hold_cell [lindex [lsort -unique [lmap cell [get_lib_cells $::env(HOLD_CELLS)] {get_name $cell}]] 0]
@@ -72,14 +72,14 @@ foreach line [split $ends "\n"] {
   if {![regexp {^(\S+/SE) \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+) \(} $line -> pin slack]} {
     continue
   }
-  if {$slack >= $::env(ROUND_HOLD_MARGIN)} {
+  if {$slack >= $::env(ROUND_SCAN_ENABLE_MARGIN)} {
     continue
   }
   insert_buffer -load_pins [get_pins [string map {\\ {}} $pin]] -buffer_cell [lindex [split $hold_cell /] end] \
     -buffer_name scan_enable_hold -net_name scan_enable_hold
   incr padded
 }
-puts "$round: padded $padded scan enable pins under the hold margin"
+puts "$round: padded $padded scan enable pins under $::env(ROUND_SCAN_ENABLE_MARGIN) ps"
 set_case_analysis 0 [get_ports scan_en]
 
 # Repair setup with every transform, then by threshold swaps. Sizing and
