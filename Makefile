@@ -340,7 +340,7 @@ scan-shift: $(BUILD)/13_final.odb
 
 power: $(BUILD)/13_final.odb
 	@test -x scripts/power/measure.sh || { echo "power: scripts/power/measure.sh is missing"; exit 1; }
-	scripts/power/measure.sh --netlist $(BUILD)/final.v --spef $(BUILD)/final.spef --case-prefix eco_
+	scripts/power/measure.sh --netlist $(BUILD)/final.v --spef $(BUILD)/final.spef --case-prefix grp_
 
 # power by unit, group and corner, the SRAMs and the clock gating, on the
 # final layout

@@ -10,7 +10,7 @@ work=build/power_analysis
 report=""
 activity=""
 label=""
-prefix=eco_
+prefix=grp_
 while [ $# -gt 0 ]; do
   case $1 in
     --netlist) netlist=$2; shift 2 ;;
