@@ -10,7 +10,7 @@ unrelated ``cfg_clk`` of 5 ns. It is one flat level on ASAP7 with ten SRAMs
 and full scan, and you integrate it from its abstract, its timing views and
 its netlist.
 
-These notes describe release 3.0, the layout of run r21. Release 3.0 mends
+These notes describe release 3.0, the layout of run r22. Release 3.0 mends
 three faults of the back end: an RB with samples and no valid UE that freed
 its slot too early (the back end could stop or give a later RB wrong
 words), a stop of the array's prefetch at 12 multipliers, and slots of
@@ -49,16 +49,14 @@ commits, ``8f3653b``, ``5425dad``, ``9a12b19``, ``78ba4ec`` and
 ``1459509`` (for example ``git show 8f3653b:doc/integration.rst``).
 
 This page gives what you need to place, route, time, power and test the two
-instances. Each figure names the run that made it. The outline, pins, power
-grid, scan chain structure and spare islands are built by the same flow as
-release 2.0 (run r19), and the figures of those sections were not all
-measured again on run r21. The timing, power and IR figures of run r21 are
-in the release notes (Release notes of pucch_det, section Release 3.0).
+instances. Each figure names the run that made it. The outline, pins and
+power grid are release 2.0's, so the figures of run r19 in those sections
+hold for run r22.
 
 Outline and orientation
 -----------------------
 
-.. list-table:: Outline (run r19; die, core and layers unchanged from release 1.2)
+.. list-table:: Outline (die, core and layers unchanged from release 1.2)
    :header-rows: 1
    :widths: 35 65
 
@@ -71,8 +69,8 @@ Outline and orientation
    * - origin
      - lower-left corner of the die
    * - contents
-     - 152,286 cells, 1,562 of them spare cells, and ten SRAMs, 57.8% of
-       the core (run r17: 150,443 cells, 57.5%)
+     - 150,346 cells, 1,562 of them spare cells, and ten SRAMs, 57.5% of
+       the core (run r22)
    * - signal routing inside
      - M2 to M7
    * - supply pins
@@ -205,8 +203,8 @@ from the die's west edge to the pin centre.
 
 ``views/south_pins.csv`` and ``views/north_pins.csv`` list every pin of
 each edge with its position, direction, layer and x in R0. They are written
-from the final DEF of run r19 and checked against the two order files, and
-they equal those of releases 1.2 and 1.1 byte for byte. To confirm that a
+from the final DEF of run r22 and checked against the two order files, and
+they equal those of releases 2.1, 2.0, 1.2 and 1.1 byte for byte. To confirm that a
 new abstract keeps the pins of release 1.2, compare it with
 ``scripts/lef_compare.py``, which holds the outline and every pin's name,
 direction, use, layer and shape equal:
@@ -257,7 +255,7 @@ crossings (12.16 + 40i, 22.16 + 40j) and the VDD crossings
 in ``signoff/pucch_det.toml``, the same points as in releases 1.2 and 1.1.
 The figures below hold only if your grid feeds every one of them.
 
-.. list-table:: Static drop at the typical corner, 0.7 V (run r19)
+.. list-table:: Static drop at the typical corner, 0.7 V (run r22)
    :header-rows: 1
    :widths: 16 20 20 44
 
@@ -266,26 +264,26 @@ The figures below hold only if your grid feeds every one of them.
      - Share of the supply
      - Left to the chip of the 3% limit
    * - VSS
-     - 7.00 mV
-     - 1.00%
-     - 2.00% (14.0 mV)
+     - 7.42 mV
+     - 1.06%
+     - 1.94% (13.6 mV)
    * - VDD
-     - 7.23 mV
-     - 1.03%
-     - 1.97% (13.8 mV)
+     - 8.50 mV
+     - 1.21%
+     - 1.79% (12.5 mV)
 
 The limit of 3% per rail holds from the chip's supply to each cell, and the
 drop in the chip grid adds to the drop inside the block. The block used the
 share above, so the chip grid may lose at most the rest between its supply and
-the block's feed points. The worst point of both nets is at
-``sram_clock_buffer_8`` (235.3, 204.9 um), at the north end of the SRAM
-channel between the two grid SRAMs of pair 2. Release 1.2 dropped
-6.72 mV on VSS and 6.73 mV on VDD (0.96%, run r17), with its worst point at
-grid SRAM pair 3, half 0. The analysis counted 4 mW for each active grid SRAM and 1 mW
-for each table SRAM on top of the SRAMs' Liberty power, and sign-off's own
-workload. On that workload the block draws 53.97 mW with its SRAM clocks
-gated (run r19), against 53.2 mW in release 1.2 (run r17) and 84.2 mW in
-release 1.0 (run r12, 2.10% on VSS).
+the block's feed points. The worst point of VDD is at
+``clkbuf_leaf_14_core_clk`` (235.2, 179.6 um), in the SRAM channel between
+the two grid SRAMs of pair 2, and that of VSS at ``sram_clock_buffer_5``
+(28.2, 205.2 um), at the north edge beside grid SRAM pair 0. Release 2.0
+dropped 7.23 mV on VDD and 7.00 mV on VSS (run r19). The analysis counted
+4 mW for each active grid SRAM and 1 mW for each table SRAM on top of the
+SRAMs' Liberty power, and sign-off's own workload. On that workload the
+block draws 53.84 mW with its SRAM clocks gated (run r22), against
+53.97 mW in release 2.0 (run r19).
 
 Clocks
 ------
@@ -293,7 +291,7 @@ Clocks
 Both clock pins are in the north centre, and both trees have their roots
 there. The two clocks are asynchronous to each other.
 
-.. list-table:: Clocks (run r19, final layout, extracted)
+.. list-table:: Clocks (run r22, final layout, extracted)
    :header-rows: 1
    :widths: 44 28 28
 
@@ -310,50 +308,50 @@ there. The two clocks are asynchronous to each other.
      - 27 ps and 8 ps
      - 27 ps and 8 ps
    * - registers, spare flops included
-     - 30,405 (258 spare)
-     - 403 (26 spare)
+     - 30,400 (253 spare)
+     - 409 (31 spare)
    * - mean insertion delay, SS and FF
-     - 298.8 ps and 176.3 ps
-     - 146.3 ps and 84.6 ps
+     - 314.4 ps and 184.0 ps
+     - 160.1 ps and 92.4 ps
    * - insertion delay, all registers, SS
-     - 262.4 to 358.4 ps
-     - 135.9 to 154.0 ps
+     - 272.8 to 366.3 ps
+     - 151.1 to 171.9 ps
    * - port registers from the mean, SS
-     - -32.5 to +23.2 ps (431 registers)
-     - -2.1 to +4.9 ps (93 registers)
+     - -36.4 to +36.5 ps (431 registers)
+     - -8.3 to -4.5 ps (94 registers)
    * - port registers from the mean, FF
-     - -19.5 to +4.8 ps
-     - -3.5 to +4.0 ps
+     - -18.6 to +22.3 ps
+     - -5.2 to -2.2 ps
    * - allowed spread at the port registers
      - 44.5 ps
      - 250 ps
    * - SRAM clock pins from the mean, SS
-     - -35.8 to +22.9 ps
-     - +13.0 and +15.4 ps
+     - -24.0 to +18.6 ps
+     - +14.4 and +14.6 ps
    * - pin capacitance in the timing views, SS and FF
-     - 13.32 fF and 13.78 fF
-     - 5.78 fF and 6.24 fF
+     - 14.60 fF and 15.06 fF
+     - 6.84 fF and 7.29 fF
    * - expected driver
      - ``BUFx4_ASAP7_75t_L``
      - ``BUFx4_ASAP7_75t_L``
 
-The insertion and spread figures come from the clock reports of run r19,
+The insertion and spread figures come from the clock reports of run r22,
 ``build/flow/reports/clock_report.txt`` and ``clock_report_shift.txt``,
 which give the same arrivals in both modes and hold every port register and
 SRAM clock pin against its clock's mean. The means count the spare flops,
-which the reports list apart and hold to no limit. Against release 1.2
-(run r17) the mean insertion delay at SS is 29.6 ps shorter on
-``core_clk`` (328.4 ps) and 3.5 ps longer on ``cfg_clk`` (142.8 ps), and
-the port registers of ``core_clk`` lie further from the mean (-19.7 to
-+14.5 ps in run r17), still inside the 44.5 ps. Sign-off's clock check, on
-its own extraction of run r19, puts the mean arrival of ``core_clk`` at
-302.2 ps (SS) and 178.9 ps (FF) and that of ``cfg_clk`` at 145.9 ps and
-84.6 ps, and finds its worst port register 33.4 ps from the mean
-(``u_core_rst.stage1_n``, SS).
+which the reports list apart and hold to no limit. Against release 2.0
+(run r19) the mean insertion delay is longer by 15.6 ps (SS) and 7.7 ps
+(FF) on ``core_clk`` and by 13.8 ps and 7.8 ps on ``cfg_clk``, and the
+port registers of ``core_clk`` lie further from the mean (-32.5 to
++23.2 ps at SS in run r19), still inside the 44.5 ps. Sign-off's clock
+check, on its own extraction of run r22, puts the mean arrival of
+``core_clk`` at 318.3 ps (SS) and 187.1 ps (FF) and that of ``cfg_clk`` at
+160.4 ps and 92.7 ps, and finds its worst port register 37.8 ps from the
+mean (``u_res_port.stage_word[18]``, SS).
 
 The clock pin capacitances are read from ``pucch_det_slow.lib`` and
-``pucch_det_fast.lib`` of run r19. They are larger than in release 1.2
-(9.13 and 9.59 fF on ``core_clk``, 5.29 and 5.75 fF on ``cfg_clk``), so
+``pucch_det_fast.lib`` of run r22. They are larger than in release 2.0
+(13.32 and 13.78 fF on ``core_clk``, 5.78 and 6.24 fF on ``cfg_clk``), so
 check the slew of your drivers again. The constraints drive every input,
 the clock pins included, from a ``BUFx4_ASAP7_75t_L`` (``set_driving_cell``)
 and load every output with 5 fF. Drive the clock pins at least as strongly,
@@ -364,12 +362,11 @@ The port budgets below count from the mean clock arrival at the block's
 registers, not from the clock pin. Balance your tree to the block's registers
 by giving each clock pin the insertion delay above as a pin delay in your
 tree builder, so that the neighbor's flops are clocked together with the
-block's port registers at both corners. The ``core_clk`` pin delays of
-release 1.2 are 29.6 ps (SS) and 17.4 ps (FF) too long for release 2.0, so
-update them.
+block's port registers at both corners. The pin delays of release 2.0 are
+too short for release 3.0 by the differences above, so update them.
 
 The sample edge registers' clock gate takes ``smp_valid`` in its own cycle.
-The gate is clocked 113.8 ps ahead of the mean register at SS (run r19), and
+The gate is clocked 152.5 ps ahead of the mean register at SS (run r22), and
 the clock report lists it without holding it to the spread. Its timing is in
 the views and is met within the budget below.
 
@@ -424,31 +421,31 @@ the mean clock arrival at the block's registers. A neighbor whose flops are
 clocked with the block's registers meets that with any clock-to-output delay.
 The layout meets every budget at both corners in both modes.
 
-.. list-table:: Worst slack in sign-off (run r19, against run r17)
+.. list-table:: Worst slack in sign-off (run r22, against run r19)
    :header-rows: 1
    :widths: 34 22 22 22
 
    * - Check
      - Functional mode
      - Scan shift
-     - Run r17, worst mode
+     - Run r19, worst mode
    * - setup at SS
+     - +28.5 ps
+     - +5.63 ns
      - +30.2 ps
-     - +5.60 ns
-     - +26.6 ps
    * - hold at FF
-     - +11.9 ps
+     - +12.0 ps
      - +9.4 ps, at a ``scan_en`` end
-     - +8.8 ps
+     - +9.4 ps
 
-Release 1.1 had setup +21.8 ps at SS and hold +2.9 ps at FF in both modes
-(sign-off, run r15). On sign-off's worst paths of run r19 at SS, the south
-inputs keep at least +129.0 ps of setup (``res_ready``) and the south
-outputs at least +216.9 ps (``res_data[18]``). The register port keeps at
-least +1.95 ns of setup at SS on its inputs and +2.29 ns on its outputs,
-and +13.5 ps of hold at FF (``cfg_wdata``).
+On sign-off's worst paths of run r22 at SS, the south inputs keep at least
++60.4 ps of setup (``res_ready``) and the south outputs at least +155.9 ps
+(``res_valid``), against +129.0 and +216.9 ps in run r19. The register
+port keeps at least +1.85 ns of setup at SS on its inputs and +2.30 ns on
+its outputs, and +12.6 ps of hold at FF (``cfg_wdata``). At FF the south
+inputs keep at least +16.8 ps of hold (``smp_tag``).
 
-The hand-off views of run r19 (``make views``) hold a timing view at SS,
+The hand-off views of run r22 (``make views``) hold a timing view at SS,
 ``pucch_det_slow.lib``, and one at FF, ``pucch_det_fast.lib``, each written
 in a session with only its corner loaded. They do not carry the budgets as
 numbers. They carry what the layout does at each pin: setup and hold arcs
@@ -462,12 +459,13 @@ table. A path that keeps within the budget above meets the views when your
 tree is balanced as described under Clocks.
 
 ``make view-timing`` times every port from its clock's edge at the port,
-on the flat layout and on the view alone. On run r15 the views lay within
-0.8 ps of the block's flat timing at SS and 0.7 ps at FF. Their delay arcs
+on the flat layout and on the view alone. On run r22 the views lay within
+0.9 ps of the block's flat timing at SS and 0.5 ps at FF, never on the
+optimistic side. Their delay arcs
 carry no derate, so apply your own 5% on-chip variation to the block as to
 your cells. Without it the clock-to-output arcs were up to 32 ps (SS) and
-18 ps (FF) optimistic against the block's sign-off on run r09. Neither
-comparison was repeated on the views of run r17 or run r19. With an ideal
+18 ps (FF) optimistic against the block's sign-off on run r09, a
+comparison not repeated since. With an ideal
 clock at the block, the timer takes the view's clock-tree delay off the
 arcs, so time the chip with propagated clocks.
 
@@ -476,10 +474,10 @@ If you time the chip flat, read the block's constraints of each mode as they
 were applied to the final layout (``pucch_det_func.sdc`` and
 ``pucch_det_shift.sdc`` among the views). They hold the crossing
 exceptions, which a flat run of the chip needs and the Liberty views do not
-show (sign-off counts 29 exceptions on 540 endpoints in run r19, as in runs
-r17 and r15). The input and output delays in them refer to a register near
-the mean clock arrival of each clock (``-reference_pin``). On run r19 the
-register of ``cfg_clk`` is a spare flop, ``spare_n05r06_flop_1``, so the
+show (sign-off counts 29 exceptions on 540 endpoints in run r22, as in runs
+r19 and r17). The input and output delays in them refer to a register near
+the mean clock arrival of each clock (``-reference_pin``). On run r22 the
+register of ``cfg_clk`` is a spare flop, ``spare_n03r06_flop_1``, so the
 reference must move before a later fix takes that flop (see Spare cells
 for a later ECO).
 
@@ -526,7 +524,7 @@ placement. Each chain stays on one clock and ends on a flop with a reset, so
 ``scan_out`` is known after reset in functional mode. The spare flops are
 stitched into the chains of their clocks like any other flop.
 
-.. list-table:: Scan chains (run r19)
+.. list-table:: Scan chains (run r22)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -537,34 +535,34 @@ stitched into the chains of their clocks like any other flop.
      - Output
    * - 0
      - ``core_clk``
-     - 3,800
+     - 3,799
      - 44
-     - not inverted
+     - inverted
    * - 1
      - ``core_clk``
      - 3,799
-     - 25
+     - 22
      - inverted
    * - 2
      - ``core_clk``
-     - 3,800
-     - 21
-     - not inverted
-   * - 3
-     - ``core_clk``
      - 3,799
      - 21
      - inverted
+   * - 3
+     - ``core_clk``
+     - 3,798
+     - 21
+     - not inverted
    * - 4
      - ``core_clk``
      - 3,799
-     - 25
+     - 23
      - inverted
    * - 5
      - ``core_clk``
-     - 3,800
+     - 3,799
      - 25
-     - not inverted
+     - inverted
    * - 6
      - ``core_clk``
      - 3,799
@@ -572,26 +570,27 @@ stitched into the chains of their clocks like any other flop.
      - inverted
    * - 7
      - ``core_clk``
-     - 3,799
+     - 3,798
      - 72
-     - inverted
+     - not inverted
    * - 8
      - ``cfg_clk``
-     - 403
-     - 26
+     - 409
+     - 31
      - inverted
 
-The chain report of run r19 (``build/flow/reports/scan_chains.txt``) lists
-each chain in shift order, 30,798 flops in all, of which 284 are spare
-flops. Release 1.2 shifted 30,514 flops with 377 on the ``cfg_clk``
-chain, so your test patterns must be generated again from the netlist of
-release 2.0. Each flop shifts its QN into the next, so a chain's output is
-the input inverted once per flop and once per inverter on its links. The
-last column gives the polarity that the scan shift check
-(``tests/scan_shift``) found on the final netlist of run r19.
+The chain report of run r22 (``build/flow/reports/scan_chains.txt``) lists
+each chain in shift order, 30,799 flops in all, of which 284 are spare
+flops. Release 2.0 shifted 30,798 flops with 403 on the ``cfg_clk`` chain,
+and release 3.0's netlist and chain order are new, so your test patterns
+must be generated again from the netlist of release 3.0. Each flop shifts
+its QN into the next, so a chain's output is the input inverted once per
+flop and once per inverter on its links. The last column gives the
+polarity that the scan shift check (``tests/scan_shift``) found on the
+final netlist of run r22.
 
 Shift with ``scan_en`` at 1 and both clocks at 10 ns (100 MHz). A load of
-the longest chain then takes 3,800 shifts, 38.00 us. ``scan_en`` at 1 opens
+the longest chain then takes 3,799 shifts, 37.99 us. ``scan_en`` at 1 opens
 every clock gate, the SRAM clock gates included, and holds the enables of all
 ten SRAMs low, so the SRAMs are clocked but not written or read during shift.
 In functional mode ``scan_en`` must be 0.
@@ -599,25 +598,22 @@ In functional mode ``scan_en`` must be 0.
 ``scan_en`` enters through a buffer at its pin (``scan_enable_input``) and
 drives the ``SE`` pins of the flops through a buffer of its own
 (``scan_enable_buffer``) and a tree apart from the clock gates' test enables
-and the SRAM enable gates. The final netlist of run r19 has 725 buffers and
-inverters behind ``scan_en``, up to 23 levels deep, that feed 30,798 flops,
-496 clock gates and the twelve SRAM enable gates. Of these, 25 are the delay
-cells that the repair round on sign-off's parasitics put on scan enable
-pins under its 10 ps hold margin. Run r17 had 815 of them, up to 21 levels
-deep.
+and the SRAM enable gates. The final netlist of run r22 has 1,037 buffers
+and inverters behind ``scan_en``, up to 23 levels deep, that feed 30,799
+flops, 496 clock gates and the twelve SRAM enable gates. Of these, 327 are
+the delay cells that the repair round on sign-off's parasitics put on scan
+enable pins under 16 ps of hold. Run r19 had 725 of them, 25 of them such
+delay cells.
 
 The shift constraints time a change of ``scan_en`` at every pin that it
 reaches, so both turns between shift and capture are checked, on the 10 ns
 scan clock with 30% of it (3 ns) as the input budget. Change ``scan_en`` no
 earlier than the mean clock arrival at the block's registers, as any other
-input, and let it settle before the next edge. On run r19 the worst shift
-path, from ``scan_en`` to the ``SE`` of
-``u_cov_acc.g_store_slot[2].g_store_entry[19].entry_data[50]``, keeps
-+5.60 ns of setup at SS over the 3 ns budget (sign-off). A change may
-therefore reach the pin up to 8.6 ns after the mean clock arrival of one
-edge and still be taken at the next. The slowest path in sign-off's report
-takes 1,272 ps at SS from the pin to a flop's ``SE`` (run r19), against
-1,236 ps on run r15 (the flow's timer). Both clocks may keep running
+input, and let it settle before the next edge. On run r22 the worst shift
+path, from ``scan_en`` to the ``SE`` of ``u_chol.arm``, keeps +5.63 ns of
+setup at SS over the 3 ns budget (sign-off) and takes 1,245 ps from the
+pin to the ``SE``. A change may therefore reach the pin up to 8.6 ns after
+the mean clock arrival of one edge and still be taken at the next. Both clocks may keep running
 through the change. Capture with ``scan_en`` at 0 is timed by the
 functional constraints, where ``scan_en`` is held at 0.
 
@@ -638,8 +634,8 @@ Clock-domain crossings
 Every crossing between ``core_clk`` and ``cfg_clk`` goes through a wrapper
 or is qualified by one. Sign-off's crossing check holds the block to the
 schemes below (``signoff/pucch_det.toml``, with the same schemes as
-releases 1.2 and 1.1). On run r19 it found 137 crossings and passed all 11
-of its items, as it did on runs r17 and r15. It does not see the crossing
+releases 1.2 and 1.1). On run r22 it found 137 crossings and passed all 11
+of its items, as it did on runs r19 and r17. It does not see the crossing
 inside the two-clock table SRAM, which ownership keeps safe.
 
 .. list-table:: Crossings
@@ -683,7 +679,7 @@ latency and has no hold check. The reasons are given in the specification
 Power
 -----
 
-.. list-table:: Power at the typical corner, one instance (run r19)
+.. list-table:: Power at the typical corner, one instance (run r22)
    :header-rows: 1
    :widths: 46 24 30
 
@@ -692,47 +688,45 @@ Power
      - Measured
    * - standard cells, full load
      -
-     - 20.654 mW
+     - 20.497 mW
    * - standard cells, idle (clocks running, no PUCCH)
      - at most 15% of full load
-     - 9.0%
+     - 8.9%
    * - standard cells, one RB per 1,280 cycles
      - at most 25% of full load
-     - 22.2%
+     - 22.0%
    * - SRAMs, full load, partial load and idle
      -
      - 1.995, 1.403 and 1.289 mW, estimates
    * - block with the SRAMs, idle against full load
      - at most 15%
-     - 13.9% (3.139 of 22.649 mW), an estimate
+     - 13.9% (3.122 of 22.492 mW), an estimate
    * - SRAM clock edges in the idle window
      - none
      - none at any of the twelve pins
    * - sign-off's power figure, its own workload
      -
-     - 53.97 mW, an estimate
+     - 53.84 mW, an estimate
    * - standard-cell leakage, idle
      -
-     - 0.555 mW (4.14 mW at SS)
+     - 0.542 mW (4.06 mW at SS)
    * - static drop, VSS and VDD
      - at most 3% per rail
-     - 1.00% and 1.03%
+     - 1.06% and 1.21%
 
 The two instances draw twice these figures. Sign-off's power figure and the
-static drop come from sign-off's run on run r19, and the rest from the power
-check (``make power``, ``build/power/summary.txt``) on the final netlist and
-parasitics of run r19. The slow-corner leakage comes from the power
-analysis of run r19 (4.25 mW in run r17). Release 1.2 drew 19.846 mW in
-its standard cells at full load, with 7.4% at idle, 20.9% at partial load
-and 12.7% with the SRAMs at idle (run r17). At idle the standard cells of
-run r19 draw 1.850 mW against 1.477 mW in run r17. The rise is in the clock
-network (0.989 against 0.701 mW) and the sequential cells (0.460 against
-0.353 mW), because the 86 spare flops on ungated clocks and the tree
-branches that reach every island keep running when the units are idle. The
-power analysis document (Power analysis of pucch_det) gives the figures by
-unit and group, the leakage at the slow corner and what the clock gates
-save, and how they were measured. The static drop and the share of it left
-to the chip are under Power grid above.
+static drop come from sign-off's run on run r22, and the rest from the power
+check (``make power``, ``build/power/summary.txt``) and the power analysis
+(``make power-analysis``) on the final netlist and parasitics of run r22.
+Release 2.0 drew 20.654 mW in its standard cells at full load, with 9.0% at
+idle and 22.2% at partial load (run r19). At idle the standard cells of run
+r22 draw 1.833 mW, most of it in the clock network (0.985 mW), because the
+86 spare flops on ungated clocks and the tree branches that reach every
+island keep running when the units are idle. The power analysis document
+(Power analysis of pucch_det) gives the figures of release 2.0 by unit and
+group, the leakage at the slow corner and what the clock gates save, and
+how they were measured. The static drop and the share of it left to the
+chip are under Power grid above.
 
 Spare cells for a later ECO
 ---------------------------
@@ -797,13 +791,13 @@ SRAMs (44 islands, named ``g``) and over the north centre between the grid
 SRAMs (15, named ``n``), and three stand on the centre line of each SRAM
 channel (12, named ``c``). The table below gives the centre of every island
 in R0, from the die's lower-left corner, and the clock of each of its four
-flops, from the final DEF of run r19. In MY an island at x lies at
+flops, from the final DEF of run r22. In MY an island at x lies at
 308.880 - x from the instance's west edge.
 
 The spare flops are clocked so that a fix can capture whether or not its
 unit is running:
 
-.. list-table:: Spare flop clocks (run r19)
+.. list-table:: Spare flop clocks (run r22)
    :header-rows: 1
    :widths: 30 46 24
 
@@ -818,23 +812,23 @@ unit is running:
      - 15
    * - the others
      - behind the unit gate of the island's region, a gate that opens in
-       reset, on ``core_clk`` (187) or ``cfg_clk`` (11)
+       reset, on ``core_clk`` (182) or ``cfg_clk`` (16)
      - 198
 
 The clock reports list the spare flops without a limit, because they time
-only their scan paths. At SS they lie from -36.3 to +49.1 ps of the mean on
-``core_clk`` and from -10.4 to +4.6 ps on ``cfg_clk`` (run r19). A fix
+only their scan paths. At SS they lie from -41.5 to +34.3 ps of the mean on
+``core_clk`` and from -8.3 to +2.8 ps on ``cfg_clk`` (run r22). A fix
 that takes a spare flop into a functional path must be timed with the
 arrival of that flop, which can lie outside the 44.5 ps that the port
 registers keep.
 
 .. include:: spare_islands.rst
 
-The spare check on the final DEF of run r19
+The spare check on the final DEF of run r22
 (``build/flow/reports/spares_check.txt``) finds every island complete,
 tied, open and clocked as above:
 
-.. list-table:: Reach of the islands (run r19)
+.. list-table:: Reach of the islands (run r22)
    :header-rows: 1
    :widths: 60 40
 
@@ -843,11 +837,11 @@ tied, open and clocked as above:
    * - largest distance from a standard cell to an island
      - 20.5 um
    * - cells with three or more islands within 30 um
-     - 85.9%
+     - 85.3%
    * - cells with only one island within 30 um
-     - 948 (0.6%)
+     - 916 (0.6%)
    * - largest distance from a cell to its third island
-     - 50.9 um
+     - 50.6 um
 
 The cells with one or two islands within 30 um lie along the core's edges
 and at the north ends of the SRAM channels.
@@ -872,25 +866,16 @@ would remove or resize them. In such a flow you must:
 The spare flops take dont_touch only after the clock tree is built,
 because a dont_touch flop stops the tree builder. Note also that the
 timing views of both modes refer the ``cfg_clk`` port budgets to
-``spare_n03r06_flop_1`` (run r21). Before a fix rewires it, move the
+``spare_n03r06_flop_1`` (run r22). Before a fix rewires it, move the
 ``-reference_pin`` of those budgets to another ``cfg_clk`` register near the
 mean, because the budgets would otherwise follow the flop's new clock.
 
 Known limitations and open items
 --------------------------------
 
-Release 3.0 is the layout of run r21 at commit ``a07e76a``, and it is not
-signed off. The release run of the layout before it (``make signoff`` in a
-fresh clone of ``8ee949c``) rebuilt it byte for byte and passed every own
-check but equivalence, and its sign-off failed equiv, rtl, clocks and the
-hold goal: a flow step had moved 133 port registers that sit behind clock
-gates onto ungated clock nets. ``a07e76a`` mends that step. On its layout
-the own checks of equivalence, clock reports, power ratios, spares, SLVT
-share and utilization pass, and sign-off's equiv, rtl and slack checks pass
-(setup +28.5 ps, hold +7.2 ps), but hold misses the goal of +8.8 ps, which
-``signoff/pending`` lists. A whole sign-off run and the release run of the
-final commit have not been made (run r21). These points are open or limited, each with its
-reason. Rows that name run r19 were not measured again on run r21.
+Release 3.0 is the layout of run r22 and is signed off (Release notes of
+pucch_det, section Release 3.0). These points are open or limited, each with
+its reason.
 
 .. list-table::
    :header-rows: 1
@@ -908,31 +893,29 @@ reason. Rows that name run r19 were not measured again on run r21.
    * - Equivalence with the RTL
      - Sign-off proves every output, register, clock, reset and SRAM input
        of the final netlist equal to the synthesized netlist. Against the
-       RTL it proves 29,421 of 30,656 register next states, and the other
-       1,235 (diagonal values of ``u_chol``) rest on 64 random runs of
-       20,000 cycles with no difference (run r19). The project's own
+       RTL it proves 29,421 of 30,647 register next states, and the other
+       1,226 (diagonal values of ``u_chol``) rest on 64 random runs of
+       20,000 cycles with no difference (run r22). The project's own
        equivalence check proves the final netlist equal to the RTL with
        ``scan_en`` held at 0.
    * - Mutant 93
-     - In sign-off's run on release 2.0, the bench catches 28 of the 30
-       mutants of the draw and 16 of the 20 in control logic, the figures
-       and survivors of release 1.2. The six that it does not catch
-       (8, 15, 93, 94, 95 and 111) are caught by the clock gating test or
-       the back-end unit test, and sign-off's faults check confirms each
-       (Verification of pucch_det, section Coverage and mutants). Mutant
+     - In sign-off's run on run r22, the bench catches 28 of the 30
+       mutants of the draw and 17 of the 20 in control logic. The five
+       that survive (8, 15, 93, 95 and 111) are caught by the clock gating
+       test or the back-end unit test, and sign-off's faults check confirms
+       each (Verification of pucch_det, section Coverage and mutants). Mutant
        93, the look-ahead counter reset of the factorization, is caught
        only after a power-up at all ones, and the equivalence checker's
        proof that it changes no output ended with no answer.
    * - SRAM clock branches
      - The SRAM branch step holds every SRAM clock pin within 12 ps of its
        clock's mean register latency on placement parasitics. After
-       routing, seven ``core_clk`` SRAM clock pins lie outside that at SS
-       (run r19). The grid SRAMs of pair 0 arrive 35.8 and 34.8 ps early,
-       against at most 24.3 ps in run r17, because the router lays their
-       long branches faster than the estimate. The table read clocks
-       arrive 25.8 and 27.1 ps early, one more grid SRAM 24.4 ps early, and
-       two grid SRAMs 15.6 and 22.9 ps late. All lie inside the 44.5 ps of
-       the clock report.
+       routing, eight ``core_clk`` SRAM clock pins and both table write
+       clocks lie outside that at SS (run r22). Grid SRAM pair 3, half 0
+       arrives 24.0 ps early and pair 0, half 1 20.8 ps early, and pair 2,
+       half 0 18.6 ps late, because the routed branches differ from the
+       placement estimate. All lie inside the 44.5 ps of the clock
+       report.
    * - Spare flops
      - The clock reports hold the spare flops to no limit, and the
        ``cfg_clk`` port budgets refer to one of them (see Spare cells for a
@@ -945,32 +928,34 @@ reason. Rows that name run r19 were not measured again on run r21.
      - The kit has no layout for either SRAM, so both are empty cells in
        the block's GDS. Your merge, DRC and LVS must supply them.
    * - Cell count
-     - 152,286 cells in the final layout of run r19, 1,562 of them spare
+     - 150,346 cells in the final layout of run r22, 1,562 of them spare
        cells, against about 50,000 planned, about three times the plan.
        Most of the registers are in the covariance unit's vector store and
        the transform's accumulators, and the outline grew with them.
-       Synthesis gives 111,834 cells (run r19). Utilization is 57.8%,
-       against 57.5% in run r17.
+       Synthesis gives 112,020 cells. Utilization is 57.5%.
    * - Hold margin
      - The worst hold in sign-off, at a ``scan_en`` end in shift at FF
        (see Port budgets and timing views), counts after the 8 ps hold
        uncertainty. Release 1.0 kept +5.7 ps (run r12). The repair round
-       of run r19 repaired hold to 10 ps on sign-off's parasitics of the
-       layout before it and gave 25 scan enable pins under that margin a
-       delay cell each. The final layout keeps the worst ``scan_en`` end
-       0.6 ps under that margin.
+       of run r22 repaired hold to 10 ps on sign-off's parasitics of the
+       layout before it and gave 327 scan enable pins under 16 ps a delay
+       cell each. The final layout keeps the worst ``scan_en`` end at
+       +9.4 ps, 0.6 ps under the round's 10 ps.
    * - DRC
      - Sign-off's DRC judges a draw of 131 of the die's 651 windows, and
        markers in the 14 rules that stock blocks also break are not
        judged. On the layout of release 2.0 five draws (seeds 0 to 4)
        passed with no violation, covering 345 of the windows and 65 of
        the 103 that hold the islands (Release notes of pucch_det, section
-       Release 2.0, DRC with other windows). The kit has no LVS deck and no
-       antenna rules, so the abstract has no antenna data.
+       Release 2.0, DRC with other windows). On run r22 sign-off's own draw
+       passed with no violation, and other seeds were not run. The kit has
+       no LVS deck and no antenna rules, so the abstract has no antenna
+       data.
    * - Power corners
      - Power is measured at the typical corner only, without glitches, and
        scan shift power is not measured. The slow corner gives leakage
        alone.
    * - Timing views
-     - The views were not compared with the flat timing of the layout on
-       run r17 or run r19 (see Port budgets and timing views).
+     - The views carry no derate. They lie within 0.9 ps of the flat
+       timing of run r22, and their comparison with sign-off's timing was
+       last made on run r09 (see Port budgets and timing views).

@@ -209,13 +209,13 @@ because their wires to the SRAMs and to ``cfg_regs`` outweigh the few
 result pins. The south band holds ``cs_xform``, ``cov_acc`` and ``chol``
 from west to east, with ``whiten`` at the east end, and ``smp_port`` is
 spread along the sample pins. Every port is registered at the edge and the
-port budgets are met with over 120 ps to spare (see Timing budget), so
+port budgets are met with over 60 ps to spare (see Timing budget), so
 no unit was fenced.
 
 .. figure:: placed_units.png
    :width: 100%
 
-   Placed layout of run r19 coloured by unit, SRAMs at the top, south edge
+   Placed layout of run r22 coloured by unit, SRAMs at the top, south edge
    at the bottom. ``scripts/unit_image.py`` counts a logic cell in the unit
    whose registers it drives, because synthesis keeps unit names on
    registers, clock gates and SRAMs only.
@@ -402,7 +402,7 @@ placement as follows:
    budgets count from the mean clock arrival at the registers, and setup and
    hold are repaired.
 
-.. list-table:: Clock tree of run r19 (final layout, extracted)
+.. list-table:: Clock tree of run r22 (final layout, extracted)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -410,26 +410,26 @@ placement as follows:
      - ``core_clk``
      - ``cfg_clk``
    * - registers, spare flops among them
-     - 30,405 (258)
-     - 403 (26)
+     - 30,400 (253)
+     - 409 (31)
    * - mean latency, slow / fast (ps)
-     - 298.8 / 176.3
-     - 146.3 / 84.6
+     - 314.4 / 184.0
+     - 160.1 / 92.4
    * - latency range, slow (ps)
-     - 262.4 to 358.4
-     - 135.9 to 154.0
+     - 272.8 to 366.3
+     - 151.1 to 171.9
    * - port registers from the mean, slow / fast (ps)
-     - -32.5 to +23.2 / -19.5 to +4.8
-     - -2.1 to +4.9 / -3.5 to +4.0
+     - -36.4 to +36.5 / -18.6 to +22.3
+     - -8.3 to -4.5 / -5.2 to -2.2
    * - SRAM clock pins from the mean, slow / fast (ps)
-     - -35.8 to +22.9 / -25.3 to -0.4
-     - +13.0 to +15.4 / +1.4 to +4.9
+     - -24.0 to +18.6 / -16.5 to +6.3
+     - +14.4 to +14.6 / +1.4 to +1.8
 
 The branch step aims every SRAM pin within 12 ps of the mean on placement
-parasitics. After routing, the grid SRAMs of pair 0 arrive 34.8 and 35.8 ps
-early at SS and those of pair 1 up to 22.9 ps late, because the router lays
-the long branches otherwise than the M5 estimate, and the table read clocks
-about 26 ps early (run r19). All stay inside the 44.5 ps that the clock
+parasitics. After routing, grid SRAM pair 3, half 0 arrives 24.0 ps early
+at SS and pair 2, half 0 18.6 ps late, because the routed branches differ
+from the M5 estimate, and the table read clocks arrive 19.3 ps early and
+7.7 ps late (run r22). All stay inside the 44.5 ps that the clock
 report allows, and the same pins are listed, all clocked, in the shift mode
 (``make clock-report-shift``). The clock report also lists every spare flop
 by clock at both corners.
@@ -491,15 +491,18 @@ register's clock net. After routing, the sdft rotation registers were
 clocked about 105 ps before the difference registers that feed them, and
 no repair of the logic moved those paths past +19 ps (run r19). It then
 repairs hold to 10 ps, the ``scan_en`` ends in shift, and setup to 30 ps,
-gives each scan enable pin under the hold margin a delay cell of its own,
-and routes what it changed as the ECO stage does. The final stage then
+gives each scan enable pin under 16 ps of hold a delay cell of its own,
+and routes what it changed as the ECO stage does. The pads need the wider
+margin because each one takes its pin off a leaf net of the ``scan_en``
+tree, and that net, routed again, reaches its other pins up to 4 ps sooner
+(run r22). The final stage then
 fills the rows with decap and filler cells of both thresholds, extracts the
 parasitics again and writes the final layout.
 
 .. figure:: routed.png
    :width: 100%
 
-   Routed layout of run r19 with its signal wires on M2 to M7, supply left
+   Routed layout of run r22 with its signal wires on M2 to M7, supply left
    out.
 
 GDS and views
@@ -705,10 +708,10 @@ layer, so filler, taps and every cell stay where they are.
 The islands are sized for the largest change that a metal-only ECO must
 carry: about 40 gates and 4 flops within 30 um of any cell. An island
 holds 16 gates and 4 flops, so three islands hold such a change. With the
-islands at most 30 um apart, 86% of the standard cells have three or more
+islands at most 30 um apart, 85% of the standard cells have three or more
 islands within 30 um, and the rest, along the core's edges and at the ends
 of the SRAM channels, have one or two there and reach a third within
-51 um (run r19, ``make spares-check``). A larger change, such as release 1.2's 1,020 cells and 22 flops in
+51 um (run r22, ``make spares-check``). A larger change, such as release 1.2's 1,020 cells and 22 flops in
 about 4,900 um2, needs the islands of a whole region and goes all-layer
 with the functional ECO tools (see Functional ECO tools).
 
@@ -803,7 +806,7 @@ write and read registers stand 40 um or more from any grid point, so every
 channel between two grid SRAMs also gets a column of three islands on its
 centre line. That gives 44 islands in the band, 15 in the north centre and
 12 on the channels, 71 islands and 1,562 cells in all (212 um2). They are
-1.0% of the placed cells and add 0.34 points of utilization (run r19).
+1.0% of the placed cells and add 0.34 points of utilization (run r22).
 Every standard cell of the final layout lies within 20.5 um of an island.
 
 Every input of a spare gate is tied to its own island's tie-low or tie-high
