@@ -255,15 +255,26 @@ run is that of its final layout.
        the release notes
    * - r21_
      - the group check in the sources, the back end's three faults mended
-     - final layout, not signed off, release 3.0
+     - final layout, not signed off
      - 112,020
-     - 150,094
+     - 150,125
      - 18,114
-     - +22.6 (sign-off +28.5)
+     - +21.3 (sign-off +28.5)
      - 0
      - +12.1 (sign-off +7.2, goal +8.8 missed)
      - 0
      - 0 by the router, sign-off DRC not run on the final layout
+   * - r22_
+     - as r21, scan enable pins padded up to 16 ps in the repair round
+     - final layout, SIGNOFF PASS recorded, release 3.0
+     - 112,020
+     - 150,346
+     - 18,114
+     - +21.3 (sign-off +28.5)
+     - 0
+     - +12.1 (sign-off +9.4 in shift)
+     - 0
+     - 0 by the router, 0 by sign-off in its draw
 
 
 .. _r01: r01_first_flow.rst
@@ -287,6 +298,7 @@ run is that of its final layout.
 .. _r19: r19_spare_cells.rst
 .. _r20: r20_metal_eco.rst
 .. _r21: r21_back_end.rst
+.. _r22: r22_scan_enable_hold.rst
 
 Std-cell area is what the floorplan stage measures on the synthesized netlist,
 before the scan swap. Overflow is that of global routing beyond the real
