@@ -4,7 +4,7 @@ Release notes of pucch_det
 Release 3.0
 -----------
 
-Release 3.0 of ``pucch_det`` is the layout of run r21, built again from the
+Release 3.0 of ``pucch_det`` is the layout of run r22, built again from the
 RTL. It mends three faults of the back end and carries the sequence group
 check of release 2.1 in its sources. ``make signoff`` builds it from the RTL
 to GDS, runs the own checks and signs it off at the release bars. The
@@ -36,7 +36,12 @@ Changes from release 2.1
   is in the RTL, the model and the cases, and ``ID`` reads 0x50430002 as
   before. The ECO tools of release 2.1 stay in ``eco/``, outside the build.
 - **Flow.** The SRAM clock branches choose from nine buffer sizes, and the
-  spare flops take dont_touch once the clock tree is built (run r21).
+  spare flops take dont_touch once the clock tree is built (run r21). Port
+  registers behind a clock gate stay on their gated net when the port
+  registers are brought near the clock's mean (run r21). The repair round on
+  sign-off's parasitics gives every scan enable pin under 16 ps of hold a
+  delay cell of its own, which lifts sign-off's hold from +7.2 to +9.4 ps
+  (run r22).
 
 The ports, registers, word formats and the words of every sequence that
 release 2.1 decoded correctly are unchanged. The outline, pins and their
@@ -48,9 +53,9 @@ Views
 ~~~~~
 
 ``make views`` writes these files, and ``views/`` holds the copies of run
-r21. Release 2.1's stay in ``views/release_2.1``.
+r22. Release 2.1's stay in ``views/release_2.1``.
 
-.. list-table:: Committed views (run r21)
+.. list-table:: Committed views (run r22)
    :header-rows: 1
    :widths: 30 70
 
@@ -59,9 +64,9 @@ r21. Release 2.1's stay in ``views/release_2.1``.
    * - ``pucch_det.lef``
      - ``0f3b21231866e05b60de433cd64a900c42b5232effa8fa2aab20ad286aa8ce96``
    * - ``pucch_det_slow.lib``
-     - ``3faeadd066b64c1f16790f3dbe69952bb6755ec5c1f3f8c69f8bb4e48fc3e24d``
+     - ``363cccfdbd81e51133f3a86633d9926db4890c9be46eec2e8a6eef1b513446be``
    * - ``pucch_det_fast.lib``
-     - ``f82f94f5053188c5b3e378fc70811986b546349cc7287e9fa50be09767556a48``
+     - ``19181848c6985481f53609870ff13c13cecbac5a6bebcf3ca79e7900a28143ca``
    * - ``pucch_det_func.sdc``
      - ``894c317d080b034dbcfe6c856d76e128ff849201d283bf53cee1483f21b516ff``
    * - ``pucch_det_shift.sdc``
@@ -71,7 +76,7 @@ r21. Release 2.1's stay in ``views/release_2.1``.
    * - ``north_pins.csv``
      - ``261dda816564d17bf4b834f314439122d89cf00e2115dd9cf5ccda171a685743``
 
-.. list-table:: Built files (run r21)
+.. list-table:: Built files (run r22)
    :header-rows: 1
    :widths: 40 14 46
 
@@ -79,14 +84,14 @@ r21. Release 2.1's stay in ``views/release_2.1``.
      - Bytes
      - SHA-256
    * - ``build/flow/final.v``
-     - 26,859,238
-     - ``5db877a88370a53ddd1abcc05b59cc6d8d413f236c5a798981d173932a0a5d32``
+     - 26,887,036
+     - ``53ef88a5caf474f9470607e43f76b8a9f0e03d52c76022da274d2bd92a8887c3``
    * - ``build/flow/final.def``
-     - 177,012,028
-     - ``b3ae2d3842d30f80e0dea7571201d2cc7ee4996e23a891376765710fcec5dfd5``
+     - 177,104,329
+     - ``7018aeeeb00f12d0a00912edde66ebb40842b7969a60784fcb047ccc2a27d7d7``
    * - ``build/flow/final.spef``
-     - 173,814,011
-     - ``d2878c7bac5c492a30d20ab968cdf3d78a44c5bd78679e07024c07a303c5dcf7``
+     - 173,879,763
+     - ``88a9d228956bb019badae37b4cdc6e1b22e4c32aa32d140a87ebdcbac56fc301``
 
 The GDS carries the time at which it was written, so a rebuild gives
 another checksum for it alone.
@@ -94,17 +99,39 @@ another checksum for it alone.
 Sign-off
 ~~~~~~~~
 
-Release 3.0 is the layout of run r21 at commit ``a07e76a``, and it is not
-signed off. The release run of the layout before it (``make signoff`` in a
-fresh clone of ``8ee949c``) rebuilt it byte for byte and passed every own
-check but equivalence, and its sign-off failed equiv, rtl, clocks and the
-hold goal: a flow step had moved 133 port registers that sit behind clock
-gates onto ungated clock nets. ``a07e76a`` mends that step. On its layout
-the own checks of equivalence, clock reports, power ratios, spares, SLVT
-share and utilization pass, and sign-off's equiv, rtl and slack checks pass
-(setup +28.5 ps, hold +7.2 ps), but hold misses the goal of +8.8 ps, which
-``signoff/pending`` lists. A whole sign-off run and the release run of the
-final commit have not been made (Run record r21).
+The whole run ``make signoff-run SIGNOFF_FLAGS=--record`` on the layout of
+run r22, on six jobs, ended in 56 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS pucch_det: 30 passed; not applicable: frozen, antenna, levels, record
+   figures: synth_cells=1.1202e+05 cell_area_um2=23539 power_mw=53.839 setup_slack_ns=0.028524 hold_slack_ns=0.009403
+
+Its 19 figures are recorded in ``runs/signoff.csv``. Every goal passes,
+setup and hold at least release 1.2's among them, and every fault of the
+own checks fails its check. The static drop is 1.21% on VDD and 1.06% on
+VSS. DRC ran on sign-off's draw of 131 of the die's 651 windows and found
+no violation in the judged rules; other seeds were not run on this layout.
+The equivalence check proves the final netlist equal to the synthesized
+netlist at every register, and 29,421 of 30,647 register next states equal
+to the RTL, the rest resting on 64 random runs with no difference. Before
+it, the own checks passed on the same layout: power ratios and the idle
+SRAM clock pins, clock report in both modes, equivalence with the RTL,
+four-state, scan shift through all nine chains, spare check, SLVT share,
+utilization and clock gating.
+
+The release run is ``make signoff`` in a fresh clone of ``bfbd62f``
+beside the locked copy, with an empty build folder, the flow on eight
+threads and sign-off on six jobs. It ended in 84 minutes. It rebuilt the
+final netlist, DEF, SPEF and the seven views byte for byte as run r22,
+passed every own check and ended at the release bars:
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS pucch_det: 31 passed; not applicable: frozen, antenna, levels
+
+The commits after ``bfbd62f`` change documents only.
 
 Release 2.1
 -----------
